@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it and recomputing its budgets. Findings R1
+to R10 come from that review and S1 to S6 from a second reading of the plan.
+Every finding held for the plan as it stood, and the specification now
+carries each fix. Test names are runs of the testbench. The area, outline,
+macro placement, pin count, lane and parking rates, SRAM read timing, port
+budgets, clock insertion and latency were recomputed and found consistent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - Feed A leads and loses packet 100, so A's 101 is parked. B's good 100
+       then arrives but is not passed while the park queue is not empty, and
+       the gap buffer fills in about 2.6 us waiting for replay.
+     - high
+     - Rule 2 passes ``next_seq`` whenever nothing is being passed. Only
+       numbers from the park head to ``park_next`` - 1 count as parked.
+     - loss
+   * - R2
+     - A's 200 is passed and B's 200 is dropped as a duplicate. A's copy
+       then ends bad (FCS error, lane reset or overflow), and no copy of 200
+       is left.
+     - high
+     - The other feed's copy of the packet being passed is kept as standby
+       and drained in its place if the passed copy ends bad.
+     - badcopy
+   * - R3
+     - With 1,400-byte packets at line rate and A leading by 50 cycles, A
+       loses 101. A's 102 is parked while B's 101 is passed, and draining it
+       only after its end takes longer than the gap to A's 103, so every
+       later packet is parked and leaves about 490 cycles late.
+     - high
+     - The drain may follow the writer one line behind, and the cutover to
+       the live feeds is made at the next packet start once the queue is
+       empty.
+     - loss (the third packet after the loss is passed cut-through within
+       the latency bound)
+   * - R4
+     - During an open gap, a packet of another channel group (sequence
+       58,000) or a corrupted packet with a bad FCS reaches the merge, stops
+       parking, and a second replay is needed.
+     - high
+     - Filtered frames never reach the merge, and a packet ahead of
+       ``park_next`` stops parking only if it ends good.
+     - gap_noise
+   * - R5
+     - A drained backlog of packets of one root block and seven group entries
+       needs nine beats for eight windows when every packet has its own
+       status record, so the window rate is 0.89.
+     - medium
+     - The status of a packet known whole rides on its last window record.
+       Status-only records are used for cut-through packets and packets with
+       no window.
+     - workload (``window_rate`` 1.0)
+   * - R6
+     - A passes 0xFFFFFFFF and ``next_seq`` becomes 0. B's copy of
+       0xFFFFFFFF is taken as a future packet and parked, and every later
+       live packet is parked behind it.
+     - high
+     - Sequence numbers are compared in serial-number arithmetic. A feed
+       that restarts its numbering is handled by the resynchronize command.
+     - wrap
+   * - R7
+     - Packets 100 and 101 are lost on both feeds. The replay of 100 ends bad
+       and the replay of 101 stays staged for good, blocking later replay. A
+       replay passed ahead of an equal park head stranded that head.
+     - medium
+     - A staged head ahead of ``next_seq`` is discarded when nothing else
+       can advance it, heads behind the floor are discarded in both queues,
+       and the park drain goes first when both heads equal ``next_seq``.
+     - replay
+   * - R8
+     - Both descriptor words of template 46 change while it is in use, and
+       between the two table writes records mix new fields 0 to 3 with old
+       fields 4 to 7. Fixed word addresses left no room for a second copy.
+     - medium
+     - The directory word points at the template's first descriptor word, so
+       new descriptors go into unused words and one directory write switches
+       them in.
+     - schema
+   * - R9
+     - A staged replay packet read at one word a cycle while the next
+       segment arrives at 0.143 words a cycle asks 1.143 accesses a cycle of
+       a single-port macro, and 18 words of a 1,448-byte segment are lost.
+     - high
+     - Staging writes take priority through a small write buffer, and the
+       staged read rate is budgeted at 0.857 words a cycle.
+     - replay
+   * - R10
+     - Two tables of four descriptors a word give eight descriptors a read,
+       so nine or ten fields need a second read and halve the window rate.
+     - medium
+     - None within the requirements, which fix four descriptors a word.
+       ``NUM_FIELDS`` is held to 6 to 8, and the planned size is corrected if
+       the design at 8 is far from 50,000 cells.
+     - trial synthesis at ``NUM_FIELDS`` = 8, recorded in ``runs/``
+   * - S1
+     - A lane goes silent in mid-packet while its packet is passed, and the
+       merge waits for its end for ever.
+     - high
+     - The header stage ends a frame as block error after 64 core cycles
+       without a word.
+     - corners
+   * - S2
+     - A corrupted first packet after reset sets ``next_seq`` to a wrong
+       number, and every good packet after it is dropped as a duplicate.
+     - high
+     - If the packet that set ``next_seq`` ends bad, ``next_seq`` returns to
+       unset and the park queue is emptied.
+     - corners
+   * - S3
+     - After a resynchronize, packets parked under the old numbering stay in
+       the gap buffer and are drained later.
+     - high
+     - The resynchronize command aborts the packet being passed, stops the
+       park writer and empties the park queue, the staging, the standby and
+       the second-hole flag.
+     - wrap
+   * - S4
+     - Spare copies of the packet being passed are discarded as behind
+       ``next_seq`` before its FCS is known, so a bad end leaves a gap.
+     - high
+     - Heads are tested against the floor, which is ``pass_seq`` while a
+       packet is being passed, and heads equal to ``pass_seq`` are held.
+     - corners
+   * - S5
+     - Resets asserted asynchronously reach flops with synchronous reset and
+       can leave some of them set and others cleared.
+     - medium
+     - Each reset synchronizer ends in two plain flops, so assertion is
+       synchronous too.
+     - resets, and the sign-off crossings check
+   * - S6
+     - A descriptor word is rewritten while a message that read the old
+       directory word still needs it.
+     - medium
+     - The message unit keeps one directory word for a whole message, and a
+       directory write is answered only after every message that read the
+       old word has made its last descriptor read.
+     - schema

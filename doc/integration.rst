@@ -1,0 +1,143 @@
+Integration notes
+=================
+
+Mouhoun-MDD is hardened as one flat block, ``mdd``, and the NIC places four
+instances of it, one for each channel group. The block abuts the PCS and the
+strategy engine on its west edge and the register ring on its east edge. Its
+ports, formats and reset behaviour are specified in Mouhoun-MDD ports and
+registers, and its floorplan, clocking and budgets in the Mouhoun-MDD
+specification.
+
+Hand-off views
+--------------
+
+The Makefile builds these views from the routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - view
+     - contents
+   * - GDS
+     - the block with the ASAP7 cells and the SRAM macros merged
+   * - LEF
+     - the abstract with the pins on the west and east edges, the M8 and M9
+       supply pins and obstructions up to M7
+   * - Liberty
+     - the block's timing at SS (0.63 V, 100 C) and FF, from the routed
+       parasitics
+   * - netlist
+     - the routed netlist with the scan chains stitched
+   * - SPEF
+     - parasitics of the routed block
+   * - SDC
+     - the functional and shift constraints (``constraints/mdd_func.sdc``
+       and ``constraints/mdd_shift.sdc`` with ``constraints/mdd_common.sdc``)
+
+The SRAM macros have a typical timing view only, derated by 10% either way in
+the block's timing, so the block's timing figures that pass through a macro
+are estimates.
+
+Pin order
+---------
+
+The pins follow the committed file ``flow/pin_order.txt``. The west edge holds
+514 pins from the north in the neighbors' port order, lanes A, B and replay
+first and then the output stream, as transcribed in Mouhoun-MDD ports and
+registers, section Pin order. The pitch is about 0.36 um on M4. The east
+edge holds ``core_clk`` and ``core_rst_n`` at the middle, the ring ports and
+the scan ports. Both neighbors drive the block through an RVT BUFx4 and load
+each output with about 3 fF, and the block's port timing assumes this.
+
+Clocks and resets
+-----------------
+
+The block has five clocks, all asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - clock
+     - frequency
+     - timing reference at the boundary
+   * - ``rxa_clk``, ``rxb_clk``
+     - 402.83 MHz
+     - travels with its lane's data, input delay 1,240 ps (60 ps minimum)
+       from the clock pin
+   * - ``rxr_clk``
+     - 161.13 MHz
+     - travels with the replay data, input delay 3,100 ps from the clock pin
+   * - ``core_clk``
+     - 1,125 MHz
+     - output stream 400 ps each way against the mean arrival of the block's
+       register clock
+   * - ``ring_clk``
+     - 100 MHz
+     - ring 4 ns each way against the mean arrival of the block's register
+       clock
+
+Each lane clock must be routed with its lane's data so that the two arrive
+together at the block's pins. Each tree inside the block has an insertion
+delay of at most 350 ps, which the chip clock plan takes into account for
+``core_clk`` and ``ring_clk``.
+
+Each reset pin is active low and may be asserted at any time without a
+clock. Release is synchronized inside the block, so the resets need no order
+between them. A lane leaves reset only while ``core_clk`` runs and the core is
+out of reset. The first edge at which each port accepts a transfer is given
+in Mouhoun-MDD ports and registers, section Resets. ``scan_en`` and
+``scan_mode`` must be held low in functional use.
+
+Gray pointer buses
+------------------
+
+Each lane has two Gray pointer buses of four bits between its clock and
+``core_clk``. Every bit must arrive in under 800 ps, and the bits of a bus
+within 100 ps of each other. The figures are to be measured in the first
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - bus
+     - bits
+     - slowest bit (ps)
+     - spread (ps)
+   * - lane A write pointer, ``rxa_clk`` to ``core_clk``
+     - 4
+     -
+     -
+   * - lane A read pointer, ``core_clk`` to ``rxa_clk``
+     - 4
+     -
+     -
+   * - lane B write pointer, ``rxb_clk`` to ``core_clk``
+     - 4
+     -
+     -
+   * - lane B read pointer, ``core_clk`` to ``rxb_clk``
+     - 4
+     -
+     -
+   * - replay write pointer, ``rxr_clk`` to ``core_clk``
+     - 4
+     -
+     -
+   * - replay read pointer, ``core_clk`` to ``rxr_clk``
+     - 4
+     -
+     -
+
+Supply and IR drop
+------------------
+
+The block has one supply pair, VDD and VSS, with its pins on the M8 and M9
+top straps. Its own grid is allowed a static drop of 2% of the supply on each
+rail from those pins to the cells, 14 mV at 0.70 V. The drop of the chip grid
+up to the block's pins adds to this and must be budgeted at the chip level
+within the chip's own limit. The macros take 21.5 mW. The cells are estimated
+at about 30 mW, and the block's power is to be measured in the first layout
+on the workload run.

@@ -1,0 +1,713 @@
+Mouhoun-MDD specification
+=========================
+
+Mouhoun-MDD (level and top module ``mdd``) decodes the SBE market data of one
+channel group of the feed-handler NIC. It takes the two live multicast feeds A
+and B and the TCP replay stream from the PCS, passes the first copy of each
+packet sequence number, fills gaps from the gap buffer and the replay stream,
+and sends one normalized 256-bit record for each message block on an
+AXI4-Stream. It is built flat in ASAP7 with about 50,000 cells and eight SRAM
+macros, and its core runs at 1.125 GHz.
+
+The ports, the formats and the rules seen from outside are specified in
+Mouhoun-MDD ports and registers.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 12 46
+
+   * - instance
+     - module
+     - clock
+     - job
+   * - ``u_lane_a``, ``u_lane_b``, ``u_lane_r``
+     - ``mdd_lane_eb``
+     - lane, core
+     - input register, elastic buffer of eight 67-bit entries (data, sync
+       header, loss flag), Gray pointers with synchronizers
+   * - ``u_hdr_a``, ``u_hdr_b``, ``u_hdr_r``
+     - ``mdd_rx_header``
+     - core
+     - 64b/66b block decode, framing, Ethernet with an optional VLAN tag,
+       IPv4, UDP (A, B) or TCP (replay), filters, FCS check, payload
+       realigned so that the sequence number is at byte 0 of a word
+   * - ``u_merge``
+     - ``mdd_merge``
+     - core
+     - first-copy selection, parking in the gap buffer (``u_gap_ram0`` to
+       ``u_gap_ram3``), replay staging (``u_stage_ram``), drain and cutover
+   * - ``u_msg``
+     - ``mdd_msg``
+     - core
+     - packet and message headers, template lookup (``u_dir_ram``),
+       descriptor read (``u_desc_ram0``, ``u_desc_ram1``), one 32-byte
+       window a block, replicated window registers
+   * - ``g_field[i].u_field``
+     - ``mdd_field_extract``
+     - core
+     - one field a window: select, normalize, place (i = 0 to
+       ``NUM_FIELDS`` - 1)
+   * - ``u_record``
+     - ``mdd_record``
+     - core
+     - merges the placed fields, builds ``tuser``, record buffer and the
+       output register
+   * - ``u_ring``
+     - ``mdd_ring``
+     - ring, core
+     - frame forwarding, register and table requests through a toggle
+       handshake
+   * - ``u_regs``
+     - ``mdd_regs``
+     - core
+     - configuration, status, counters, table access
+   * - ``u_core_rst``, ``u_rxa_rst``, ``u_rxb_rst``, ``u_rxr_rst``,
+       ``u_ring_rst``
+     - ``mdd_reset_sync``
+     - own
+     - reset release for each clock domain
+
+Every SRAM sits behind a wrapper (``mdd_sram_256x64``, ``mdd_sram_256x128``,
+``mdd_sram_64x28``) whose macro instance is ``u_macro``. Clock gates use
+``mdd_clock_gate``, an ASAP7 ICG whose test enable is ``scan_en``. Crossings
+use ``mdd_sync`` (two plain flops, ``meta_q`` and ``sync_q``).
+
+``NUM_FIELDS`` is 8. Each descriptor table word holds four 32-bit
+descriptors, so the two tables deliver eight descriptors in one read. A ninth
+field would need a second read of a single-port table in every window cycle
+and halve the window rate, so the count stays within 6 to 8. If trial
+synthesis at 8 is far from 50,000 cells, the planned size is corrected and
+the count is kept.
+
+Data flow
+---------
+
+Each lane's PCS words are registered on the lane clock and written into the
+lane's elastic buffer. The core side reads a word once the synchronized
+write pointer shows it, and the header stage decodes the blocks, finds the
+frame, checks the headers against the filters and sends the UDP or TCP payload
+as 64-bit beats whose first beat starts with the sequence number. The FCS is
+checked at the end of the frame, and the end beat carries the status.
+
+The merge unit takes the three header streams. A live packet is passed
+cut-through, parked in the gap buffer or dropped, as the merge rules below
+decide. Replay packets are always staged whole. Passed packets leave the
+merge on the seg bus, in order of sequence number, as 256-bit beats.
+
+The message unit walks each payload. It reads the template directory once for
+each message and the two descriptor tables once for each block, and loads the
+32 bytes from the block's first byte into the window registers together with
+the eight descriptors. Each extractor takes one field from its copy of the
+window in two cycles, and the record stage merges the eight placed fields,
+adds ``tuser`` and holds the record in its buffer until the stream takes it.
+
+Buses between units
+-------------------
+
+The header stage sends to the merge on one bus for each lane. A beat moves
+when ``hdr_valid`` and ``hdr_ready`` are both high. Every packet is one or
+more data beats, the first with ``hdr_sop``, followed by exactly one end beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - signal
+     - width
+     - meaning
+   * - ``hdr_valid``
+     - 1
+     - a beat
+   * - ``hdr_ready``
+     - 1
+     - from the merge
+   * - ``hdr_sop``
+     - 1
+     - first data beat of a packet
+   * - ``hdr_end``
+     - 1
+     - end beat, which carries no data, only the status. It follows the last
+       data beat once the FCS is checked.
+   * - ``hdr_data``
+     - 64
+     - payload bytes. Bytes 0 to 3 of the first data beat are the sequence
+       number (little-endian).
+   * - ``hdr_bytes``
+     - 4
+     - valid bytes of a data beat, 1 to 8 from byte 0, and 8 on every data
+       beat but the last
+   * - ``hdr_status``
+     - 3
+     - status on the end beat
+
+The lane front end gives ``lane_rst``, the lane's core-side reset, to its
+header stage and to the merge, so that the merge can end the lane's packet.
+
+The merge sends to the message unit on the seg bus, with the same handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 72
+
+   * - signal
+     - width
+     - meaning
+   * - ``seg_valid``, ``seg_ready``
+     - 1
+     - handshake
+   * - ``seg_data``
+     - 256
+     - payload bytes, byte 0 first
+   * - ``seg_bytes``
+     - 6
+     - valid bytes of a data beat, 1 to 32 from byte 0. It is a multiple of
+       8 on every data beat but the packet's last, and 0 on the end beat.
+   * - ``seg_sop``
+     - 1
+     - first data beat, with which the sideband below is valid
+   * - ``seg_end``
+     - 1
+     - end beat (no data) with the final ``seg_status``
+   * - ``seg_seq``
+     - 32
+     - packet sequence number
+   * - ``seg_source``
+     - 2
+     - 0 lane A, 1 lane B, 2 replay
+   * - ``seg_whole``
+     - 1
+     - the packet's end and status were known before its first beat left the
+       merge (drained whole from the gap buffer or the replay staging).
+       ``seg_length`` and ``seg_status`` are then valid at ``seg_sop``.
+   * - ``seg_length``
+     - 11
+     - payload bytes (whole packets only)
+   * - ``seg_status``
+     - 3
+     - status on the end beat, and at ``seg_sop`` too for a whole packet
+   * - ``seg_gap_skipped``
+     - 1
+     - first packet passed after a gap was abandoned
+   * - ``seg_drained``
+     - 1
+     - the packet came from the gap buffer or the replay staging
+
+The message unit feeds the extractors with ``field_window`` and
+``field_desc`` and passes ``rec_valid`` and ``rec_info`` in the same cycle.
+The record stage delays ``rec_info`` by the extractors' two cycles and
+returns one credit for each record that leaves its buffer. The buffer depth
+``RECORD_CREDITS`` is declared once in ``mdd_pkg``.
+
+Pipeline and latency
+--------------------
+
+A window of an in-order packet passed cut-through reaches the output
+register at most 15 core cycles after the elastic-buffer read of the word
+that completes the window's bytes. Cycle 0 below is the core edge at which
+that word is loaded into the lane's read register. The budget of each unit is
+an upper bound, and a unit may use fewer cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - edge
+     - unit
+     - work registered at that edge
+   * - 0
+     - lane front end
+     - word and sync header into the read register
+   * - 1 to 4
+     - front end (4)
+     - header stage: block decode and framing, header fields and filter
+       compare, payload realignment by the header length, output register of
+       the hdr bus
+   * - 5 to 6
+     - merge (2)
+     - lane select and the rule decision at a packet start (32-bit serial
+       compare and select, one cycle, not pipelined), seg output register
+   * - 7 to 10
+     - message unit (4)
+     - input capture, message and group header fields with the block-start
+       chain (offset plus block length, window-end compare, select in one
+       cycle), directory and descriptor reads, window realignment into the
+       window copies
+   * - 11 to 12
+     - extractors (2)
+     - select and normalize with the null compare, then placement into the
+       record bytes
+   * - 13 to 15
+     - record stage (3)
+     - field merge by priority and ``tuser``, buffer bypass, output register
+
+The front end takes at most 4 cycles, the merge at most 2 and the message
+path at most 9. The directory read and the descriptor read lie on the path
+when the word that completes a window also carries its message's template
+ID, so the message unit must start the directory read in the cycle after the
+template ID is captured. Both SRAMs give read data one cycle after the
+address edge.
+
+For a window that reaches past the payload end, the message unit learns the
+end only from the end beat, which the header stage sends after it has checked
+the FCS. For such a window the count starts at the read of the block that
+ends the frame.
+
+Throughput and SRAM bandwidth
+-----------------------------
+
+Each header stage and the merge move one word a cycle for each stream. The
+message unit, the extractors and the record stage take one window a cycle. A
+live lane delivers at most 0.358 words a core cycle (402.83 MHz against
+1,125 MHz), and the replay lane at most 0.143.
+
+Every macro is single-ported, so each port is budgeted as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - port
+     - budget
+   * - gap buffer, four 256x64 banks at one address (one 256-bit line)
+     - Parked words are collected into lines and written four banks at a
+       time, so parking takes at most 0.358 / 4 = 0.09 of the cycles, under
+       0.1. The drain reads one line in each remaining cycle, 32 bytes a
+       cycle, which is faster than the message unit takes a block-dense
+       payload. A drain that follows the writer through a packet still
+       arriving stays one line behind it.
+   * - replay staging, one 256x64
+     - Writes come at 0.143 words a cycle and take priority through a write
+       buffer of a few words, so a staged packet is read at no less than
+       0.857 words a cycle and no replay word is lost.
+   * - descriptor tables, two 256x128
+     - One read for each window cycle, both tables at one address. A ring
+       access steals one cycle and stalls the message unit for it.
+   * - template directory, 64x28
+     - One read at each message start, at most one a cycle. A ring access
+       steals one cycle in the same way.
+
+A ring access takes four 10 ns ring cycles for its frame alone and each node
+has at most one access open, so table accesses steal far less than one cycle
+in 45. The workload run that measures ``window_rate`` makes no table access
+during the drain that it measures, because a stolen cycle would show in the
+figure.
+
+The gap buffer holds 8 KB (256 lines), which is five packets of 1,472 payload
+bytes (46 lines each). The replay staging holds 2 KB, one maximum-size replay
+packet of 1,460 bytes and part of the next.
+
+Merge rules
+-----------
+
+The merge keeps ``next_seq`` (the lowest sequence number not yet passed) and
+whether it is set, the packet being passed and its number ``pass_seq``, the
+park queue with its head and ``park_next``, a standby slot, the second-hole
+flag and the replay staging queue.
+
+Sequence numbers are compared in serial-number arithmetic. ``s`` is behind
+``x`` when (s - x) mod 2^32 is 2^31 or more, and ahead of it when
+(s - x) mod 2^32 is from 1 to 2^31 - 1. The floor is ``pass_seq`` while a
+packet is being passed and ``next_seq`` otherwise. A packet is being passed
+from the cycle its first beat is chosen until its end beat leaves the merge,
+whether it comes from a lane, the gap buffer, the standby or the staging.
+
+After a core reset, and after a resynchronize command, ``next_seq`` is unset.
+The first packet start from A or B then sets ``next_seq`` to its number and
+is passed as under rule 2. Replay packets never set it, and staged heads wait
+while it is unset.
+
+A packet start from A or B with sequence number ``s`` is handled by the first
+rule that applies.
+
+1. ``s`` is behind the floor. The packet is a duplicate and is dropped and
+   counted.
+2. ``s`` equals ``next_seq`` and nothing is being passed. The packet is
+   passed cut-through and ``next_seq`` becomes s + 1 at once, whether or not
+   packets are parked. If it ends bad, its status says so and ``next_seq``
+   returns to ``s``. If it was the packet that set ``next_seq`` and it ends
+   bad, ``next_seq`` returns to unset and the park queue and the standby are
+   emptied.
+3. ``s`` equals ``pass_seq`` (the other feed's copy of the packet being
+   passed). It is written to the standby slot when the park writer is free
+   and dropped otherwise. The standby is discarded when the passed copy ends
+   good. When the passed copy ends bad, ``next_seq`` returns to ``s`` and the
+   standby is drained in its place.
+4. Any other ``s`` is ahead of the floor. This includes ``s`` equal to
+   ``next_seq`` while a packet is being passed. The packet is parked if
+   parking has not stopped and either the park queue is empty or ``s`` equals
+   ``park_next``, and ``park_next`` becomes s + 1 once it ends good. A packet
+   from the park head up to ``park_next`` - 1 is dropped as already parked. A
+   packet ahead of ``park_next`` is dropped, and if it ends good a second hole
+   is recorded and parking stops until the queue has drained. A packet ahead
+   of the floor but behind the park head is dropped and records no second
+   hole.
+
+The park writer serves one packet at a time. A start that would be parked or
+kept as standby while the writer is busy is dropped and counted. A parked
+packet that ends bad, does not fit in the gap buffer, or whose lane is reset
+is removed, and ``park_next`` returns to its number.
+
+When ``next_seq`` equals the park head and nothing is being passed, the
+parked packets are drained in order, each as a passed packet that sets
+``next_seq`` to s + 1. The drain may follow the writer one line behind
+through a packet that is still arriving, and that packet's status then comes
+at its end as for cut-through (``seg_whole`` = 0). A park head behind the
+floor is discarded. A park head equal to ``pass_seq`` is held until the
+passed packet ends.
+
+The cutover back to the live feeds is rule 2 at the next packet start once
+the park queue is empty. Its 32-bit serial compare and select is done in one
+cycle and is not pipelined.
+
+Every replay packet is staged whole, and one that ends bad or does not fit is
+discarded in the staging. The staged head is passed, whole and good, when its
+number equals ``next_seq``, nothing is being passed and the park head is not
+``next_seq``. When the park head and the staged head both equal
+``next_seq``, the park drain goes first. A staged head behind the floor is
+discarded, and one equal to ``pass_seq`` is held until the passed packet
+ends. A staged head ahead of ``next_seq``, while nothing is being passed and
+the park head is not ``next_seq``, is discarded and counted, so the staging
+never blocks.
+
+The gap-abandon command acts only when a gap is open (park queue not empty,
+head ahead of ``next_seq``) and nothing is being passed. It sets
+``next_seq`` to the park head and is counted, and the first packet passed
+after it carries ``seg_gap_skipped``. Otherwise it does nothing.
+
+The resynchronize command ends any packet being passed as aborted (status 4),
+stops the park writer and discards its packet, empties the park queue, the
+standby, the staging and the second-hole flag, and leaves ``next_seq`` unset.
+Only packets that start after it can set ``next_seq``.
+
+A lane reset ends that lane's packet being passed as aborted, and
+``next_seq`` returns to its number as for any bad end. The lane's packet
+being parked, kept as standby or staged is discarded.
+
+The Murphi models in ``model/`` check these rules. Their README lists what
+the models leave out and the counterexamples that became tests.
+
+Tolerated output stall
+----------------------
+
+When ``m_axis_tready`` is low, the record buffer fills, the message unit stops
+issuing windows when its credits run out, its input buffer fills and the seg
+bus stops. The merge then stops taking beats of the packet being passed, and
+the header stage and elastic buffer of that packet's lane fill. The other
+live lane is not held, because its copies are dropped as duplicates or
+written to the gap buffer, and neither waits for the output.
+
+At full line rate a lane writes 0.358 words a core cycle, so the eight
+entries of the elastic buffer last 8 / 0.358 = 22.3 cycles. A stall of
+32 cycles brings 32 x 0.358 = 11.5 words, so the header stage, the merge and
+the message unit must together hold at least four more words (32 bytes) of
+the stalled packet beyond the elastic buffer. The plan puts two words in the
+header stage's realignment and output registers, one in the merge's output
+register and at least one in the message unit's input buffer after its
+credits have run out. With that, a stall of 32 core cycles loses no word.
+
+A longer stall can overflow the elastic buffer. The words lost are flagged,
+and the packet ends truncated (status 3). The silence timeout of the header
+stage counts only cycles in which the stage could take a word and the buffer
+offers none, so a stall never turns into a block error.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - clock
+     - frequency
+     - period
+     - contents
+   * - ``core_clk``
+     - 1,125 MHz
+     - 888.89 ps
+     - all logic not listed below, and the eight SRAM macros
+   * - ``rxa_clk``, ``rxb_clk``
+     - 402.83 MHz
+     - 2,482.44 ps
+     - the lane's input register, elastic-buffer entries and write side
+   * - ``rxr_clk``
+     - 161.13 MHz
+     - 6,206.17 ps
+     - the same for the replay lane
+   * - ``ring_clk``
+     - 100 MHz
+     - 10,000 ps
+     - the ring node and its side of the handshake
+
+The five clocks are asynchronous to each other. Setup uncertainty is 3% of
+each period (26.7, 74.5, 186.2 and 300 ps) and hold uncertainty is 8 ps.
+Cells and nets are derated by 5% early and late. Setup is timed at SS
+(0.63 V, 100 C) and hold also at FF. The macros have a typical view only and
+are derated by 10% either way, so their figures are estimates.
+
+There are two modes. In ``func`` the scan pins are held at 0. In ``shift``
+every clock runs at 100 MHz with 300 ps of setup uncertainty, and
+``scan_en`` and ``scan_mode`` are held at 1.
+
+Each crossing is one of three schemes, each bounded to 800 ps from register
+to register without a hold check: a Gray pointer or toggle through
+``mdd_sync``, a word held still while its pointer or toggle is pending (the
+elastic-buffer entries and the ring request and response fields), and a reset
+pin into its synchronizer.
+
+Each domain has its own active-low reset pin. ``mdd_reset_sync`` asserts the
+reset asynchronously into two asynchronous-reset flops (``async_q``) and
+passes it through two plain flops (``hold_q``), so the reset that reaches the
+logic is synchronous at both edges. In ``scan_mode`` its output is the raw
+pin. Only the ``async_q`` flops have a reset pin. Every other flop is plain,
+with a synchronous reset where it holds control state, so it can become an
+ASAP7 scan flop. Datapath registers are not reset.
+
+Each lane has a second synchronizer (``u_core_side_rst``) that brings its
+reset pin into the core domain. Its core-side reset is that output or the
+core reset. The lane's write side stays in reset until the core side has left
+reset (a level synchronized back into the lane clock), so both Gray pointers
+restart from zero together. What each reset does alone is specified in
+Mouhoun-MDD ports and registers, section Resets.
+
+Area and outline
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - item
+     - count
+     - area (um2)
+   * - scan flip-flops (SDFHx1, 0.365 um2)
+     - 13,000
+     - 4,740
+   * - other cells (0.083 um2 average)
+     - 37,000
+     - 3,070
+   * - cells with scan
+     - 50,000
+     - 7,800
+   * - fakeram_256x64, 16.72 x 42 um
+     - 5
+     - 3,511
+   * - fakeram_256x128, 16.72 x 84 um
+     - 2
+     - 2,809
+   * - fakeram7_64x28, 14.63 x 6 um
+     - 1
+     - 88
+   * - macros
+     - 8
+     - 6,408
+   * - core at 52% of cells and macros
+     -
+     - 27,300
+
+The macro area is 5 x 16.72 x 42 + 2 x 16.72 x 84 + 14.63 x 6 = 6,408 um2, and
+the core is (7,800 + 6,408) / 0.52 = 27,300 um2. The flip-flop count comes
+mainly from the three lane front ends (about 1,900), the window register and
+its copies, the extractor pipeline (about 3,000 for eight fields) and the
+record buffer. Trial synthesis checks it, and the run's record in ``runs/``
+gives the measured count.
+
+A core of 27,300 um2 at 1.25:1 is 147.8 um by 184.8 um, near 147 by 184 um,
+and the long edges face west and east, so the west edge has room for the wide
+interfaces. The die adds a margin of 2.16 um on each side, a whole number of
+rows, sites and M4 and M5 tracks, so that the grid stays aligned. Cells are
+RVT, and SLVT is used only where timing needs it, for at most 32% of the
+cells.
+
+Floorplan
+---------
+
+Data enters at the north-west, goes east to the merge and the gap buffer,
+turns south through the message unit to the extractors, and leaves at the
+south-west. Coordinates below are from the south-west corner of the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - region
+     - extent (um)
+     - holds
+   * - west edge, north
+     - x 0 to 38, y 109 to 185
+     - lane front ends and header stages, each beside its own pins, with
+       the elastic buffers and synchronizers in tight clusters
+   * - north edge, east of the lanes
+     - x 38 to 148, y 142 to 185
+     - gap-buffer banks 0 to 3 and the replay staging SRAM in one row, pins
+       facing west, with a routing channel of 6.48 um between macros
+   * - centre, north
+     - x 38 to 148, y 112 to 142
+     - merge unit, below the SRAM row
+   * - centre
+     - x 38 to 108, y 86 to 112
+     - message unit and the window register
+   * - south-east corner
+     - x 108 to 148, y 0 to 93
+     - the two descriptor tables side by side with a channel of 6.48 um,
+       and the directory above the western one, pins facing west toward the
+       extractors
+   * - south centre
+     - x 38 to 108, y 0 to 86
+     - extractors around the replicated window copies
+   * - west edge, south
+     - x 0 to 38, y 0 to 109
+     - record stage and output registers beside the ``m_axis`` pins
+   * - east edge, middle
+     - x 108 to 148, y 93 to 112
+     - ring node, registers and the ``core_clk`` entry
+
+The north row is five macros of 16.72 um with four channels, 109.5 um wide,
+and 42 um deep. The corner block is two macros of 16.72 um with one channel,
+39.9 um wide, 84 um tall, with the directory 6 um tall above it. Macros are
+placed unrotated (R0), which puts their pins on the west side, at positions
+on a 2.16 um grid. Every macro keeps a halo of 1.08 um free of cells.
+
+Cells fill the remaining 18,000 um2 at about 43%. A strip of 6.48 um along the
+west edge takes cells up to 40% density, so that the registers at the pins
+find room and no other logic settles there. The window register is replicated,
+one copy for each pair of extractors, and the copies are kept through
+synthesis. The group-chain loop in the message unit and the cutover loop in
+the merge are placed compactly.
+
+The west edge holds 514 pins in the neighbors' port order: 207 lane pins from
+the north (about 75 um), then 307 output-stream pins (about 110 um), at a
+pitch of about 0.36 um, which is 7.5 M4 tracks, on M4 and M6 by turns. The
+east edge holds ``core_clk`` and ``core_rst_n`` at the middle, the ring pins
+and the scan pins. Signals route on M1 to M7.
+
+Clock plan
+----------
+
+There are five trees, one for each clock. Each has an insertion delay of at
+most 350 ps and a skew of at most 80 ps.
+
+The core tree enters at the middle of the east edge. Its trunk runs west on
+M5 and M6 to the centre of the sinks, and the tree builder balances the
+branches from there. The SRAM clock pins are sinks of the register tree,
+balanced with the flops, so that the read-data paths see no extra skew. Clock
+gates are nodes of the tree.
+
+The lane trees are short and local. Each drives only its lane's input
+register, elastic-buffer entries, write pointer and synchronizers (about 620
+flops in a cluster of some 35 by 25 um) from the clock pin beside the lane's
+data pins. A short lane tree keeps the Gray pointer bits close together. It
+also eases hold at the input registers, where data may arrive 60 ps after the
+clock pin on A and B and 0 ps after it on replay, so the router adds hold
+delay on the input nets where the tree's insertion exceeds that.
+
+The ring tree serves the ring node at the east edge, about 250 flops.
+
+Each Gray pointer bus stays inside its lane's cluster. Every bit arrives in
+under 800 ps and within 100 ps of the other bits of its bus.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails along the rows, straps on M5 and M6 over the
+whole core, straps up to M7, and top straps on M8 and M9 where the supply
+pins lie. The macros' power pins are M4 stripes, reached from the M5 straps
+over each macro.
+
+The static drop is limited to 2% of the supply on each rail, 14 mV at the
+typical 0.70 V at which power is computed. The macro powers are 4 mW for each
+256x128, 2.5 mW for each 256x64 and 1 mW for the 64x28, 21.5 mW together
+(31 mA). The cells are estimated at about 30 mW (43 mA), from 13,000 flops at
+about 2 uW each with the clock tree, and the logic at 10% activity. The
+sign-off power of the workload run replaces this estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - part of the grid
+     - share
+     - reason
+   * - M8 and M9 from the pins
+     - 3 mV
+     - wide top straps, short path
+   * - M5 to M7 straps
+     - 4 mV
+     - carry the macro rows' current
+   * - M1 to M4 and the rails
+     - 7 mV
+     - narrow rails dominate the resistance
+
+The worst drops are expected over the south-east corner (9 mW of macros
+beside the extractors) and under the north SRAM row (12.5 mW), so the strap
+pitch over these regions is set from the figures of the first layout.
+
+Scan
+----
+
+The flip-flops are swapped for scan flops after the floorplan and stitched by
+location after the first global placement into eight chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - chain
+     - clock
+     - estimated length
+   * - ``scan_in[0..3]``, ``scan_out[0..3]``
+     - ``core_clk``
+     - about 2,700 flops each
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - ``rxa_clk``
+     - about 620
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - ``rxb_clk``
+     - about 620
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - ``rxr_clk``
+     - about 620
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``ring_clk``
+     - about 250
+
+No chain crosses a clock domain, and no chain ends on a synchronizer's first
+stage. The ``async_q`` flops of the reset synchronizers stay out of the
+chains. In shift mode the reset synchronizers pass the raw pins, and
+``scan_en`` gets its own buffer tree. A shift simulation flushes every chain.
+
+Port drivers, loads and budgets
+-------------------------------
+
+The PCS and the strategy engine abut the west edge and the ring neighbors the
+east edge. Each drives and receives through its own port buffers, so every
+input, clocks included, is driven by an RVT BUFx4, and every output sees 3 fF
+(a buffer input of about 0.6 fF and some 12 um of M4 at 0.19 fF/um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - ports
+     - budget outside
+     - inside the block
+   * - ``rx?_valid``, ``rx?_header``, ``rx?_data`` on A and B
+     - input 1,240 ps, 60 ps min, from the clock pin
+     - 2,482 - 74.5 - 1,240 = 1,168 ps to the input register, plus the lane
+       tree's insertion
+   * - ``rxr_*``
+     - input 3,100 ps, 0 ps min, from the clock pin
+     - 2,920 ps
+   * - ``m_axis_tdata``, ``tuser``, ``tvalid``, ``tlast``
+     - output 400 ps, against the mean core clock arrival
+     - 888.9 - 26.7 - 400 = 462 ps from the output register's clock to the
+       pin, skew included
+   * - ``m_axis_tready``
+     - input 400 ps, against the mean core clock arrival
+     - 462 ps to the enables of the output register and the record buffer
+       (about 320 loads)
+   * - ``ring_in_*``, ``ring_out_*``
+     - 4 ns each way
+     - 5.7 ns
