@@ -1,0 +1,22 @@
+set_units -time ps -capacitance fF
+
+# clocks, every tree at 100 MHz, all asynchronous to each other
+foreach clock {core_clk rxa_clk rxb_clk rxr_clk ring_clk} {
+    create_clock -name $clock -period 10000 [get_ports $clock]
+}
+set_clock_uncertainty -setup 300 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# scan shift, with the reset synchronizers bypassed by the raw reset pins
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+source [file join [file dirname [info script]] mdd_common.sdc]
+
+# scan ports, one chain a bit
+foreach {bit clock} {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 rxa_clk 5 rxb_clk 6 rxr_clk 7 ring_clk} {
+    set_input_delay -clock $clock -max 2000 [get_ports scan_in[$bit]]
+    set_input_delay -clock $clock -min 0 [get_ports scan_in[$bit]]
+    set_output_delay -clock $clock -max 2000 [get_ports scan_out[$bit]]
+    set_output_delay -clock $clock -min 0 [get_ports scan_out[$bit]]
+}
