@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it and recomputing its budgets. Findings R1
 to R10 come from that review and S1 to S6 from a second reading of the plan.
-Every finding held for the plan as it stood, and the specification now
-carries each fix. Test names are runs of the testbench. The area, outline,
+M1 to M3 are counterexamples of the merge models, and T1 to T3 are faults
+that came to light with the RTL. Every finding held
+for the plan as it stood, and the specification now carries each fix. Test names are runs of the testbench. The area, outline,
 macro placement, pin count, lane and parking rates, SRAM read timing, port
 budgets, clock insertion and latency were recomputed and found consistent.
 
@@ -102,7 +103,8 @@ budgets, clock insertion and latency were recomputed and found consistent.
      - medium
      - None within the requirements, which fix four descriptors a word.
        ``NUM_FIELDS`` is held to 6 to 8, and the planned size is corrected if
-       the design at 8 is far from 50,000 cells.
+       the design at 8 is far from 50,000 cells. The trial gave 83,863
+       cells, and the planned size was corrected.
      - trial synthesis at ``NUM_FIELDS`` = 8, recorded in ``runs/``
    * - S1
      - A lane goes silent in mid-packet while its packet is passed, and the
@@ -148,3 +150,56 @@ budgets, clock insertion and latency were recomputed and found consistent.
        directory write is answered only after every message that read the
        old word has made its last descriptor read.
      - schema
+   * - M1
+     - Both feeds lose 102 and B's 103 is parked. After a gap abandon, A's
+       103 is passed live with the gap-skipped flag and ends with an FCS
+       error. The parked 103 is then drained good without the flag, so the
+       output shows 103 after 101 with no sign of the skip.
+     - high
+     - The gap-skipped flag stays pending until a passed packet ends good,
+       and every packet passed meanwhile carries it.
+     - corners
+   * - M2
+     - With ``next_seq`` at 100 and nothing parked, a packet whose sequence
+       field is corrupted to 100,005 is parked as the run head. The host
+       abandons the gap, the packet then ends with an FCS error and is
+       removed, and ``next_seq`` is left at a number that no feed sends.
+     - high
+     - A gap abandon acts only when the park head has ended good, and
+       otherwise does nothing.
+     - corners
+   * - M3
+     - B leads A. B's 103 is parked as the run while A's 102 is passed, and
+       A's 103 is then passed under rule 2, so the run holds only a copy.
+       Both feeds lose 104 and 105, and B's 106, above ``park_next``,
+       records a second hole. Packets 106 to 109 are lost though only 104 and
+       105 were missing.
+     - high
+     - When a start would be parked while ``park_next`` equals
+       ``next_seq``, the run is ended, its entries become standby copies,
+       and the packet starts a new run.
+     - corners
+   * - T1
+     - A short core reset releases a lane's read side before its write side
+       has been reset, and the read side restarts against the synchronized
+       write pointer from before the reset.
+     - high
+     - The core-side lane reset is held until the write side has been seen
+       in reset and the synchronized write pointer reads zero.
+     - resets
+   * - T2
+     - The payload length reached the message unit only with whole packets.
+       In a cut-through packet it learned the payload end from the end beat,
+       after records of a message running past that end had left.
+     - medium
+     - The header stage gives the payload length with the first payload
+       beat, and the merge passes it with every packet start.
+     - skew
+   * - T3
+     - The latency bound was counted from the block holding a window's last
+       byte. The header stage sends only whole realigned payload words, so
+       such a window waits for the next block and misses the bound.
+     - medium
+     - Latency is counted from the block that completes the payload word
+       holding the window's last byte.
+     - badcopy, schema

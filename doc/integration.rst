@@ -45,7 +45,8 @@ Pin order
 The pins follow the committed file ``flow/pin_order.txt``. The west edge holds
 514 pins from the north in the neighbors' port order, lanes A, B and replay
 first and then the output stream, as transcribed in Mouhoun-MDD ports and
-registers, section Pin order. The pitch is about 0.36 um on M4. The east
+registers, section Pin order. The pitch is about 0.43 um, on M4 and M6 by
+turns. The east
 edge holds ``core_clk`` and ``core_rst_n`` at the middle, the ring ports and
 the scan ports. Both neighbors drive the block through an RVT BUFx4 and load
 each output with about 3 fF, and the block's port timing assumes this.
@@ -139,5 +140,5 @@ top straps. Its own grid is allowed a static drop of 2% of the supply on each
 rail from those pins to the cells, 14 mV at 0.70 V. The drop of the chip grid
 up to the block's pins adds to this and must be budgeted at the chip level
 within the chip's own limit. The macros take 21.5 mW. The cells are estimated
-at about 30 mW, and the block's power is to be measured in the first layout
+at about 48 mW, and the block's power is to be measured in the first layout
 on the workload run.

@@ -184,19 +184,29 @@ bits [7:0]. For a control block, byte 0 is the block type.
      - idle, between frames
 
 A frame runs from the destination MAC address to the FCS, the CRC-32 of
-IEEE 802.3 over all the bytes before it. Inside a frame, an invalid sync
-header, a control block other than a terminate, or a terminate carrying
-error characters ends the frame with status 2 (block error).
+IEEE 802.3 over all the bytes before it. The preamble and SFD bytes are not
+checked. Inside a frame, an invalid sync header, a control block other than a
+start or a terminate, or a terminate carrying an error character ends the
+frame with status 2 (block error). An error character is the 7-bit control
+code 0x1E. In a terminate block only the control characters after its data
+bytes are checked. A start block inside an open frame ends that frame with
+status 2 and starts the new frame.
+
+A block that the elastic buffer flags as following lost words ends an open
+frame at once with status 3 (truncated). The flagged block is discarded
+unless it is a start block, which starts a new frame.
 
 Frames and filters
 ------------------
 
 The header stage of each lane takes Ethernet II with at most one 802.1Q tag
 (EtherType 0x8100, four bytes, then the real EtherType), which must carry
-IPv4 (0x0800). The IPv4 header must have version 4, an IHL of 5 or more
-(options are skipped), MF = 0 and a fragment offset of 0, and protocol 17
-(UDP) on lanes A and B or 6 (TCP) on the replay lane. The UDP header is 8
-bytes. The TCP header is its data offset times 4 bytes, at least 20.
+IPv4 (0x0800). Any other tag, a second 0x8100 tag included, is taken as a
+frame that is not IPv4. The IPv4 header must have version 4, an IHL of 5 or
+more (options are skipped), MF = 0 and a fragment offset of 0, and protocol
+17 (UDP) on lanes A and B or 6 (TCP) on the replay lane. DF is ignored. The
+UDP header is 8 bytes. The TCP header is its data offset times 4 bytes, and a
+data offset below 5 is filtered.
 
 The payload length is the IPv4 total length less the IPv4 and UDP or TCP
 headers, so Ethernet padding is dropped. The IPv4 header checksum, the UDP
@@ -208,14 +218,15 @@ IPv4 address with its first byte on the wire in bits [31:24], and a port
 register holds the port number in bits [15:0]. A frame is filtered when an
 enabled filter does not match, when it is not IPv4 with UDP (or TCP on
 replay) as above, when it is a fragment, or when its payload is shorter than
-4 bytes. A filtered frame never reaches the merge and is counted in
+4 bytes. A filtered frame never reaches the merge and is counted once in
 CNT_FILTERED. The fields that decide this all precede the payload, so no part
 of a filtered frame is passed.
 
 A frame that ends before its first payload word is sent to the merge gives
-nothing and is counted nowhere. Every other frame reaches the merge as a
-packet whose sequence number is payload bytes 0 to 3, and ends with one of
-these statuses.
+nothing, not even an end status. It is counted in CNT_FILTERED if it failed a
+check before it ended and is counted nowhere otherwise. Every other frame
+reaches the merge as a packet whose sequence number is payload bytes 0 to 3,
+and ends with one of these statuses.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +237,7 @@ these statuses.
      - cause
    * - 0
      - good
-     - the FCS is correct and the frame holds the whole IPv4 total length
+     - the FCS is correct and the frame holds the payload and the FCS
    * - 1
      - FCS error
      - the FCS is wrong
@@ -236,23 +247,33 @@ these statuses.
        character, or the silence timeout
    * - 3
      - truncated
-     - an elastic-buffer overflow inside the frame, or the frame ended
-       before the IPv4 total length
+     - an elastic-buffer overflow inside the frame, or a frame too short for
+       the payload end (from the IPv4 total length) and the four FCS bytes
+       after it. Also a packet drained behind the park writer that turned
+       out not to fit in the gap buffer.
    * - 4
      - aborted
      - a lane reset or a resynchronize command while the packet was being
        passed or parked
 
-Statuses 5 to 7 are not used. The silence timeout ends an open frame after 64
-core cycles in which the header stage could take a word and its elastic
-buffer offered none. A stalled output therefore never causes it.
+Statuses 5 to 7 are not used. When a frame meets several faults, its status
+is that of the first in this order: lost words (3), a block error (2), a
+terminate with an error character (2), a frame too short (3) and a wrong
+FCS (1).
+
+The silence timeout ends an open frame at the 64th core cycle in which the
+header stage could take a word and its elastic buffer offered none. Cycles in
+which the merge holds the header stage do not count, so a stalled output
+never causes it.
 
 An elastic-buffer overflow loses words. Each run of lost words is counted
-once in CNT_OVERFLOW, whether or not a frame was open.
+once in CNT_OVERFLOW, however many words it lost and whether or not a frame
+was open.
 
 The longest payload taken is 1,472 bytes on A and B and 1,460 bytes on
 replay. Longer payloads are outside the range of the design, and their
-outcome is not specified.
+outcome is not specified. The gap buffer and the replay staging take packets
+of at most 2,047 payload bytes.
 
 SBE payload
 -----------
@@ -295,20 +316,25 @@ to the payload end.
 G comes from the template directory. Anything after the groups up to the
 message size is skipped, and the next message starts at the message start
 plus the message size. Group headers and entries are located from the fields
-above and are not checked against the message size. The outcome for a message
-whose groups run past its own size is not specified.
+above.
 
 A message whose size is below 10, or that runs past the payload end, ends the
-parsing of its packet. The packet gives no more records, and its status is
-not changed. The same holds when fewer than 10 bytes are left after the last
-message. A message whose template ID is 64 or more, or whose template is not
-valid, gives no record, is skipped by its message size, and is counted in
-CNT_UNKNOWN_TEMPLATE.
+parsing of its packet. That message gives no record, nor does anything after
+it in the packet, and the packet status is not changed. This holds in every
+packet, live or drained. The same holds when fewer than 10 bytes are left
+after the last message. A message whose template ID is 64 or more, or whose
+template is not valid, gives no record, is skipped by its message size, and
+is counted in CNT_UNKNOWN_TEMPLATE. Messages after the parsing has ended are
+not counted.
 
 Each block (the root block or one group entry) gives one window, the 32
 payload bytes from the block's first byte. Window bytes past the payload end
 read 0. Bytes past the block's own length are the payload bytes that follow
-and are not masked.
+and are not masked. The root block always gives a window. A group entry that
+starts past the end of its message, or past the payload end, gives no window,
+and the message gives no more windows. An entry that starts exactly at the
+payload end gives a window of zeros. Sizes, lengths and offsets of 2,048 or
+more are taken as past the payload end.
 
 Packet selection
 ----------------
@@ -323,7 +349,7 @@ the following.
   arithmetic (modulo 2^32), through the wrap from 0xFFFFFFFF to 0.
 * After a core reset or a resynchronize command, the first packet from A or
   B sets the expected number. If that packet ends bad, the expected number is
-  unset again.
+  unset again. Replay packets wait while it is unset.
 * A live packet with the expected number is passed cut-through, with its
   records leaving before its end and its status on a status-only record.
 * A copy from the other feed is kept until the passed copy's status is known,
@@ -337,8 +363,24 @@ the following.
 * A gap is open while the park queue is not empty and its head is ahead of
   NEXT_SEQ. The missing numbers are NEXT_SEQ to PARK_HEAD - 1. Host software
   requests replay outside this block, or abandons the gap with the COMMAND
-  register, after which the first packet passed carries the gap-skipped bit.
+  register. The abandon acts only once the park head has ended good, and
+  otherwise does nothing, so software may have to issue it again. After it,
+  every packet passed carries the gap-skipped bit up to and including the
+  first that ends good.
 * Every packet that the merge passes gives exactly one ``tlast`` beat.
+
+Two limits of the merge may surprise a user.
+
+* The gap buffer has one writer. When the feeds are close together, the
+  leading feed's copy of a packet to be parked is dropped while the writer is
+  still busy with the previous one. The number can then be missing from the
+  park queue, and the next good packet ahead of it records a second hole,
+  which stops parking until the queue has drained. More numbers are then
+  lost than the feeds missed.
+* The replay staging holds 2 KB. When ``m_axis_tready`` is high only a
+  quarter of the time, back-to-back replay segments of 1,448 bytes overflow
+  it, and the segments that do not fit are discarded and counted in
+  CNT_REPLAY_DISCARD.
 
 Output stream
 -------------
@@ -368,8 +410,8 @@ the port unchanged until it moves. Each beat is one record.
    * - [27]
      - status-only record
    * - [28]
-     - gap skipped, on every beat of the first packet passed after a gap
-       abandon
+     - gap skipped, on every beat of each packet passed after a gap abandon
+       up to and including the first that ends good
    * - [30:29]
      - source, 0 A, 1 B, 2 replay
    * - [31]
@@ -392,21 +434,42 @@ The records of a packet are in payload order, the root block of each message
 before its group entries, groups in order and entries in order.
 
 The output sends one window record a core cycle while ``m_axis_tready`` is
-high.
+high, for blocks up to about 16 bytes. For larger blocks the drained input of
+32 bytes a cycle is the limit. An empty group costs one cycle, and so does a
+group that follows a block longer than about 29 bytes.
+
+The header stage sends the payload realigned, in whole 8-byte words, so a
+payload word is complete only when the lane block after the one holding its
+last byte has arrived. Latency is therefore counted from the block that
+completes the payload word holding the window's last byte, and for a window
+that reaches past the payload end from the block that ends the frame.
 
 A window record of an in-order packet passed cut-through is in the output
-register at most 15 core cycles after the elastic-buffer read of the word
-that completes the window's bytes. At the ports this is at most one lane
-cycle and 19 core cycles from the lane-clock edge that registers the block
-completing the window to the core edge at which the record is on
-``m_axis_tdata`` with ``m_axis_tvalid`` high. The crossing takes the lane
-cycle (the block moves from the input register into the buffer with the new
-write pointer) and up to four core cycles (the first synchronizer stage,
-which can sample the pointer one edge late, the second stage, and the read).
-On A and B this is at most 19.4 ns. A window that reaches past the payload
-end can only be completed at the end of the frame, so its count starts at
-the block that ends the frame. Replay packets are passed only after they are
-staged whole, and no latency is specified for them.
+register at most 15 core cycles after the elastic-buffer read of that block.
+At the ports this is at most one lane cycle and 19 core cycles, from the
+lane-clock edge that delivers the block to the core edge at which the record
+is on ``m_axis_tdata`` with ``m_axis_tvalid`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - step
+     - time
+   * - input register into the elastic buffer
+     - one lane cycle
+   * - write pointer through the synchronizer
+     - 2 core cycles
+   * - late sample by the first synchronizer stage
+     - 1 core cycle
+   * - elastic-buffer read
+     - 1 core cycle
+   * - read to output register
+     - 15 core cycles
+
+On A and B the bound is 2.482 + 19 x 0.889 = 19.37 ns. Replay packets are
+passed only after they are staged whole, and no latency is specified for
+them.
 
 ``m_axis_tready`` may be held low for 32 core cycles with A and B at full
 line rate and no word lost. A longer stall can overflow an elastic buffer,
@@ -433,7 +496,8 @@ The template directory has 64 words of 28 bits, one for each template ID.
 
 A separate template-valid bit for each template is cleared by a core reset.
 It is set by a directory write whose data bit 31 is 1 and cleared by one whose
-bit 31 is 0. Bit 31 is not stored in the SRAM.
+bit 31 is 0. Bit 31 is not stored in the SRAM. A directory read returns the
+valid bit in bit 31, zeros in bits 30:28 and the stored word in bits 27:0.
 
 Block b of a message (0 the root, 1 to 3 the groups in order) uses descriptor
 word (first + b) mod 256. The directory word is read once at the start of a
@@ -488,9 +552,9 @@ Register ring
 
 The ring carries 16-bit flits, one a cycle with ``ring_in_valid`` high. A
 frame is four consecutive valid flits. A new frame starts at the first valid
-flit after an invalid cycle or after the fourth flit of a frame. The ring
-carries only whole frames, and the outcome of a frame cut short is not
-specified.
+flit after an invalid cycle or after the fourth flit of a frame. A request
+for this node that is cut short is dropped without a response. Any other
+frame cut short is forwarded as received.
 
 .. list-table::
    :header-rows: 1
@@ -532,14 +596,18 @@ hole.
 
 The response to a consumed request has flit 0 with the response bit set, hop
 count 0, the request's write bit and tag and the status, flit 1 the address,
-and flits 2 and 3 the read data, or the write data for a write. The data
-flits of a read answered with status 1 or 2 have no meaning. The node sends a
-response when its input is idle and its forward buffer is empty. Frames that
-arrive while it sends wait in a forward buffer of four flits.
+and flits 2 and 3 the read data, or the write data for a write. A read
+answered with status 2 returns 0. The node sends a response in the cycle
+after an idle input cycle when its forward buffer is empty. Frames that
+arrive while it sends wait in the forward buffer, which never holds more than
+three flits.
 
-A node has at most one access open. A request that arrives while the
-previous one is open is answered at once with status 1, and the open access
-goes on. While the core is in reset the node still forwards frames, and it
+A node has at most one access open, from the request until the last flit of
+its response has been sent. A request that arrives meanwhile is answered at
+once with status 1, and the open access goes on. Status 1 is answered in
+place. The request frame is turned into its response as it passes and only
+flit 0 changes, so the data flits of a refused read carry what the request
+carried. While the core is in reset the node still forwards frames, and it
 answers its requests with status 1 without any access.
 
 Registers
@@ -605,7 +673,8 @@ Registers are 32 bits wide, at word addresses, on the core clock.
      - STATUS
      - RO
      - bit 0 ``next_seq`` set, 1 gap open, 2 second hole, 3 message unit
-       busy, bits 15:8 parked packets, 23:16 staged packets
+       busy (a packet held or a record outstanding), bits 15:8 parked
+       packets (standby copies included), 23:16 staged packets
    * - 0x0020
      - CNT_PASSED
      - RO
@@ -639,7 +708,8 @@ Registers are 32 bits wide, at word addresses, on the core clock.
    * - 0x0027
      - CNT_UNKNOWN_TEMPLATE
      - RO
-     - messages skipped for an unknown or invalid template
+     - messages skipped for an unknown or invalid template, counted at the
+       directory lookup
    * - 0x0028
      - CNT_RECORDS
      - RO
@@ -652,8 +722,8 @@ Registers are 32 bits wide, at word addresses, on the core clock.
      - DIRECTORY[t]
      - RW
      - t = 0 to 63. Writes store bits 27:0, and bit 31 sets or clears the
-       template-valid bit. Reads return the stored bits 27:0 and the valid
-       bit in bit 31.
+       template-valid bit. Reads return the stored bits 27:0, zeros in bits
+       30:28 and the valid bit in bit 31.
    * - 0x2000 + 4w + k
      - DESC0[w][k]
      - RW
@@ -665,19 +735,23 @@ Registers are 32 bits wide, at word addresses, on the core clock.
 
 Configuration registers reset to 0. Counters are 32 bits, wrap, are cleared
 by a core reset and cannot be written. Several pulses in one cycle (from
-different lanes) are all counted. Unused register bits read 0. A write to a
+different lanes) are all counted. Unused bits of a written register are
+dropped and read 0. A read of COMMAND returns 0 with status 0. A write to a
 read-only register and any access to an unmapped address are answered with
-status 2 and change nothing.
+status 2 and change nothing, and an unmapped read returns 0. A write response
+echoes the write data.
 
 A write to DESC0 or DESC1 with k from 0 to 2 goes into a staging register, one
 for each table, which holds the three descriptors but not the word address. A
 write with k = 3 writes the whole word, the three staged descriptors and its
 own data, at its own w in one cycle of the table's port. A read of any k reads
 the SRAM word. Software writes k = 0, 1, 2 and then 3 for one word. The
-staging registers reset to 0.
+staged descriptors are kept after the k = 3 write, so a word that repeats
+them needs only its k = 3 write. The staging registers reset to 0.
 
-Every ring access to a table takes one cycle of its port and stalls the
-message unit for that cycle.
+Every ring access to an SRAM takes one cycle of its port and stalls only the
+step of the message unit that uses that SRAM (the template lookup for the
+directory, the descriptor read for the tables).
 
 Concurrent requests
 -------------------
@@ -708,14 +782,15 @@ Concurrent requests
        standby or discarded, so the number is passed once if that copy ends
        good.
    * - packet starts from A and B in one cycle
-     - the order is free. The rules take them one after the other.
+     - the rules take A's start first and B's after it
    * - a ring access while the core is in reset
      - answered with status 1 and no access is made
    * - a second ring request while one is open
      - answered at once with status 1, and the open access goes on
    * - a request after a ring reset while the core still completes an access
        from before it
-     - answered with status 1
+     - answered with status 1 until the late acknowledge arrives, whose
+       response is dropped
    * - a core reset while a ring access is in the core
      - answered with status 1. A write may or may not have taken effect.
    * - resynchronize and abandon in one COMMAND write
@@ -759,19 +834,27 @@ pin directly.
        standby and the staging, the message unit, the record buffer, the
        counters, the configuration registers and the 64 template-valid bits.
        SRAM contents are kept, and a template is used again once its
-       directory word is written with bit 31 set. ``m_axis_tvalid`` is low
-       from the third edge after the pin falls, and ``m_axis_tready`` is
-       ignored. The ring node forwards frames and answers with status 1.
-     - ``m_axis_tready`` and ring requests at the 5th edge of ``core_clk``
-       after the pin rises. Each lane at the 12th edge of its clock after
+       directory word is written with bit 31 set. ``m_axis_tvalid`` is held
+       low from the second edge after the pin falls, and ``m_axis_tready``
+       is ignored. The ring node forwards frames and answers with status 1.
+       An access open in the core is answered with status 1.
+     - ``m_axis_tready`` at the 5th edge of ``core_clk`` after the pin
+       rises. A ring request whose first flit is at the 5th edge of
+       ``ring_clk`` after the pin rises, or later. Earlier requests may be
+       answered with status 1, because the node sees the core reset through
+       a synchronizer. Each lane as soon as the release reaches its clock
+       domain, no later than the 12th edge of its clock after
        ``core_rst_n`` rises.
    * - ring (``ring_rst_n``)
      - Clears the ring node, empties its forward buffer and drops a frame in
        progress. An access in flight is completed in the core and its
-       response is dropped. ``ring_out_valid`` is low while the node is in
-       reset.
+       response is dropped. The request toggle keeps its value through the
+       reset, so such an access stays open in the node until its late
+       acknowledge arrives. ``ring_out_valid`` is held low from the second
+       edge after the pin falls until the node leaves reset.
      - a frame whose first flit is at the 5th edge of ``ring_clk`` after the
-       pin rises
+       pin rises. A request is answered with status 1 while an access from
+       before the reset is still open.
 
 Pin order
 ---------

@@ -6,7 +6,7 @@ channel group of the feed-handler NIC. It takes the two live multicast feeds A
 and B and the TCP replay stream from the PCS, passes the first copy of each
 packet sequence number, fills gaps from the gap buffer and the replay stream,
 and sends one normalized 256-bit record for each message block on an
-AXI4-Stream. It is built flat in ASAP7 with about 50,000 cells and eight SRAM
+AXI4-Stream. It is built flat in ASAP7 with about 84,000 cells and eight SRAM
 macros, and its core runs at 1.125 GHz.
 
 The ports, the formats and the rules seen from outside are specified in
@@ -78,19 +78,22 @@ use ``mdd_sync`` (two plain flops, ``meta_q`` and ``sync_q``).
 ``NUM_FIELDS`` is 8. Each descriptor table word holds four 32-bit
 descriptors, so the two tables deliver eight descriptors in one read. A ninth
 field would need a second read of a single-port table in every window cycle
-and halve the window rate, so the count stays within 6 to 8. If trial
-synthesis at 8 is far from 50,000 cells, the planned size is corrected and
-the count is kept.
+and halve the window rate, so the count stays within 6 to 8. The trial
+synthesis at 8 came out far above the first estimate of 50,000 cells, so the
+planned size was corrected (section Area and outline) and the count was
+kept.
 
 Data flow
 ---------
 
 Each lane's PCS words are registered on the lane clock and written into the
 lane's elastic buffer. The core side reads a word once the synchronized
-write pointer shows it, and the header stage decodes the blocks, finds the
-frame, checks the headers against the filters and sends the UDP or TCP payload
-as 64-bit beats whose first beat starts with the sequence number. The FCS is
-checked at the end of the frame, and the end beat carries the status.
+write pointer shows it, through an 8:1 multiplexer selected by a one-hot copy
+of the read pointer. The header stage decodes the blocks, finds the frame,
+checks the headers against the filters and sends the UDP or TCP payload as
+64-bit beats whose first beat starts with the sequence number and carries the
+payload length. The FCS is checked at the end of the frame, and the end beat
+carries the status.
 
 The merge unit takes the three header streams. A live packet is passed
 cut-through, parked in the gap buffer or dropped, as the merge rules below
@@ -129,8 +132,8 @@ more data beats, the first with ``hdr_sop``, followed by exactly one end beat.
      - first data beat of a packet
    * - ``hdr_end``
      - 1
-     - end beat, which carries no data, only the status. It follows the last
-       data beat once the FCS is checked.
+     - end beat, which carries only the status and no defined data. It
+       follows the last data beat once the FCS is checked.
    * - ``hdr_data``
      - 64
      - payload bytes. Bytes 0 to 3 of the first data beat are the sequence
@@ -142,6 +145,9 @@ more data beats, the first with ``hdr_sop``, followed by exactly one end beat.
    * - ``hdr_status``
      - 3
      - status on the end beat
+   * - ``hdr_length``
+     - 11
+     - payload bytes, from the IPv4 total length, with the first data beat
 
 The lane front end gives ``lane_rst``, the lane's core-side reset, to its
 header stage and to the merge, so that the merge can end the lane's packet.
@@ -181,10 +187,10 @@ The merge sends to the message unit on the seg bus, with the same handshake.
      - 1
      - the packet's end and status were known before its first beat left the
        merge (drained whole from the gap buffer or the replay staging).
-       ``seg_length`` and ``seg_status`` are then valid at ``seg_sop``.
+       ``seg_status`` is then valid at ``seg_sop``.
    * - ``seg_length``
      - 11
-     - payload bytes (whole packets only)
+     - payload bytes, at every ``seg_sop``
    * - ``seg_status``
      - 3
      - status on the end beat, and at ``seg_sop`` too for a whole packet
@@ -194,6 +200,10 @@ The merge sends to the message unit on the seg bus, with the same handshake.
    * - ``seg_drained``
      - 1
      - the packet came from the gap buffer or the replay staging
+
+The message unit knows the payload end at the packet start from
+``seg_length``, so it drops a message that runs past the payload end before
+it gives any record, in live and drained packets alike.
 
 The message unit feeds the extractors with ``field_window`` and
 ``field_desc`` and passes ``rec_valid`` and ``rec_info`` in the same cycle.
@@ -205,55 +215,43 @@ Pipeline and latency
 --------------------
 
 A window of an in-order packet passed cut-through reaches the output
-register at most 15 core cycles after the elastic-buffer read of the word
-that completes the window's bytes. Cycle 0 below is the core edge at which
-that word is loaded into the lane's read register. The budget of each unit is
-an upper bound, and a unit may use fewer cycles.
+register at most 15 core cycles after the elastic-buffer read of the block
+that completes the payload word holding the window's last byte. The header
+stage realigns the payload and sends only whole words, so that block is in
+general the one after the block holding the window's last byte. Cycle 0 below is the core
+edge at which the block is loaded into the lane's read register.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 20 70
+   :widths: 18 20 62
 
-   * - edge
+   * - cycles
      - unit
-     - work registered at that edge
+     - work
    * - 0
      - lane front end
      - word and sync header into the read register
-   * - 1 to 4
-     - front end (4)
-     - header stage: block decode and framing, header fields and filter
-       compare, payload realignment by the header length, output register of
-       the hdr bus
-   * - 5 to 6
-     - merge (2)
+   * - 3 (4 for the last beat)
+     - header stage
+     - block decode and framing, header fields and filter compare, payload
+       realignment by the header length, output register of the hdr bus
+   * - 2 (3)
+     - merge
      - lane select and the rule decision at a packet start (32-bit serial
-       compare and select, one cycle, not pipelined), seg output register
-   * - 7 to 10
-     - message unit (4)
-     - input capture, message and group header fields with the block-start
-       chain (offset plus block length, window-end compare, select in one
-       cycle), directory and descriptor reads, window realignment into the
-       window copies
-   * - 11 to 12
-     - extractors (2)
-     - select and normalize with the null compare, then placement into the
-       record bytes
-   * - 13 to 15
-     - record stage (3)
-     - field merge by priority and ``tuser``, buffer bypass, output register
+       compare and select, one cycle, not pipelined), seg output register.
+       The third cycle is taken when a higher control event holds the cycle.
+   * - 7
+     - message path
+     - line buffer, message and group header fields with the block-start
+       chain, directory and descriptor reads, window into the window copies,
+       extractors, field merge and ``tuser``, output register. One more
+       cycle for each earlier window completed by the same seg beat.
 
-The front end takes at most 4 cycles, the merge at most 2 and the message
-path at most 9. The directory read and the descriptor read lie on the path
-when the word that completes a window also carries its message's template
-ID, so the message unit must start the directory read in the cycle after the
-template ID is captured. Both SRAMs give read data one cycle after the
-address edge.
-
-For a window that reaches past the payload end, the message unit learns the
-end only from the end beat, which the header stage sends after it has checked
-the FCS. For such a window the count starts at the read of the block that
-ends the frame.
+The end beat leaves the header stage 4 or 5 cycles after the terminate block is read. The directory
+read and the descriptor read lie on the path when the word that completes a
+window also carries its message's template ID. Both SRAMs give read data one
+cycle after the address edge. For a window that reaches past the payload end,
+the count starts at the read of the block that ends the frame.
 
 Throughput and SRAM bandwidth
 -----------------------------
@@ -262,6 +260,11 @@ Each header stage and the merge move one word a cycle for each stream. The
 message unit, the extractors and the record stage take one window a cycle. A
 live lane delivers at most 0.358 words a core cycle (402.83 MHz against
 1,125 MHz), and the replay lane at most 0.143.
+
+The message unit loses a cycle for an empty group, and one to reload its
+header pair when a group follows a block longer than about 29 bytes. It
+therefore gives one window a cycle for blocks up to about 16 bytes, and for
+larger blocks the drained input of 32 bytes a cycle is the limit.
 
 Every macro is single-ported, so each port is budgeted as below.
 
@@ -274,20 +277,23 @@ Every macro is single-ported, so each port is budgeted as below.
    * - gap buffer, four 256x64 banks at one address (one 256-bit line)
      - Parked words are collected into lines and written four banks at a
        time, so parking takes at most 0.358 / 4 = 0.09 of the cycles, under
-       0.1. The drain reads one line in each remaining cycle, 32 bytes a
-       cycle, which is faster than the message unit takes a block-dense
-       payload. A drain that follows the writer through a packet still
-       arriving stays one line behind it.
+       0.1. A line write takes the port and a drain read waits. The drain
+       reads one line in each remaining cycle, 32 bytes a cycle, which is
+       faster than the message unit takes a block-dense payload. A drain
+       that follows the writer through a packet still arriving stays one
+       line behind it.
    * - replay staging, one 256x64
-     - Writes come at 0.143 words a cycle and take priority through a write
-       buffer of a few words, so a staged packet is read at no less than
-       0.857 words a cycle and no replay word is lost.
+     - Writes come at 0.143 words a cycle and take the port through a write
+       buffer of a few words while a staged read waits, so a staged packet
+       is read at no less than 0.857 words a cycle and no replay word is
+       lost.
    * - descriptor tables, two 256x128
      - One read for each window cycle, both tables at one address. A ring
-       access steals one cycle and stalls the message unit for it.
+       access steals one cycle and stalls only the descriptor read (the
+       issue) for it.
    * - template directory, 64x28
      - One read at each message start, at most one a cycle. A ring access
-       steals one cycle in the same way.
+       steals one cycle and stalls only the template lookup.
 
 A ring access takes four 10 ns ring cycles for its frame alone and each node
 has at most one access open, so table accesses steal far less than one cycle
@@ -296,23 +302,65 @@ during the drain that it measures, because a stolen cycle would show in the
 figure.
 
 The gap buffer holds 8 KB (256 lines), which is five packets of 1,472 payload
-bytes (46 lines each). The replay staging holds 2 KB, one maximum-size replay
-packet of 1,460 bytes and part of the next.
+bytes (46 lines each), and up to 8 parked packets. The replay staging holds
+2 KB and up to 4 packets, one maximum-size replay packet of 1,460 bytes and
+part of the next. A packet of more than 2,047 payload bytes fits in neither
+and is never parked or staged. With the output ready only a quarter of the
+time, back-to-back 1,448-byte replay segments overflow the staging and are
+discarded.
+
+Ring accesses to the directory and the tables are answered two core cycles
+after the request. A directory write is answered only once every message
+open at the write has finished its walk and its blocks have left the
+lookahead and issue registers, which is later than their last descriptor
+read.
+
+Message path
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - stage
+     - size
+   * - line buffer
+     - 8 lines of 32 bytes, each packet starting on a new line
+   * - packet table
+     - 8 packets
+   * - message queue
+     - 4 messages
+   * - lookahead and issue registers
+     - one block each
+   * - record buffer
+     - 8 records, with 8 credits held by the message unit
+
+The template directory is read at the lookup, which also counts a skipped
+template in CNT_UNKNOWN_TEMPLATE. Messages that follow the end of a packet's
+parsing are neither looked up nor counted. A block that starts past its
+message end or past the payload end gives no window and ends its message's
+walk. A block that starts exactly at the payload end gives a window of
+zeros, and a root block always gives one. Sizes, lengths and offsets of
+2,048 or more are taken as past the payload. The message unit is busy
+(STATUS bit 3) while it holds a packet or a record is outstanding.
 
 Merge rules
 -----------
 
 The merge keeps ``next_seq`` (the lowest sequence number not yet passed) and
 whether it is set, the packet being passed and its number ``pass_seq``, the
-park queue with its head and ``park_next``, a standby slot, the second-hole
-flag and the replay staging queue.
+park queue, the second-hole flag, the pending gap-skipped flag and the replay
+staging queue. The park queue has 8 descriptors. Each holds either an entry
+of the run of parked packets (with its head and ``park_next``) or a standby
+copy of a packet that may be needed again. The staging queue holds up
+to 4 packets.
 
 Sequence numbers are compared in serial-number arithmetic. ``s`` is behind
 ``x`` when (s - x) mod 2^32 is 2^31 or more, and ahead of it when
 (s - x) mod 2^32 is from 1 to 2^31 - 1. The floor is ``pass_seq`` while a
 packet is being passed and ``next_seq`` otherwise. A packet is being passed
 from the cycle its first beat is chosen until its end beat leaves the merge,
-whether it comes from a lane, the gap buffer, the standby or the staging.
+whether it comes from a lane, the gap buffer or the staging.
 
 After a core reset, and after a resynchronize command, ``next_seq`` is unset.
 The first packet start from A or B then sets ``next_seq`` to its number and
@@ -320,7 +368,8 @@ is passed as under rule 2. Replay packets never set it, and staged heads wait
 while it is unset.
 
 A packet start from A or B with sequence number ``s`` is handled by the first
-rule that applies.
+rule that applies. "Park queue empty" below means that the run is empty, and
+standby copies do not count.
 
 1. ``s`` is behind the floor. The packet is a duplicate and is dropped and
    counted.
@@ -328,35 +377,47 @@ rule that applies.
    passed cut-through and ``next_seq`` becomes s + 1 at once, whether or not
    packets are parked. If it ends bad, its status says so and ``next_seq``
    returns to ``s``. If it was the packet that set ``next_seq`` and it ends
-   bad, ``next_seq`` returns to unset and the park queue and the standby are
-   emptied.
+   bad, ``next_seq`` returns to unset and the park queue is emptied.
 3. ``s`` equals ``pass_seq`` (the other feed's copy of the packet being
-   passed). It is written to the standby slot when the park writer is free
-   and dropped otherwise. The standby is discarded when the passed copy ends
-   good. When the passed copy ends bad, ``next_seq`` returns to ``s`` and the
-   standby is drained in its place.
+   passed). It is parked as a standby copy when the park writer is free and
+   dropped otherwise. The copy is discarded when the passed packet ends good.
+   When the passed packet ends bad, ``next_seq`` returns to ``s`` and the copy
+   is drained in its place. A standby copy is parked even while a second hole
+   is recorded, and even when the run already holds its number.
 4. Any other ``s`` is ahead of the floor. This includes ``s`` equal to
    ``next_seq`` while a packet is being passed. The packet is parked if
    parking has not stopped and either the park queue is empty or ``s`` equals
    ``park_next``, and ``park_next`` becomes s + 1 once it ends good. A packet
    from the park head up to ``park_next`` - 1 is dropped as already parked. A
-   packet ahead of ``park_next`` is dropped, and if it ends good a second hole
-   is recorded and parking stops until the queue has drained. A packet ahead
-   of the floor but behind the park head is dropped and records no second
-   hole.
+   packet ahead of ``park_next`` is dropped, and if it ends good while the
+   run is still not empty, a second hole is recorded and parking stops until
+   the run has drained. A packet ahead of the floor but behind the park head
+   lies inside the open gap, so it is dropped as a park drop and records no
+   second hole.
+
+A start that would be parked while ``park_next`` equals ``next_seq`` finds a
+run that holds only copies of numbers at or behind the floor, typically the
+other feed's copy of the packet being passed. That run is ended, its entries
+become standby copies, and the new packet starts a new run. Parking it as a
+number above ``park_next`` would record a false second hole.
 
 The park writer serves one packet at a time. A start that would be parked or
-kept as standby while the writer is busy is dropped and counted. A parked
-packet that ends bad, does not fit in the gap buffer, or whose lane is reset
-is removed, and ``park_next`` returns to its number.
+kept as standby while the writer is busy is dropped and counted. When the
+feeds are close together, this drops the leading feed's copy while the writer
+is still busy, which can lead to a second hole. A parked packet that ends bad,
+does not fit in the gap buffer, or whose lane is reset is removed, and
+``park_next`` returns to its number. A packet of more than 2,047 payload bytes
+never fits. A packet drained behind the writer that turns out not to fit ends
+with status 3, or 4 when its lane is reset.
 
 When ``next_seq`` equals the park head and nothing is being passed, the
 parked packets are drained in order, each as a passed packet that sets
-``next_seq`` to s + 1. The drain may follow the writer one line behind
-through a packet that is still arriving, and that packet's status then comes
-at its end as for cut-through (``seg_whole`` = 0). A park head behind the
-floor is discarded. A park head equal to ``pass_seq`` is held until the
-passed packet ends.
+``next_seq`` to s + 1. Standby copies are drained in the same way when their
+number matches. The drain may follow the writer one line behind through a
+packet that is still arriving, and that packet's status then comes at its end
+as for cut-through (``seg_whole`` = 0). An entry behind the floor is
+discarded. An entry equal to ``pass_seq`` is held until the passed packet
+ends.
 
 The cutover back to the live feeds is rule 2 at the next packet start once
 the park queue is empty. Its 32-bit serial compare and select is done in one
@@ -373,18 +434,58 @@ the park head is not ``next_seq``, is discarded and counted, so the staging
 never blocks.
 
 The gap-abandon command acts only when a gap is open (park queue not empty,
-head ahead of ``next_seq``) and nothing is being passed. It sets
-``next_seq`` to the park head and is counted, and the first packet passed
-after it carries ``seg_gap_skipped``. Otherwise it does nothing.
+head ahead of ``next_seq``), nothing is being passed and the park head has
+ended good. It sets ``next_seq`` to the park head and is counted. Otherwise it
+does nothing, and the host may issue it again. A head that is still arriving
+could yet end bad and be removed, which would leave ``next_seq`` at a number
+that no feed sends. After an abandon the gap-skipped flag stays pending until
+a passed packet ends good, and every packet passed meanwhile carries
+``seg_gap_skipped``, so a bad live copy and the good copy after it both carry
+it.
 
 The resynchronize command ends any packet being passed as aborted (status 4),
 stops the park writer and discards its packet, empties the park queue, the
-standby, the staging and the second-hole flag, and leaves ``next_seq`` unset.
-Only packets that start after it can set ``next_seq``.
+staging and the second-hole flag, and leaves ``next_seq`` unset. Only packets
+that start after it can set ``next_seq``, and a new start waits until the
+aborted packet's end beat has left.
 
 A lane reset ends that lane's packet being passed as aborted, and
 ``next_seq`` returns to its number as for any bad end. The lane's packet
 being parked, kept as standby or staged is discarded.
+
+Gap open and the second-hole release also refer to the run only, while the
+parked count in STATUS counts standby copies too.
+
+The merge takes one control event a cycle, the first of these that is
+pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - priority
+     - event
+   * - 1
+     - resynchronize
+   * - 2
+     - lane reset
+   * - 3
+     - end of the packet being passed
+   * - 4
+     - end of the park writer's packet
+   * - 5
+     - good end above ``park_next`` (second hole)
+   * - 6
+     - gap abandon
+   * - 7
+     - live packet start, lane A before lane B
+   * - 8
+     - queue action (discard behind the floor, drain, staged pass or discard)
+
+Starts from A and B in one cycle are therefore taken A first. There is no
+bypass, and every decision reads registered state. A drain or staged pass
+waits for a cycle after any event, so that its compare flag matches the state
+it acts on.
 
 The Murphi models in ``model/`` check these rules. Their README lists what
 the models leave out and the counterexamples that became tests.
@@ -442,7 +543,9 @@ Clocks, resets and modes
      - the ring node and its side of the handshake
 
 The five clocks are asynchronous to each other. Setup uncertainty is 3% of
-each period (26.7, 74.5, 186.2 and 300 ps) and hold uncertainty is 8 ps.
+each period (74.5, 186.2 and 300 ps on the lane and ring clocks). On the core
+clock 3% is 26.7 ps, and the constraints use the limit of 27 ps. Hold
+uncertainty is 8 ps.
 Cells and nets are derated by 5% early and late. Setup is timed at SS
 (0.63 V, 100 C) and hold also at FF. The macros have a typical view only and
 are derated by 10% either way, so their figures are estimates.
@@ -466,14 +569,27 @@ with a synchronous reset where it holds control state, so it can become an
 ASAP7 scan flop. Datapath registers are not reset.
 
 Each lane has a second synchronizer (``u_core_side_rst``) that brings its
-reset pin into the core domain. Its core-side reset is that output or the
-core reset. The lane's write side stays in reset until the core side has left
-reset (a level synchronized back into the lane clock), so both Gray pointers
-restart from zero together. What each reset does alone is specified in
-Mouhoun-MDD ports and registers, section Resets.
+reset pin into the core domain. Its core-side reset ``lane_rst`` is set by
+that output or the core reset. The lane's write side stays in reset until the
+core side has left reset (a level synchronized back into the lane clock), so
+both Gray pointers restart from zero together.
+
+``lane_rst`` is held until the write side has been seen in reset (a one-bit
+synchronizer back into the core) and the synchronized write pointer reads
+zero. Without this hold, a core reset shorter than the round trip let the
+read side restart against a write pointer left from before the reset. The
+lane therefore takes words from the 12th edge of its clock after its own
+reset pin rises, and after a core reset alone as soon as the release reaches
+the lane domain. What each reset does alone is specified in Mouhoun-MDD
+ports and registers, section Resets.
 
 Area and outline
 ----------------
+
+The trial synthesis at ``NUM_FIELDS`` = 8, recorded in ``runs/`` with the
+flow's run to placement, gave the cell counts below. The floorplan step takes
+the cell area from the netlist with every flip-flop counted as its scan
+version.
 
 .. list-table::
    :header-rows: 1
@@ -482,15 +598,12 @@ Area and outline
    * - item
      - count
      - area (um2)
-   * - scan flip-flops (SDFHx1, 0.365 um2)
-     - 13,000
-     - 4,740
-   * - other cells (0.083 um2 average)
-     - 37,000
-     - 3,070
+   * - registers
+     - 20,376
+     -
    * - cells with scan
-     - 50,000
-     - 7,800
+     - 83,863
+     - about 14,300
    * - fakeram_256x64, 16.72 x 42 um
      - 5
      - 3,511
@@ -505,21 +618,21 @@ Area and outline
      - 6,408
    * - core at 52% of cells and macros
      -
-     - 27,300
+     - about 39,800
+
+The first estimate was 13,000 flip-flops and 50,000 cells in 7,800 um2, and
+the size here replaces it. The registers come mainly from the three lane
+front ends, the message unit's line buffer, the window register and its
+copies, the extractor pipeline and the record buffer.
 
 The macro area is 5 x 16.72 x 42 + 2 x 16.72 x 84 + 14.63 x 6 = 6,408 um2, and
-the core is (7,800 + 6,408) / 0.52 = 27,300 um2. The flip-flop count comes
-mainly from the three lane front ends (about 1,900), the window register and
-its copies, the extractor pipeline (about 3,000 for eight fields) and the
-record buffer. Trial synthesis checks it, and the run's record in ``runs/``
-gives the measured count.
-
-A core of 27,300 um2 at 1.25:1 is 147.8 um by 184.8 um, near 147 by 184 um,
-and the long edges face west and east, so the west edge has room for the wide
-interfaces. The die adds a margin of 2.16 um on each side, a whole number of
-rows, sites and M4 and M5 tracks, so that the grid stays aligned. Cells are
-RVT, and SLVT is used only where timing needs it, for at most 32% of the
-cells.
+the core is (14,300 + 6,408) / 0.52 = about 39,800 um2. At 1.25:1 and rounded
+to whole sites and rows this is 178.6 um by 223.3 um, and the long edges face
+west and east, so the west edge has room for the wide interfaces. The die
+adds a margin of 2.16 um on each side, a whole number of rows, sites and M4
+and M5 tracks, so that the grid stays aligned, and measures 182.9 um by
+227.6 um. Cells are RVT, and SLVT is used only where timing needs it, for at
+most 32% of the cells.
 
 Floorplan
 ---------
@@ -527,6 +640,8 @@ Floorplan
 Data enters at the north-west, goes east to the merge and the gap buffer,
 turns south through the message unit to the extractors, and leaves at the
 south-west. Coordinates below are from the south-west corner of the core.
+The macros are placed against the north and east edges of the core, and the
+regions of logic scale with it.
 
 .. list-table::
    :header-rows: 1
@@ -536,52 +651,54 @@ south-west. Coordinates below are from the south-west corner of the core.
      - extent (um)
      - holds
    * - west edge, north
-     - x 0 to 38, y 109 to 185
+     - x 0 to 46, y 132 to 223
      - lane front ends and header stages, each beside its own pins, with
        the elastic buffers and synchronizers in tight clusters
    * - north edge, east of the lanes
-     - x 38 to 148, y 142 to 185
+     - x 67 to 176, y 179 to 221
      - gap-buffer banks 0 to 3 and the replay staging SRAM in one row, pins
        facing west, with a routing channel of 6.48 um between macros
    * - centre, north
-     - x 38 to 148, y 112 to 142
-     - merge unit, below the SRAM row
+     - x 46 to 179, y 135 to 179, and x 46 to 67 up to the north edge
+     - merge unit, below and west of the SRAM row
    * - centre
-     - x 38 to 108, y 86 to 112
+     - x 46 to 130, y 104 to 135
      - message unit and the window register
    * - south-east corner
-     - x 108 to 148, y 0 to 93
-     - the two descriptor tables side by side with a channel of 6.48 um,
-       and the directory above the western one, pins facing west toward the
-       extractors
+     - x 130 to 179, y 0 to 91
+     - the two descriptor tables side by side with a channel of 6.48 um
+       (x 136 to 177), and the directory above the western one, pins facing
+       west toward the extractors
    * - south centre
-     - x 38 to 108, y 0 to 86
+     - x 46 to 130, y 0 to 104
      - extractors around the replicated window copies
    * - west edge, south
-     - x 0 to 38, y 0 to 109
+     - x 0 to 46, y 0 to 132
      - record stage and output registers beside the ``m_axis`` pins
    * - east edge, middle
-     - x 108 to 148, y 93 to 112
+     - x 130 to 179, y 91 to 135
      - ring node, registers and the ``core_clk`` entry
 
-The north row is five macros of 16.72 um with four channels, 109.5 um wide,
-and 42 um deep. The corner block is two macros of 16.72 um with one channel,
-39.9 um wide, 84 um tall, with the directory 6 um tall above it. Macros are
-placed unrotated (R0), which puts their pins on the west side, at positions
-on a 2.16 um grid. Every macro keeps a halo of 1.08 um free of cells.
+The north row is five macros of 16.72 um with four channels, about 109.5 um
+wide, and 42 um deep. The corner block is two macros of 16.72 um with one
+channel, 39.9 um wide, 84 um tall, with the directory 6 um tall above it.
+Macros are placed unrotated (R0), which puts their pins on the west side, at
+positions on a 2.16 um grid. Every macro keeps a halo of 1.08 um free of
+cells.
 
-Cells fill the remaining 18,000 um2 at about 43%. A strip of 6.48 um along the
+Cells fill the remaining 33,500 um2 at about 43%. A strip of 6.48 um along the
 west edge takes cells up to 40% density, so that the registers at the pins
 find room and no other logic settles there. The window register is replicated,
 one copy for each pair of extractors, and the copies are kept through
 synthesis. The group-chain loop in the message unit and the cutover loop in
 the merge are placed compactly.
 
-The west edge holds 514 pins in the neighbors' port order: 207 lane pins from
-the north (about 75 um), then 307 output-stream pins (about 110 um), at a
-pitch of about 0.36 um, which is 7.5 M4 tracks, on M4 and M6 by turns. The
-east edge holds ``core_clk`` and ``core_rst_n`` at the middle, the ring pins
-and the scan pins. Signals route on M1 to M7.
+The west edge holds 514 pins in the neighbors' port order, spread evenly over
+the core's height: 207 lane pins from the north (about 90 um), then 307
+output-stream pins (about 133 um), at a pitch of about 0.43 um, which is 9 M4
+tracks, on M4 and M6 by turns. The east edge holds ``core_clk`` and
+``core_rst_n`` at the middle, the ring pins and the scan pins. Signals route
+on M1 to M7.
 
 Clock plan
 ----------
@@ -619,9 +736,10 @@ over each macro.
 The static drop is limited to 2% of the supply on each rail, 14 mV at the
 typical 0.70 V at which power is computed. The macro powers are 4 mW for each
 256x128, 2.5 mW for each 256x64 and 1 mW for the 64x28, 21.5 mW together
-(31 mA). The cells are estimated at about 30 mW (43 mA), from 13,000 flops at
-about 2 uW each with the clock tree, and the logic at 10% activity. The
-sign-off power of the workload run replaces this estimate.
+(31 mA). The cells are estimated at about 48 mW (68 mA), from 20,376 flops at
+about 2 uW each with the clock tree (41 mW) and the other cells at 10%
+activity (about 7 mW). The sign-off power of the workload run replaces this
+estimate.
 
 .. list-table::
    :header-rows: 1
@@ -659,7 +777,7 @@ location after the first global placement into eight chains.
      - estimated length
    * - ``scan_in[0..3]``, ``scan_out[0..3]``
      - ``core_clk``
-     - about 2,700 flops each
+     - about 4,600 flops each
    * - ``scan_in[4]``, ``scan_out[4]``
      - ``rxa_clk``
      - about 620
@@ -683,8 +801,10 @@ Port drivers, loads and budgets
 
 The PCS and the strategy engine abut the west edge and the ring neighbors the
 east edge. Each drives and receives through its own port buffers, so every
-input, clocks included, is driven by an RVT BUFx4, and every output sees 3 fF
-(a buffer input of about 0.6 fF and some 12 um of M4 at 0.19 fF/um).
+input, clocks included, is driven by an RVT BUFx4 (``BUFx4_ASAP7_75t_R``),
+and every output sees 3 fF (a buffer input of about 0.6 fF and some 12 um of
+M4 at 0.19 fF/um). The constraints and the sign-off settings give the same
+driver and load on every port.
 
 .. list-table::
    :header-rows: 1
@@ -702,7 +822,7 @@ input, clocks included, is driven by an RVT BUFx4, and every output sees 3 fF
      - 2,920 ps
    * - ``m_axis_tdata``, ``tuser``, ``tvalid``, ``tlast``
      - output 400 ps, against the mean core clock arrival
-     - 888.9 - 26.7 - 400 = 462 ps from the output register's clock to the
+     - 888.9 - 27 - 400 = 462 ps from the output register's clock to the
        pin, skew included
    * - ``m_axis_tready``
      - input 400 ps, against the mean core clock arrival
@@ -711,3 +831,11 @@ input, clocks included, is driven by an RVT BUFx4, and every output sees 3 fF
    * - ``ring_in_*``, ``ring_out_*``
      - 4 ns each way
      - 5.7 ns
+   * - ``core_rst_n``, ``rx?_rst_n``, ``ring_rst_n``
+     - input 100 ps, against the pin's own clock
+     - the rest of the period, and 800 ps into the reset synchronizers
+
+Synthesis folds the ``scan_mode`` bypass of the reset synchronizers into
+complex gates that the case analysis does not cut, so a reset pin reaches
+some logic as data. The 100 ps budget on its own clock gives those paths a
+check.
