@@ -27,7 +27,8 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $out_dir/stages
+# word-level reference for the equivalence check
+synthesize -words $out_dir/synth_words.v
 
 report_results > $out_dir/synth_results.txt
 report_cell_usage -flat > $out_dir/synth_cells.txt
@@ -44,4 +45,5 @@ puts $counts "all_cells $all_cells"
 puts $counts "logic_cells $logic_cells"
 close $counts
 
+write_register_record $out_dir/synth_registers.tsv
 write_netlist $out_dir/synth.v

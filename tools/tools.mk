@@ -16,24 +16,23 @@ define run-layout
 laypnr -exit $(1) > $(2) 2>&1 || { grep -E 'ERROR|Error' $(2) | tail -20; exit 1; }
 endef
 
-# equivalence of the last layout netlist with the RTL, in two proofs: the RTL against the synthesis
-# netlist, guided by the synthesis stages, then that netlist against the layout's, register by
-# register. One proof from the RTL to the layout ran out of its search on the full design. Scan is
-# held off and the scan outputs are taken off every side. The checker refuses paths through the
-# build link and inputs in its own folder, so it runs in the real folder with its inputs one level
-# down.
+# equivalence of a layout netlist, $(2), with the RTL. The reference is the word-level copy of the
+# source that synthesis writes, with each flip-flop under its netlist name, so the registers pair
+# one to one. A proof in mode replace against the plain reference found no relation between the
+# registers in half an hour. The reference takes the register bits that synthesis dropped on trust,
+# so any dropped bit other than an unread one stops the check. Scan is held off and the scan
+# outputs are taken off both sides. The checker refuses paths through the build link and inputs in
+# its own folder, so it runs in the real folder with its inputs one level down.
 equiv_dir = $(realpath $(BUILD))/equiv
-drop_scan_out = perl -0pe 's/,\s*scan_out(\s*\))/$$1/; s/\boutput \[7:0\] scan_out;/wire [7:0] scan_out;/'
+drop_scan_out = perl -0pe 's/,\s*scan_out(\s*\))/$$1/; s/\boutput (\[7:0\] scan_out;)(\s*wire \[7:0\] scan_out;)?/wire $$1/'
 define run-equivalence
-rm -rf $(equiv_dir) && mkdir -p $(equiv_dir)/rtl/in $(equiv_dir)/layout/in
-gatesyn ref --top mdd $(addprefix --lib ,$(slow_libs)) --remove-port scan_out -o $(equiv_dir)/rtl/in/ref.v $(1) > $(equiv_dir)/ref.log 2>&1
-$(drop_scan_out) $(BUILD)/synth.v > $(equiv_dir)/rtl/in/net.v
-cp -r $(realpath $(BUILD))/stages $(equiv_dir)/rtl/in/stages
-cp $(equiv_dir)/rtl/in/net.v $(equiv_dir)/layout/in/golden.v
-$(drop_scan_out) $(2) > $(equiv_dir)/layout/in/net.v
-tools/equiv_job.sh rtl $(slow_libs) > $(equiv_dir)/rtl/job.yaml
-tools/equiv_job.sh layout $(slow_libs) > $(equiv_dir)/layout/job.yaml
-cd $(equiv_dir)/rtl && eqcheck --config job.yaml > check.log 2>&1 || { tail -30 check.log; exit 1; }
-cd $(equiv_dir)/layout && eqcheck --config job.yaml > check.log 2>&1 || { tail -30 check.log; exit 1; }
-grep -h Verdict $(equiv_dir)/rtl/check.log $(equiv_dir)/layout/check.log
+rm -rf $(equiv_dir) && mkdir -p $(equiv_dir)/in
+test -s $(BUILD)/synth_words.v || { echo "synthesis wrote no word-level reference"; exit 1; }
+awk -F'\t' '!/^#/ && $$2 != "kept" && !($$2 == "removed" && $$6 == "unused")' $(BUILD)/synth_registers.tsv > $(equiv_dir)/trusted.txt
+test ! -s $(equiv_dir)/trusted.txt || { echo "the reference would take these dropped register bits on trust:"; head $(equiv_dir)/trusted.txt; exit 1; }
+$(drop_scan_out) $(BUILD)/synth_words.v > $(equiv_dir)/in/ref.v
+$(drop_scan_out) $(2) > $(equiv_dir)/in/net.v
+tools/equiv_job.sh $(slow_libs) > $(equiv_dir)/job.yaml
+cd $(equiv_dir) && eqcheck --config job.yaml > check.log 2>&1 || { tail -30 check.log; exit 1; }
+grep -h Verdict $(equiv_dir)/check.log
 endef
