@@ -1,0 +1,26 @@
+module mdd_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic scan_mode,
+  output logic rst_n_out
+);
+
+  logic [1:0] async_q;
+  logic [1:0] hold_q;
+
+  // assertion is asynchronous here only; the plain flops below make both edges synchronous
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      async_q <= 2'b00;
+    end else begin
+      async_q <= {async_q[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hold_q <= {hold_q[0], async_q[1]};
+  end
+
+  assign rst_n_out = scan_mode ? rst_n_in : hold_q[1];
+
+endmodule
