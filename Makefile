@@ -35,7 +35,6 @@ func_constraints = constraints/mdd_func.sdc constraints/mdd_common.sdc
 
 $(eval $(call inputs,synth,$(RTL) tools/synth.tcl $(func_constraints)))
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
-	rm -rf $(BUILD)/stages
 	$(call run-synthesis,$(BUILD),constraints/mdd_func.sdc,$(RTL))
 	cat $(BUILD)/synth_counts.txt
 
@@ -74,6 +73,22 @@ $(eval $(call inputs,picture,$(BUILD)/dplace.inputs flow/picture.tcl))
 $(BUILD)/mdd.png: $(BUILD)/picture.inputs $(BUILD)/dplace.odb
 	QT_QPA_PLATFORM=offscreen openroad -threads 8 -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
+# protocol models, outside CI (each under five minutes)
+
+.PHONY: model bench ci
+
+model:
+	MODEL_OUT=$(realpath .)/build/model model/run_models.sh
+
+# the testbench's runs on the RTL, as sign-off runs them
+bench:
+	signoff run signoff/mdd.toml --only lock,design,bench --out build/signoff/bench
+
+# continuous integration: the sign-off's function checks, the flow through placement,
+# equivalence, the early sign-off on the placed design and the floorplan check
+ci:
+	scripts/ci.sh
+
 # checks on the placed design
 
 equiv: $(BUILD)/dplace.odb
@@ -87,3 +102,46 @@ check-floorplan: $(BUILD)/dplace.odb
 	tail -3 $(BUILD)/check_floorplan.log
 
 FORCE:
+
+# clock trees, routing and GDS
+
+.PHONY: cts route final gds flow-final
+
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/mdd.gds
+flow-final: gds $(BUILD)/mdd_routed.png
+
+layout_corners = $(layout_common) flow/corners.tcl
+
+$(eval $(call inputs,cts,$(BUILD)/dplace.inputs $(layout_corners) flow/cts.tcl))
+$(BUILD)/cts.odb: $(BUILD)/cts.inputs $(BUILD)/dplace.odb
+	$(call run-layout,flow/cts.tcl,$(BUILD)/cts.log)
+
+$(eval $(call inputs,route,$(BUILD)/cts.inputs $(layout_corners) flow/route.tcl))
+$(BUILD)/route.odb: $(BUILD)/route.inputs $(BUILD)/cts.odb
+	$(call run-layout,flow/route.tcl,$(BUILD)/route.log)
+
+$(eval $(call inputs,final,$(BUILD)/route.inputs $(layout_corners) flow/final.tcl))
+$(BUILD)/final.odb: $(BUILD)/final.inputs $(BUILD)/route.odb
+	$(call run-layout,flow/final.tcl,$(BUILD)/final.log)
+	head -6 $(BUILD)/final_timing.rpt
+
+# GDS: the routed DEF merged with the kit's cell layouts. The SRAMs have no layout in the kit and
+# stay empty outlines.
+kit = $(FLOW_HOME)/platforms/asap7
+kit_lefs = $(kit)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L,$(kit)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_64x28,$(kit)/lef/$(macro).lef)
+kit_gds = $(foreach vt,R L,$(kit)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/mdd.gds: $(BUILD)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(kit)/KLayout/asap7.lyt \
+		--output $(BUILD)/klayout.lyt --lef-files $(kit_lefs) --reference-dir $(BUILD)
+	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=mdd \
+		-rd in_def=$(BUILD)/final.def -rd in_files="$(kit_gds)" -rd seal_file="" \
+		-rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+
+$(BUILD)/mdd_routed.png: $(BUILD)/final.odb flow/final_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -threads 8 -exit flow/final_picture.tcl > $(BUILD)/final_picture.log 2>&1

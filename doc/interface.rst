@@ -396,7 +396,8 @@ the port unchanged until it moves. Each beat is one record.
    * - ``tuser``
      - field
    * - [7:0]
-     - null bits of fields 0 to 7 (0 on a status-only record)
+     - null bits of fields 0 to 5, bits 7:6 always 0 (0 on a status-only
+       record)
    * - [13:8]
      - template ID (0 on a status-only record)
    * - [15:14]
@@ -505,7 +506,9 @@ message and used for all of its blocks.
 
 Each descriptor table has 256 words of 128 bits. Word w of table 0 holds the
 descriptors of fields 0 to 3, and word w of table 1 those of fields 4 to 7,
-field k in bits [32k+31:32k] of its word.
+field k in bits [32k+31:32k] of its word. The decoder is built with six
+extractors (``NUM_FIELDS`` = 6), so it places fields 0 to 5 only; descriptors
+6 and 7 are stored and read back over the ring but place nothing.
 
 .. list-table::
    :header-rows: 1

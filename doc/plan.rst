@@ -75,13 +75,15 @@ Every SRAM sits behind a wrapper (``mdd_sram_256x64``, ``mdd_sram_256x128``,
 ``mdd_clock_gate``, an ASAP7 ICG whose test enable is ``scan_en``. Crossings
 use ``mdd_sync`` (two plain flops, ``meta_q`` and ``sync_q``).
 
-``NUM_FIELDS`` is 8. Each descriptor table word holds four 32-bit
+``NUM_FIELDS`` is 6. Each descriptor table word holds four 32-bit
 descriptors, so the two tables deliver eight descriptors in one read. A ninth
 field would need a second read of a single-port table in every window cycle
 and halve the window rate, so the count stays within 6 to 8. The trial
-synthesis at 8 came out far above the first estimate of 50,000 cells, so the
-planned size was corrected (section Area and outline) and the count was
-kept.
+synthesis gave 83,863 cells at 8 and 78,936 at 6 (run r01 in runs/), both far
+above the first estimate of 50,000, so the count was set to 6, which comes
+nearest, and the planned size was corrected (section Area and outline). The
+record places fields 0 to 5. Descriptors 2 and 3 of each table 1 word are
+read with the word but not used.
 
 Data flow
 ---------
@@ -103,8 +105,8 @@ merge on the seg bus, in order of sequence number, as 256-bit beats.
 The message unit walks each payload. It reads the template directory once for
 each message and the two descriptor tables once for each block, and loads the
 32 bytes from the block's first byte into the window registers together with
-the eight descriptors. Each extractor takes one field from its copy of the
-window in two cycles, and the record stage merges the eight placed fields,
+the descriptors. Each extractor takes one field from its copy of the
+window in two cycles, and the record stage merges the placed fields,
 adds ``tuser`` and holds the record in its buffer until the stream takes it.
 
 Buses between units

@@ -1,0 +1,48 @@
+#!/bin/bash
+# every check of a landing; each runs even when an earlier one failed
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+names=()
+
+step() {
+    local name=$1
+    shift
+    echo "== $name: $*"
+    if "$@" > build/ci/$name.out 2>&1; then
+        passed=$((passed + 1))
+        echo "== $name: pass"
+    else
+        failed=$((failed + 1))
+        names+=("$name")
+        echo "== $name: FAIL"
+    fi
+    tail -25 build/ci/$name.out
+}
+
+# the function checks build and run the testbench on their own threads, beside the flow
+signoff run signoff/mdd.toml --only lock,design,bench,mutants --out build/signoff/ci > build/ci/function.out 2>&1 &
+function_job=$!
+
+step flow make flow-place
+step floorplan make check-floorplan
+step equivalence make equiv
+step early make early
+
+echo "== function: signoff run --only lock,design,bench,mutants"
+if wait $function_job; then
+    passed=$((passed + 1))
+    echo "== function: pass"
+else
+    failed=$((failed + 1))
+    names+=("function")
+    echo "== function: FAIL"
+fi
+tail -25 build/ci/function.out
+
+[ $failed -eq 0 ] || echo "failed: ${names[*]}"
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
