@@ -36,3 +36,14 @@ tools/equiv_job.sh $(slow_libs) > $(equiv_dir)/job.yaml
 cd $(equiv_dir) && eqcheck --config job.yaml > check.log 2>&1 || { tail -30 check.log; exit 1; }
 grep -h Verdict $(equiv_dir)/check.log
 endef
+
+# simulation in four states: $(1) file list, $(2) top, $(3) seed, $(4) log. The caller reads the
+# log, so a failed run only returns its code.
+define run-simulation
+poppy sim --threads 4 --build-threads 4 -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
+endef
+
+# a netlist with the kit's cell models, without their timing paths and checks
+define run-netlist-simulation
+poppy sim --threads 4 --build-threads 4 -nospecify -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
+endef
