@@ -145,3 +145,20 @@ $(BUILD)/mdd.gds: $(BUILD)/final.odb
 
 $(BUILD)/mdd_routed.png: $(BUILD)/final.odb flow/final_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -threads 8 -exit flow/final_picture.tcl > $(BUILD)/final_picture.log 2>&1
+
+# own checks of what sign-off does not measure
+
+.PHONY: scan-shift xprop sim-rtl sim-netlist
+
+scan-shift:
+	scripts/scan_shift_sim $(BUILD)
+
+xprop:
+	scripts/xprop_sim
+
+# one simulator run for the scripts above, which read its log
+sim-rtl:
+	$(call run-simulation,$(SIM_FILES),$(SIM_TOP),$(SIM_SEED),$(SIM_LOG))
+
+sim-netlist:
+	$(call run-netlist-simulation,$(SIM_FILES),$(SIM_TOP),$(SIM_SEED),$(SIM_LOG))
