@@ -49,22 +49,20 @@ set_max_delay 800 -ignore_clock_latency -to $first_stages
 set_false_path -hold -to $first_stages
 
 # reset pins
-# a reset pin takes 100 ps on its own domain's clock: synthesis folds the scan_mode bypass into
-# complex gates that the case analysis does not cut, so the pins reach some logic as data. Their
-# paths to the synchronizers are bounded below in place of that budget.
+# every reset pin is asynchronous to every clock; its input delay only places it on a clock for the
+# timer. Besides the synchronizers' async_q flops it reaches registers through the scan_mode bypass,
+# which synthesis folds into complex gates that the case analysis does not cut. Those paths are
+# bounded like a crossing and have no hold or removal check, so hold repair never pads them at the
+# cost of setup; the release is resynchronized in each domain. Paths from a pin to an output port
+# keep the port's budget.
+set reset_flops [get_pins -hierarchical *async_q*/RESETN]
+set register_inputs [all_registers -data_pins]
 foreach domain {core rxa rxb rxr ring} {
     set_input_delay -clock ${domain}_clk -max 100 [get_ports ${domain}_rst_n]
     set_input_delay -clock ${domain}_clk -min 0 [get_ports ${domain}_rst_n]
-}
-
-# reset synchronizers
-# each reset pin is asserted asynchronously at the async_q flops of the synchronizers that it feeds
-# (its own domain's, and a lane's core-side one). That path is bounded like a crossing and has no
-# removal check, because the release is resynchronized.
-set reset_flops [get_pins -hierarchical *async_q*/RESETN]
-foreach domain {core rxa rxb rxr ring} {
+    set_max_delay 800 -ignore_clock_latency -from [get_ports ${domain}_rst_n] -to $register_inputs
     set_max_delay 800 -ignore_clock_latency -from [get_ports ${domain}_rst_n] -to $reset_flops
-    set_false_path -hold -from [get_ports ${domain}_rst_n] -to $reset_flops
+    set_false_path -hold -from [get_ports ${domain}_rst_n]
 }
 
 # elastic-buffer words

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/mdd/synth.v"
-def = "build/mdd/dplace.def"
+def = "build/mdd/final.def"
+gds = "build/mdd/mdd.gds"
 
 # SRAMs of the kit, simulated by the project's own models
 [[macro]]
@@ -18,16 +19,16 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.v"]
 
+# reset pins, asynchronous; their input delay only places them on a clock for the timer
+[[timing.port]]
+name = ["*_rst_n"]
+input_ns = [0.0, 0.1]
+
 # neighbors' drivers and loads, as the constraints set them
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3.0
-
-# reset pins, bounded as asynchronous inputs where they reach a synchronizer
-[[timing.port]]
-name = ["*_rst_n"]
-input_ns = [0.0, 0.1]
 
 # scan ports, idle in the functional mode
 [[timing.port]]
