@@ -1,0 +1,136 @@
+source flow/corners.tcl
+
+read_db $build/dplace.odb
+read_constraints constraints/mdd_func.sdc
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+
+# nets above the leaves keep to M5 and M6
+set_routing_layers -signal M2-M7 -clock M5-M6
+
+# scan enable left free, so that its buffer tree stays and shift paths get hold repair
+unset_case_analysis [get_ports scan_en]
+
+# the platform estimates clock wires at 51 ohm/um, where M5 has 19
+set_wire_rc -clock -layer M5
+
+# clock network below a net, through the buffers and inverters of the tree
+proc tree_nets {net} {
+    set found [list $net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                lappend found {*}[tree_nets [$out getNet]]
+            }
+        }
+    }
+    return $found
+}
+
+proc drives_registers {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# SRAMs
+# the tree builder would give the macros a tree of their own, clocked well ahead of the registers
+# around them. Their clock pins are taken off before the tree is built and put on the nearest leaf
+# of the register tree after.
+set block [ord::get_db_block]
+set srams {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set clock_pin [$inst findITerm clk]
+    if {[[$clock_pin getNet] getName] ne "core_clk"} {
+        utl::error FLW 40 "[$inst getName] is clocked by [[$clock_pin getNet] getName]"
+    }
+    $clock_pin disconnect
+    lappend srams $inst
+}
+
+# 40 ps for the tree leaves room in the 80 ps budget for the SRAMs and for routing
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -max_skew 40 -apply_ndr none
+
+# SRAM clock pins onto the register tree
+set leaves {}
+foreach net [tree_nets [[$block findBTerm core_clk] getNet]] {
+    if {![drives_registers $net]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set box [$iterm getBBox]
+            lappend leaves [list $net [$box xCenter] [$box yCenter]]
+        }
+    }
+}
+foreach inst $srams {
+    set clock_pin [$inst findITerm clk]
+    set box [$clock_pin getBBox]
+    set pin_x [$box xCenter]
+    set pin_y [$box yCenter]
+    set best ""
+    foreach leaf $leaves {
+        lassign $leaf net x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 41 "no leaf of the core_clk tree for [$inst getName]"
+    }
+    $clock_pin connect $best
+    puts [format "clock of %s from %s, %.1f um away" [$inst getName] [$best getName] \
+        [expr {$best_distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+}
+
+# trunk rule
+# nets that drive no register are the trunk, on M5 and M6 by the clock layers above. The rule
+# doubles spacing alone: the router writes a doubled width on these layers as a taper of the
+# least width, because the cuts under a wire must be as wide as the metal.
+create_ndr -name clock_trunk -width *1 -spacing *2
+set trunk 0
+foreach clock $clocks {
+    foreach net [tree_nets [[$block findBTerm $clock] getNet]] {
+        if {[drives_registers $net]} continue
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk
+    }
+}
+puts "trunk nets with the double rule: $trunk"
+
+estimate_parasitics -placement
+report_clock_trees $build/cts_tree.rpt
+
+# port budgets follow the tree, so the constraints are read again
+set ::clock_tree_built 1
+read_constraints constraints/mdd_func.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+repair_shift_hold 5
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+estimate_parasitics -placement
+report_clock_trees $build/cts_timing.rpt
+report_worst_slack -max
+report_worst_slack -min
+
+write_stage cts
