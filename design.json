@@ -97,7 +97,8 @@
       "+test=schema",
       "+test=resets",
       "+test=stall",
-      "+test=corners"
+      "+test=corners",
+      "+test=mutants"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2071,6 +2071,231 @@ module mdd_tb;
     expect_through(1269);
   endtask
 
+  // a template with three groups and one entry in each, so that every block's bytes are chosen
+  function automatic void put_block_message(ref byte_q p, input int template_id, input byte_q blocks[4]);
+    int length;
+    length = blocks[0].size();
+    put16le(p, 10 + length + 3 * (3 + length));
+    put16le(p, length);
+    put16le(p, template_id);
+    put16le(p, 1);
+    put16le(p, 9);
+    foreach (blocks[0][i])
+      p.push_back(blocks[0][i]);
+    for (int g = 1; g < 4; g++) begin
+      put16le(p, length);
+      p.push_back(8'd1);
+      foreach (blocks[g][i])
+        p.push_back(blocks[g][i]);
+    end
+  endfunction
+
+  // signed minimum of each source size in blocks 0 to 3, or a value next to it
+  function automatic void put_null_message(ref byte_q p, input bit near);
+    byte_q blocks[4];
+    for (int s = 0; s < 4; s++) begin
+      repeat (8)
+        blocks[s].push_back(8'h5A);
+      for (int i = 0; i < (1 << s) - 1; i++)
+        blocks[s][i] = 8'h00;
+      blocks[s][(1 << s) - 1] = 8'h80;
+    end
+    if (near) begin
+      blocks[0][0] = 8'h81;
+      blocks[1][0] = 8'h02;
+      blocks[2][1] = 8'h02;
+      blocks[3][5] = 8'h02;
+    end
+    put_block_message(p, 40, blocks);
+  endfunction
+
+  // 32-byte blocks with no zero byte, so that every placed byte shows
+  function automatic void put_place_message(ref byte_q p, input int template_id);
+    byte_q blocks[4];
+    for (int b = 0; b < 4; b++)
+      for (int i = 0; i < 32; i++)
+        blocks[b].push_back(8'h80 | 8'(i + 32 * b));
+    put_block_message(p, template_id, blocks);
+  endfunction
+
+  function automatic byte_q field_payload(logic [31:0] seq);
+    byte_q p;
+    p = packet_header(seq);
+    put_null_message(p, 0);
+    put_null_message(p, 1);
+    put_place_message(p, 41);
+    put_place_message(p, 42);
+    return p;
+  endfunction
+
+  // a word written with k = 3 alone takes the staged descriptors, which reset to 0
+  task automatic check_staging_reset(int word);
+    logic [31:0] high;
+    for (int t = 0; t < 2; t++) begin
+      high = 32'h0001_5A00 + t;
+      reg_write(((t == 0) ? REG_DESC0 : REG_DESC1) + 16'(4 * word + 3), high);
+      if (t == 0)
+        shadow.table0[word] = {high, 96'h0};
+      else
+        shadow.table1[word] = {high, 96'h0};
+      push_schema();
+      for (int k = 0; k < 3; k++) begin
+        reg_check(((t == 0) ? REG_DESC0 : REG_DESC1) + 16'(4 * word + k), 32'h0, '1,
+                  $sformatf("DESC%0d[%0d][%0d] after a reset and a k = 3 write alone", t, word, k));
+        staged[t][k] = 32'h0;
+        staged_known[t][k] = 1;
+      end
+      reg_check(((t == 0) ? REG_DESC0 : REG_DESC1) + 16'(4 * word + 3), high, '1,
+                $sformatf("DESC%0d[%0d][3]", t, word));
+    end
+  endtask
+
+  task automatic test_mutants();
+    int ids[7] = '{0, 1, 2, 4, 8, 16, 32};
+    logic [127:0] value[2];
+    logic [31:0] d;
+    logic [31:0] seq;
+    byte_q p;
+    release_all();
+    reg_check(REG_ID, ID_VALUE, '1, "ID");
+
+    note("staging registers after the power-on reset");
+    check_staging_reset(200);
+
+    note("directory words whose addresses differ in one bit each");
+    foreach (ids[i])
+      write_directory(ids[i], 8'h60 + i, i % 4, 1'b0, 18'h2_0000 | 18'(ids[i] * 977));
+    foreach (ids[i])
+      reg_check(REG_DIRECTORY + 16'(ids[i]), {4'h0, shadow.directory[ids[i]]}, '1,
+                $sformatf("DIRECTORY[%0d]", ids[i]));
+
+    note("null checks and destinations of every field");
+    // words 100 to 103: every field takes a signed source of size 0 to 3 from offset 0
+    for (int s = 0; s < 4; s++) begin
+      value[0] = '0;
+      value[1] = '0;
+      for (int f = 0; f < NUM_FIELDS; f++) begin
+        d = descriptor(0, s, 1'b1, 1'b1, 4 * f, (s < 2) ? s : 2);
+        value[f / 4][32 * (f % 4) +: 32] = d;
+      end
+      write_word(0, 100 + s, value[0]);
+      write_word(1, 100 + s, value[1]);
+    end
+    write_directory(40, 100, 3, 1'b1);
+    // words 104 to 111: field f places four bytes at record byte 4 * ((f + j) % 8)
+    for (int j = 0; j < 8; j++) begin
+      value[0] = '0;
+      value[1] = '0;
+      for (int f = 0; f < NUM_FIELDS; f++)
+        value[f / 4][32 * (f % 4) +: 32] = descriptor(4 * f, 2, 1'b0, 1'b0, 4 * ((f + j) % 8), 2);
+      write_word(0, 104 + j, value[0]);
+      write_word(1, 104 + j, value[1]);
+    end
+    write_directory(41, 104, 3, 1'b1);
+    write_directory(42, 108, 3, 1'b1);
+    load_templates(TEMPLATE_T5 | TEMPLATE_T20);
+
+    feed[LANE_B].push_idle(10);
+    for (seq = 1300; seq <= 1303; seq++) begin
+      p = field_payload(seq);
+      if (seq == 1301)
+        lose(LANE_A, p);
+      else
+        void'(send(LANE_A, seq, p));
+      if (seq == 1302)
+        lose(LANE_B, p);
+      else
+        void'(send(LANE_B, seq, p));
+    end
+    expect_through(1303);
+    expect_once_from(1301, LANE_B, "field packet on B alone");
+    expect_once_from(1302, LANE_A, "field packet on A alone");
+    settle(200);
+
+    note("payloads of 4 to 8 bytes in lane 2, on both feeds, on B alone and on A alone");
+    seq = 1304;
+    for (int size = 4; size <= 8; size++) begin
+      for (int copy = 0; copy < 3; copy++) begin
+        p = packet_header(seq);
+        while (p.size() > size)
+          void'(p.pop_back());
+        if (copy == 1)
+          lose(LANE_A, p);
+        else
+          void'(send(LANE_A, seq, p));
+        if (copy == 2)
+          lose(LANE_B, p);
+        else
+          void'(send(LANE_B, seq, p));
+        seq++;
+      end
+    end
+    for (int i = 0; i < 3; i++) begin
+      send_both(seq, make_payload(seq, 200, STYLE_T5));
+      seq++;
+    end
+    expect_through(seq - 1);
+    settle(200);
+
+    note("eight packets parked behind a loss on both feeds, then copies while the queue is full");
+    feed[LANE_B].push_idle(10);
+    p = make_payload(seq, 200, STYLE_T5);
+    lose(LANE_A, p);
+    lose(LANE_B, p);
+    for (logic [31:0] s = seq + 1; s <= seq + 8; s++)
+      send_both(s, make_payload(s, 200, STYLE_T5));
+    settle(300);
+    reg_check(REG_STATUS, 32'h0000_0803, 32'h00FF_FF07, "STATUS with eight packets parked");
+    void'(send(LANE_R, seq, p));
+    expect_through(seq + 8, 6000);
+    for (logic [31:0] s = seq + 1; s <= seq + 8; s++)
+      if (!out_drained.exists(s) || !out_drained[s])
+        fail($sformatf("parked packet %h was not passed from the gap buffer", s));
+    seq += 9;
+    settle(200);
+
+    note("eight packets parked from A, then the missing one live from B");
+    feed[LANE_B].push_idle(330);
+    p = make_payload(seq, 200, STYLE_T5);
+    lose(LANE_A, p);
+    void'(send(LANE_B, seq, p));
+    for (logic [31:0] s = seq + 1; s <= seq + 8; s++)
+      send_both(s, make_payload(s, 200, STYLE_T5));
+    expect_through(seq + 8, 6000);
+    expect_once_from(seq, LANE_B, "missing packet from the late feed");
+    for (logic [31:0] s = seq + 1; s <= seq + 8; s++)
+      if (!out_drained.exists(s) || !out_drained[s])
+        fail($sformatf("parked packet %h was not passed from the gap buffer", s));
+    seq += 9;
+    settle(200);
+
+    note("directory writes and table reads while long messages are open");
+    feed[LANE_B].push_idle(10);
+    for (logic [31:0] s = seq; s < seq + 12; s++)
+      send_both(s, make_payload(s, 1398, STYLE_DENSE), 2);
+    while (!first_beat_seen.exists(16'(seq)))
+      @(posedge core_clk);
+    for (int i = 0; i < 6; i++) begin
+      write_directory(33 + i, 8'(150 + i), i % 4, 1'b0);
+      reg_check(REG_DESC0 + 16'(4 * (104 + i) + i % 4), shadow.table0[104 + i][32 * (i % 4) +: 32], '1,
+                "descriptor read after a directory write");
+      reg_check(REG_DIRECTORY + 16'(33 + i), {4'h0, shadow.directory[33 + i]}, '1,
+                "directory read after a directory write");
+      reg_check(REG_DESC1 + 16'(4 * (100 + i % 4) + i % 2), shadow.table1[100 + i % 4][32 * (i % 2) +: 32], '1,
+                "descriptor read after a directory read");
+    end
+    expect_through(seq + 11);
+    seq += 12;
+    settle(200);
+
+    note("staging registers after a core reset");
+    core_reset(20);
+    wait (core_rst_n);
+    #200;
+    check_staging_reset(201);
+    reg_check(REG_DESC0 + 16'(4 * 104), shadow.table0[104][31:0], '1, "DESC0[104][0] kept through the core reset");
+  endtask
+
   // run selection
   initial begin
     $timeformat(-9, 3, " ns", 0);
@@ -2091,6 +2316,7 @@ module mdd_tb;
           "resets": test_resets();
           "stall": test_stall();
           "corners": test_corners();
+          "mutants": test_mutants();
           default: fail($sformatf("unknown test %s", test_name));
         endcase
         final_checks();
