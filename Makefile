@@ -143,7 +143,8 @@ $(BUILD)/mdd.gds: $(BUILD)/final.odb
 		-rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
 
-$(BUILD)/mdd_routed.png: $(BUILD)/final.odb flow/final_picture.tcl
+$(eval $(call inputs,final_picture,$(BUILD)/final.inputs flow/final_picture.tcl))
+$(BUILD)/mdd_routed.png: $(BUILD)/final_picture.inputs $(BUILD)/final.odb
 	QT_QPA_PLATFORM=offscreen openroad -threads 8 -exit flow/final_picture.tcl > $(BUILD)/final_picture.log 2>&1
 
 # own checks of what sign-off does not measure
@@ -162,3 +163,32 @@ sim-rtl:
 
 sim-netlist:
 	$(call run-netlist-simulation,$(SIM_FILES),$(SIM_TOP),$(SIM_SEED),$(SIM_LOG))
+
+# own checks of the routed design: clock trees, Gray pointer buses and the remaining targets
+
+.PHONY: clock-trees gray-buses targets
+
+BENCH_LOGS ?= build/signoff/mdd/bench
+own_check_lines = grep -E '^(pass|FAIL|Error|clock trees|gray buses)' $(1)
+
+clock-trees:
+	scripts/check_clock_trees $(BUILD) > $(BUILD)/clock_trees.log 2>&1; status=$$?; \
+		$(call own_check_lines,$(BUILD)/clock_trees.log); exit $$status
+
+gray-buses:
+	scripts/check_gray_buses $(BUILD) > $(BUILD)/gray_buses.log 2>&1; status=$$?; \
+		$(call own_check_lines,$(BUILD)/gray_buses.log); exit $$status
+
+targets:
+	scripts/check_targets $(BUILD) $(BENCH_LOGS)
+
+# the whole sign-off: every stage from a clean checkout to GDS, the sign-off command on the routed
+# design, then the own checks; the first failure is kept as the result
+
+.PHONY: own-checks signoff
+
+own-checks: scan-shift xprop clock-trees gray-buses targets
+
+signoff: flow-final
+	signoff run signoff/mdd.toml --out build/signoff/mdd; status=$$?; \
+		$(MAKE) -k own-checks BENCH_LOGS=build/signoff/mdd/bench || status=1; exit $$status
