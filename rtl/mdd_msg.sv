@@ -1042,9 +1042,12 @@ module mdd_msg
     end
   end
 
+  // the ring's request fields are stable only while a request is open, so take them with it
   always_ff @(posedge clk) begin
-    access_sel_q <= tbl_sel;
-    access_valid_bit_q <= template_valid_q[tbl_addr[5:0]];
+    if (tbl_req) begin
+      access_sel_q <= tbl_sel;
+      access_valid_bit_q <= template_valid_q[tbl_addr[5:0]];
+    end
     if (access_q) begin
       case (access_sel_q)
         2'd0: tbl_rdata <= {96'b0, access_valid_bit_q, 3'b0, directory_rdata};

@@ -21,6 +21,12 @@ module mdd_reset_sync (
     hold_q <= {hold_q[0], async_q[1]};
   end
 
-  assign rst_n_out = scan_mode ? rst_n_in : hold_q[1];
+  // the pin is gated by scan_mode on a net of its own, so that the functional mode's case analysis
+  // cuts it; folded into the reset logic as a mux, it let the pin reach registers as data
+  (* keep *) logic pin_in_scan;
+
+  assign pin_in_scan = scan_mode & rst_n_in;
+
+  assign rst_n_out = pin_in_scan | (!scan_mode & hold_q[1]);
 
 endmodule
