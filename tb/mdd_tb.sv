@@ -450,6 +450,7 @@ module mdd_tb;
   logic held_last = '0;
   bit held = 0;
   int core_low_edges = 0;
+  bit core_reset_acted = 0;
   int core_high_edges = 0;
   realtime last_beat_time = 0.0;
 
@@ -810,6 +811,8 @@ module mdd_tb;
     if (!core_rst_n) begin
       core_low_edges++;
       core_high_edges = 0;
+      if (core_low_edges >= 4)
+        core_reset_acted = 1;
     end else begin
       core_high_edges++;
       core_low_edges = 0;
@@ -817,7 +820,11 @@ module mdd_tb;
     if (!m_axis_tready)
       tready_low_time = $realtime;
 
-    if ((!core_rst_n && core_low_edges >= 4) || (core_rst_n && core_high_edges <= 5 && core_cycle > core_high_edges)) begin
+    // nothing on the port is judged before the first core reset has acted (a netlist starts at random)
+    if (!core_reset_acted) begin
+      beat_pending = 0;
+      held = 0;
+    end else if ((!core_rst_n && core_low_edges >= 4) || (core_rst_n && core_high_edges <= 5 && core_cycle > core_high_edges)) begin
       if (m_axis_tvalid !== 1'b0 && !core_rst_n)
         fail("m_axis_tvalid is not low while the core is in reset");
       beat_pending = 0;
@@ -890,9 +897,13 @@ module mdd_tb;
     end
   end
 
+  // the ring output is judged only once the node has left reset, so a random start state of a
+  // netlist (gate-level runs) is not read as a frame
   always @(posedge ring_clk) begin
     logic [63:0] frame;
-    if (ring_out_valid === 1'b1) begin
+    if (!ring_rst_n || ring_edges < 5) begin
+      ring_count = 0;
+    end else if (ring_out_valid === 1'b1) begin
       ring_frame[ring_count] = ring_out_data;
       ring_count++;
       if (ring_count == 4) begin
