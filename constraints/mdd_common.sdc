@@ -54,7 +54,7 @@ set_false_path -hold -to $first_stages
 # which synthesis folds into complex gates that the case analysis does not cut. Those paths are
 # bounded like a crossing and have no hold or removal check, so hold repair never pads them at the
 # cost of setup; the release is resynchronized in each domain. Paths from a pin to an output port
-# keep the port's budget.
+# (the stream's and the ring's valid, held low in reset) keep the port's budget and hold check.
 set reset_flops [get_pins -hierarchical *async_q*/RESETN]
 set register_inputs [all_registers -data_pins]
 foreach domain {core rxa rxb rxr ring} {
@@ -62,7 +62,8 @@ foreach domain {core rxa rxb rxr ring} {
     set_input_delay -clock ${domain}_clk -min 0 [get_ports ${domain}_rst_n]
     set_max_delay 800 -ignore_clock_latency -from [get_ports ${domain}_rst_n] -to $register_inputs
     set_max_delay 800 -ignore_clock_latency -from [get_ports ${domain}_rst_n] -to $reset_flops
-    set_false_path -hold -from [get_ports ${domain}_rst_n]
+    set_false_path -hold -from [get_ports ${domain}_rst_n] -to $register_inputs
+    set_false_path -hold -from [get_ports ${domain}_rst_n] -to $reset_flops
 }
 
 # elastic-buffer words
