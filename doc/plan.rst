@@ -834,10 +834,14 @@ driver and load on every port.
      - 4 ns each way
      - 5.7 ns
    * - ``core_rst_n``, ``rx?_rst_n``, ``ring_rst_n``
-     - input 100 ps, against the pin's own clock
-     - the rest of the period, and 800 ps into the reset synchronizers
+     - asynchronous; an input delay of 100 ps on the pin's own clock only
+       places it for the timer
+     - 800 ps to every register, ignoring clock latency, with no hold check
 
-Synthesis folds the ``scan_mode`` bypass of the reset synchronizers into
-complex gates that the case analysis does not cut, so a reset pin reaches
-some logic as data. The 100 ps budget on its own clock gives those paths a
-check.
+Each reset synchronizer's ``scan_mode`` bypass drives a net that synthesis
+keeps, so the bypass is a gate of its own, which the functional mode's case
+analysis on ``scan_mode`` cuts. When synthesis folded the bypass into the
+reset logic, the pin reached about 2,200 registers as data, the crossing check
+failed, and shift-mode hold repair padded those paths until routed setup fell
+to -265.8 ps (runs r03 and r04). Every path from a reset pin to a register is
+bounded like a crossing and has no hold check.

@@ -1,0 +1,18 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup on
+core_clk at SS with 5% OCV; hold is at FF. A record of each run stands beside
+this table.
+
+=====  ========  ==================  =========  ==========  =========  ========  =====  ================  ==========================================
+run    commit    stage reached       WNS (ps)   TNS (ps)    hold (ps)  overflow  DRC    cell area (um2)   decided
+=====  ========  ==================  =========  ==========  =========  ========  =====  ================  ==========================================
+r01    before    detailed placement  +37.8      0           +40.7      n/a       n/a    19,048            NUM_FIELDS 6; size corrected in the plan
+r02    1105769   detailed placement  +18.3      0           +39.2      n/a       n/a    18,513            CI steps; mutant survivors need tests
+r03    52b1d56   routed, GDS         -10.4      -110.6      +9.7       0         0      18,513            reset pins bounded as asynchronous inputs
+r04    52b1d56   whole sign-off      -4.9       -23.2       met        0         pass   18,513            crossings, slew, gatesim and 4.9 ps left open
+=====  ========  ==================  =========  ==========  =========  ========  =====  ================  ==========================================
+
+Cell area is the synthesized netlist's, before scan. r01 ran on the working
+tree before the RTL's first commit. Placed figures use ideal clocks.
