@@ -42,15 +42,3 @@ proc report_clock_trees {file} {
     }
     close $report
 }
-
-# hold in the shift mode
-# the reset pins reach core registers through the scan_mode bypass, which only the shift mode
-# times, so hold is repaired there too before the functional mode is read back.
-proc repair_shift_hold {margin} {
-    read_constraints constraints/mdd_shift.sdc
-    set_propagated_clock [all_clocks]
-    repair_timing -hold -hold_margin $margin
-    read_constraints constraints/mdd_func.sdc
-    set_propagated_clock [all_clocks]
-    unset_case_analysis [get_ports scan_en]
-}

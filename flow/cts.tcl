@@ -120,7 +120,6 @@ estimate_parasitics -placement
 
 repair_timing -setup
 repair_timing -hold -hold_margin 5
-repair_shift_hold 5
 detailed_placement
 check_placement -verbose
 

@@ -22,7 +22,6 @@ report_worst_slack -min
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin 5
-repair_shift_hold 5
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
