@@ -47,17 +47,23 @@ through placement, clock trees, routing and the GDS merge; equivalence of the
 placed netlist with the RTL; DRC, LVS, IR drop, power and the clock, Gray-bus,
 scan-shift, X-propagation and target checks of the project.
 
-Open, each in `signoff/pending` with its figure:
+Open, each in `signoff/pending` with its figure (from the whole sign-off r04):
 
-- Crossings (r04): the reset bypass reached data registers and one ring field
-  was loaded without its request. Both are fixed in the RTL since r04, and
-  the crossings check has not yet run on a routed layout of the fix.
 - Setup at SS misses by 4.9 ps on 9 endpoints in the merge; no ECO stage has
   been written.
-- Two input pins exceed the 320 ps slew limit at SS (352 ps).
+- Two input pins exceed the 320 ps slew limit at SS (352 ps), and 11 clock
+  pins exceed the 60 ps clock-slew limit at TT (68.8 ps).
+- The scan ports, the core and ring reset pins, and in the shift mode the
+  lane inputs are constrained against their clock pin, where the sign-off
+  reads them against the mean register arrival after the tree.
 - Gate-level simulation fails every run: the testbench judged the ports
-  before the first reset acted (fixed), and one run from a random start gave
-  records for a packet that must give none, which is not yet diagnosed.
+  before the first reset acted (fixed since), and one run from a random start
+  gave records for a packet that must give none, which is not yet diagnosed.
+- runs/signoff.csv has no recorded row yet (a whole run with `--record`).
+- Crossings failed in r04 (the reset bypass reached data registers, and one
+  ring field was loaded without its request); both are fixed and pass on the
+  placed layout (r05), but no routed layout of the current RTL has been
+  signed off.
 - Coverage is not yet in CI, RTL freeze is not declared, and the hand-off
   views (LEF, Liberty) are not built.
 - The cell count is 1.6 times the first plan; the plan was corrected.
