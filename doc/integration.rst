@@ -96,8 +96,9 @@ Gray pointer buses
 
 Each lane has two Gray pointer buses of four bits between its clock and
 ``core_clk``. Every bit must arrive in under 800 ps, and the bits of a bus
-within 100 ps of each other. The figures are to be measured in the first
-layout.
+within 100 ps of each other. The figures below are at SS, from the own
+check of the routed design of run r04 (the Gray-bus check, which also reads TT
+and FF, where every figure is smaller).
 
 .. list-table::
    :header-rows: 1
@@ -109,28 +110,28 @@ layout.
      - spread (ps)
    * - lane A write pointer, ``rxa_clk`` to ``core_clk``
      - 4
-     -
-     -
+     - 136.5
+     - 8.8
    * - lane A read pointer, ``core_clk`` to ``rxa_clk``
      - 4
-     -
-     -
+     - 125.3
+     - 9.4
    * - lane B write pointer, ``rxb_clk`` to ``core_clk``
      - 4
-     -
-     -
+     - 138.1
+     - 9.3
    * - lane B read pointer, ``core_clk`` to ``rxb_clk``
      - 4
-     -
-     -
+     - 126.8
+     - 11.2
    * - replay write pointer, ``rxr_clk`` to ``core_clk``
      - 4
-     -
-     -
+     - 136.8
+     - 7.2
    * - replay read pointer, ``core_clk`` to ``rxr_clk``
      - 4
-     -
-     -
+     - 102.7
+     - 1.3
 
 Supply and IR drop
 ------------------
