@@ -9,25 +9,29 @@ SBE message block into a 256-bit normalized record on an AXI4-Stream. It is
 one flat block, `mdd`, in ASAP7 at 1.125 GHz, with about 81,000 cells, eight
 SRAM macros, three lane clocks and a ring clock crossing into the core.
 
-![Routed layout, run r03](runs/r03_routed.png)
+![Routed layout, run r06](runs/r06_routed.png)
 
 The block is **not signed off**. The specification is in [doc/](doc/index.rst),
 the runs that produced the figures below in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Each figure names the run that made it; the records are in runs/. Layout
-figures come from the routed design of run r03 (the tree of commit 52b1d56),
-signed off once in run r04.
+Each figure names the run that made it; the records are in runs/. The whole
+sign-off ran once (r04) on the routed design of r03 (the tree of commit
+52b1d56). The current RTL (commit bd6cc8c) was routed again in r06, where only
+the crossing check and the project's clock and Gray-bus checks ran.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | setup at SS, 5% OCV, both modes (sign-off) | >= 0 ps | -4.9 ps on 9 endpoints (func) | r04 |
+| setup at SS, current RTL (flow's extraction) | >= 0 ps | +17.6 ps, TNS 0 | r06 |
 | hold at FF, both modes (sign-off) | >= 0 ps | met | r04 |
 | window rate (testbench workload) | 1.0 a cycle | 1.000 | r04 |
 | latency, elastic-buffer read to output | 15 core cycles | 21 core cycles at the ports, bound 22 (one lane cycle and 19) | r04 |
 | insertion delay, every tree and corner | <= 350 ps | 262.0 ps (core_clk, SS) | r04 |
 | skew per domain, every corner | <= 80 ps | 52.9 ps (core_clk, SS) | r04 |
+| skew per domain, current RTL | <= 80 ps | 81.8 ps (core_clk, SS) | r06 |
+| crossings, current RTL | every crossing listed and built | 11 of 11 | r06 |
 | Gray pointer bits, every corner | < 800 ps, within 100 ps | 138.1 ps, 11.2 ps | r04 |
 | SLVT share | <= 32% | 0.0% (LVT 17.2%) | r04 |
 | static IR drop | 2% per rail | 1.79% VDD, 1.69% VSS (SRAM power from the limits: estimate) | r04 |
@@ -62,8 +66,9 @@ Open, each in `signoff/pending` with its figure (from the whole sign-off r04):
 - runs/signoff.csv has no recorded row yet (a whole run with `--record`).
 - Crossings failed in r04 (the reset bypass reached data registers, and one
   ring field was loaded without its request); both are fixed and pass on the
-  placed layout (r05), but no routed layout of the current RTL has been
-  signed off.
+  routed layout of the current RTL (r06), which has not had a whole sign-off.
+- The core tree's skew at SS is 81.8 ps in r06 against 80 ps: the replay
+  staging SRAM's clock pin is the latest sink.
 - Coverage is not yet in CI, RTL freeze is not declared, and the hand-off
   views (LEF, Liberty) are not built.
 - The cell count is 1.6 times the first plan; the plan was corrected.
