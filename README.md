@@ -24,7 +24,9 @@ the crossing check and the project's clock and Gray-bus checks ran.
 | target | limit | measured | run |
 |---|---|---|---|
 | setup at SS, 5% OCV, both modes (sign-off) | >= 0 ps | -4.9 ps on 9 endpoints (func) | r04 |
-| setup at SS, current RTL (flow's extraction) | >= 0 ps | +17.6 ps, TNS 0 | r06 |
+| setup at SS, current RTL (sign-off slack) | >= 0 ps | met | r06 |
+| hold, current RTL (sign-off slack) | >= 0 ps | -22.9 ps at FF in shift, core_rst_n to m_axis_tvalid | r06 |
+| slew, capacitance, fanout, current RTL | Liberty and SDC limits | met | r06 |
 | hold at FF, both modes (sign-off) | >= 0 ps | met | r04 |
 | window rate (testbench workload) | 1.0 a cycle | 1.000 | r04 |
 | latency, elastic-buffer read to output | 15 core cycles | 21 core cycles at the ports, bound 22 (one lane cycle and 19) | r04 |
@@ -53,10 +55,11 @@ scan-shift, X-propagation and target checks of the project.
 
 Open, each in `signoff/pending` with its figure (from the whole sign-off r04):
 
-- Setup at SS misses by 4.9 ps on 9 endpoints in the merge; no ECO stage has
-  been written.
-- Two input pins exceed the 320 ps slew limit at SS (352 ps), and 11 clock
-  pins exceed the 60 ps clock-slew limit at TT (68.8 ps).
+- Setup at SS missed by 4.9 ps in r04 and two pins exceeded the slew limit;
+  both pass on the current RTL's layout (r06). There, hold in the shift mode
+  misses by 22.9 ps at FF on the path from core_rst_n through the scan_mode
+  bypass to m_axis_tvalid.
+- 11 clock pins exceed the 60 ps clock-slew limit at TT (68.8 ps, r04).
 - The scan ports, the core and ring reset pins, and in the shift mode the
   lane inputs are constrained against their clock pin, where the sign-off
   reads them against the mean register arrival after the tree.
