@@ -8,6 +8,7 @@ this table.
 =====  ========  ==================  =========  ==========  =========  ========  =====  ================  ==========================================
 run    commit    stage reached       WNS (ps)   TNS (ps)    hold (ps)  overflow  DRC    cell area (um2)   decided
 =====  ========  ==================  =========  ==========  =========  ========  =====  ================  ==========================================
+r00    ac4279d   equivalence         n/a        n/a         n/a        n/a       n/a    18,513            paired proof on a word-level reference
 r01    before    detailed placement  +37.8      0           +40.7      n/a       n/a    19,048            NUM_FIELDS 6; size corrected in the plan
 r02    1105769   detailed placement  +18.3      0           +39.2      n/a       n/a    18,513            CI steps; mutant survivors need tests
 r03    52b1d56   routed, GDS         -10.4      -110.6      +9.7       0         0      18,513            reset pins bounded as asynchronous inputs
