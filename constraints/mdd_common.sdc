@@ -49,8 +49,8 @@ set_max_delay 800 -ignore_clock_latency -to $first_stages
 set_false_path -hold -to $first_stages
 
 # reset pins
-# every reset pin is asynchronous to every clock; its input delay only places it on a clock for the
-# timer. Besides the synchronizers' async_q flops it reaches registers through the scan_mode bypass,
+# every reset pin is asynchronous to every clock; its input delay, against the mean register clock
+# arrival of its domain, only places it on a clock for the timer. Besides the synchronizers' async_q flops it reaches registers through the scan_mode bypass,
 # which synthesis folds into complex gates that the case analysis does not cut. Those paths are
 # bounded like a crossing and have no hold or removal check, so hold repair never pads them at the
 # cost of setup; the release is resynchronized in each domain. Paths from a pin to an output port
@@ -58,8 +58,9 @@ set_false_path -hold -to $first_stages
 set reset_flops [get_pins -hierarchical *async_q*/RESETN]
 set register_inputs [all_registers -data_pins]
 foreach domain {core rxa rxb rxr ring} {
-    set_input_delay -clock ${domain}_clk -max 100 [get_ports ${domain}_rst_n]
-    set_input_delay -clock ${domain}_clk -min 0 [get_ports ${domain}_rst_n]
+    set outside [at_mean_arrival ${domain}_clk]
+    set_input_delay {*}$outside -max 100 [get_ports ${domain}_rst_n]
+    set_input_delay {*}$outside -min 0 [get_ports ${domain}_rst_n]
     set_max_delay 800 -ignore_clock_latency -from [get_ports ${domain}_rst_n] -to $register_inputs
     set_max_delay 800 -ignore_clock_latency -from [get_ports ${domain}_rst_n] -to $reset_flops
     set_false_path -hold -from [get_ports ${domain}_rst_n] -to $register_inputs

@@ -20,14 +20,17 @@ set_case_analysis 0 [get_ports scan_mode]
 
 source [file join [file dirname [info script]] mdd_common.sdc]
 
-# scan ports, idle in this mode but still timed to their chain's clock
-set_input_delay -clock core_clk -max 100 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay -clock core_clk -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_output_delay -clock core_clk -max 100 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_output_delay -clock core_clk -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+# scan ports, idle in this mode but still timed to their chain's clock, against the mean register
+# clock arrival
+set core_chains [at_mean_arrival core_clk]
+set_input_delay {*}$core_chains -max 100 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$core_chains -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_output_delay {*}$core_chains -max 100 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core_chains -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 foreach {bit clock} {4 rxa_clk 5 rxb_clk 6 rxr_clk 7 ring_clk} {
-    set_input_delay -clock $clock -max 100 [get_ports scan_in[$bit]]
-    set_input_delay -clock $clock -min 0 [get_ports scan_in[$bit]]
-    set_output_delay -clock $clock -max 100 [get_ports scan_out[$bit]]
-    set_output_delay -clock $clock -min 0 [get_ports scan_out[$bit]]
+    set outside [at_mean_arrival $clock]
+    set_input_delay {*}$outside -max 100 [get_ports scan_in[$bit]]
+    set_input_delay {*}$outside -min 0 [get_ports scan_in[$bit]]
+    set_output_delay {*}$outside -max 100 [get_ports scan_out[$bit]]
+    set_output_delay {*}$outside -min 0 [get_ports scan_out[$bit]]
 }

@@ -13,10 +13,11 @@ set_case_analysis 1 [get_ports scan_mode]
 
 source [file join [file dirname [info script]] mdd_common.sdc]
 
-# scan ports, one chain a bit
+# scan ports, one chain a bit, against the mean register clock arrival of the chain's clock
 foreach {bit clock} {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 rxa_clk 5 rxb_clk 6 rxr_clk 7 ring_clk} {
-    set_input_delay -clock $clock -max 2000 [get_ports scan_in[$bit]]
-    set_input_delay -clock $clock -min 0 [get_ports scan_in[$bit]]
-    set_output_delay -clock $clock -max 2000 [get_ports scan_out[$bit]]
-    set_output_delay -clock $clock -min 0 [get_ports scan_out[$bit]]
+    set outside [at_mean_arrival $clock]
+    set_input_delay {*}$outside -max 2000 [get_ports scan_in[$bit]]
+    set_input_delay {*}$outside -min 0 [get_ports scan_in[$bit]]
+    set_output_delay {*}$outside -max 2000 [get_ports scan_out[$bit]]
+    set_output_delay {*}$outside -min 0 [get_ports scan_out[$bit]]
 }
