@@ -1,10 +1,14 @@
 include = "signoff/mdd.limits.toml"
 design = "design.json"
 
+# the build folder; a trial layout is judged with -D build=build/NAME
+[vars]
+build = "build/mdd"
+
 [files]
-synth = "build/mdd/synth.v"
-def = "build/mdd/final.def"
-gds = "build/mdd/mdd.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/mdd.gds"
 
 # SRAMs of the kit, simulated by the project's own models
 [[macro]]
@@ -51,16 +55,19 @@ name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 2.0]
 
-# functional ports in the shift mode keep their functional budgets
+# functional ports in the shift mode keep their functional budgets; the lanes, like there, against
+# the pin of the clock that travels with them
 [[timing.port]]
 name = ["rxa_valid", "rxa_header*", "rxa_data*", "rxb_valid", "rxb_header*", "rxb_data*"]
 modes = ["shift"]
 input_ns = [0.06, 1.24]
+against = "pin"
 
 [[timing.port]]
 name = ["rxr_valid", "rxr_header*", "rxr_data*"]
 modes = ["shift"]
 input_ns = [0.0, 3.1]
+against = "pin"
 
 [[timing.port]]
 name = ["m_axis_tdata*", "m_axis_tuser*", "m_axis_tvalid", "m_axis_tlast"]
