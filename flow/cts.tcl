@@ -41,8 +41,11 @@ proc drives_registers {net} {
 
 # SRAMs
 # the tree builder would give the macros a tree of their own, clocked well ahead of the registers
-# around them. Their clock pins are taken off before the tree is built and put on the nearest leaf
-# of the register tree after.
+# around them. Their clock pins are taken off before the tree is built; after it, each gets a buffer
+# of its own beside its clock pin, fed from the net that feeds the nearest leaf buffer of the
+# register tree, so that it sits at the leaves' level. Hung on a leaf net itself (r06), three SRAM
+# pins and 90 um of wire on one leaf made the replay staging SRAM the latest core sink, 304 ps at SS
+# against 197 to 245 ps at the registers.
 set block [ord::get_db_block]
 set srams {}
 foreach inst [$block getInsts] {
@@ -61,36 +64,59 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -max_skew 40 -apply_ndr none
 
 # SRAM clock pins onto the register tree
-set leaves {}
+set leaf_buffers {}
 foreach net [tree_nets [[$block findBTerm core_clk] getNet]] {
     if {![drives_registers $net]} continue
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set box [$iterm getBBox]
-            lappend leaves [list $net [$box xCenter] [$box yCenter]]
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        set input ""
+        foreach pin [$driver getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { set input [$pin getNet] }
         }
+        if {$input eq ""} continue
+        set box [$iterm getBBox]
+        lappend leaf_buffers [list $driver $input [$box xCenter] [$box yCenter]]
     }
 }
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 foreach inst $srams {
     set clock_pin [$inst findITerm clk]
     set box [$clock_pin getBBox]
     set pin_x [$box xCenter]
     set pin_y [$box yCenter]
     set best ""
-    foreach leaf $leaves {
-        lassign $leaf net x y
+    foreach leaf $leaf_buffers {
+        lassign $leaf driver input x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $net
+            set best $leaf
             set best_distance $distance
         }
     }
     if {$best eq ""} {
         utl::error FLW 41 "no leaf of the core_clk tree for [$inst getName]"
     }
-    $clock_pin connect $best
-    puts [format "clock of %s from %s, %.1f um away" [$inst getName] [$best getName] \
-        [expr {$best_distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+    lassign $best driver input
+    set name "clkbuf_sram_[regsub -all {[^A-Za-z0-9]} [$inst getName] _]"
+    set buffer [odb::dbInst_create $block $sram_buffer $name]
+    set net [odb::dbNet_create $block "${name}_clk"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $clock_pin connect $net
+    # outside the macro's edge that holds the pin; the detailed placement below legalizes it
+    set outline [$inst getBBox]
+    if {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x} {
+        set buffer_x [expr {[$outline xMin] - 3 * $units}]
+    } else {
+        set buffer_x [expr {[$outline xMax] + 2 * $units}]
+    }
+    $buffer setLocation $buffer_x [expr {$pin_y - $units / 4}]
+    $buffer setPlacementStatus PLACED
+    puts [format "clock of %s from %s by %s, whose net's nearest leaf buffer %s is %.1f um away" \
+        [$inst getName] [$input getName] $name [$driver getName] [expr {$best_distance / double($units)}]]
 }
 
 # trunk rule
