@@ -105,10 +105,11 @@ FORCE:
 
 # clock trees, routing and GDS
 
-.PHONY: cts route final gds flow-final
+.PHONY: cts route eco final gds flow-final
 
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/mdd.gds
 flow-final: gds $(BUILD)/mdd_routed.png
@@ -123,8 +124,15 @@ $(eval $(call inputs,route,$(BUILD)/cts.inputs $(layout_corners) flow/route.tcl)
 $(BUILD)/route.odb: $(BUILD)/route.inputs $(BUILD)/cts.odb
 	$(call run-layout,flow/route.tcl,$(BUILD)/route.log)
 
-$(eval $(call inputs,final,$(BUILD)/route.inputs $(layout_corners) flow/final.tcl))
-$(BUILD)/final.odb: $(BUILD)/final.inputs $(BUILD)/route.odb
+# timing repair on the extracted routed database, with incremental routing; a database over its
+# margins passes unchanged
+$(eval $(call inputs,eco,$(BUILD)/route.inputs $(layout_corners) flow/eco.tcl constraints/mdd_shift.sdc))
+$(BUILD)/eco.odb: $(BUILD)/eco.inputs $(BUILD)/route.odb
+	$(call run-layout,flow/eco.tcl,$(BUILD)/eco.log)
+	grep -E '^(routed|no ECO|ECO)' $(BUILD)/eco.log
+
+$(eval $(call inputs,final,$(BUILD)/eco.inputs $(layout_corners) flow/final.tcl))
+$(BUILD)/final.odb: $(BUILD)/final.inputs $(BUILD)/eco.odb
 	$(call run-layout,flow/final.tcl,$(BUILD)/final.log)
 	head -6 $(BUILD)/final_timing.rpt
 
@@ -146,6 +154,37 @@ $(BUILD)/mdd.gds: $(BUILD)/final.odb
 $(eval $(call inputs,final_picture,$(BUILD)/final.inputs flow/final_picture.tcl))
 $(BUILD)/mdd_routed.png: $(BUILD)/final_picture.inputs $(BUILD)/final.odb
 	QT_QPA_PLATFORM=offscreen openroad -threads 8 -exit flow/final_picture.tcl > $(BUILD)/final_picture.log 2>&1
+
+# hand-off views: abstract, constraints of both modes as read with the tree built, a timing model
+# for each corner (each in a session of its own), netlist, parasitics and GDS
+
+.PHONY: views
+
+view_corners = SS TT FF
+view_files = $(addprefix $(BUILD)/views/,mdd.lef mdd_func.sdc mdd_shift.sdc $(foreach corner,$(view_corners),mdd_$(corner).lib) mdd.v mdd.spef mdd.gds)
+views: $(view_files)
+
+$(eval $(call inputs,views,$(BUILD)/final.inputs flow/common.tcl flow/views_constraints.tcl flow/views_timing.tcl constraints/mdd_shift.sdc))
+
+$(BUILD)/views/mdd_func.sdc: $(BUILD)/views.inputs $(BUILD)/final.odb
+	VIEW_MODE=func $(call run-layout,flow/views_constraints.tcl,$(BUILD)/views_func.log)
+
+$(BUILD)/views/mdd.lef: $(BUILD)/views/mdd_func.sdc
+
+$(BUILD)/views/mdd_shift.sdc: $(BUILD)/views.inputs $(BUILD)/final.odb
+	VIEW_MODE=shift $(call run-layout,flow/views_constraints.tcl,$(BUILD)/views_shift.log)
+
+$(BUILD)/views/mdd_%.lib: $(BUILD)/views.inputs $(BUILD)/final.odb
+	VIEW_CORNER=$* $(call run-layout,flow/views_timing.tcl,$(BUILD)/views_$*.log)
+
+$(BUILD)/views/mdd.v: $(BUILD)/final.odb
+	mkdir -p $(@D) && cp $(BUILD)/final.v $@
+
+$(BUILD)/views/mdd.spef: $(BUILD)/final.odb
+	mkdir -p $(@D) && cp $(BUILD)/final.spef $@
+
+$(BUILD)/views/mdd.gds: $(BUILD)/mdd.gds
+	mkdir -p $(@D) && cp $< $@
 
 # own checks of what sign-off does not measure
 
@@ -189,6 +228,8 @@ targets:
 
 own-checks: scan-shift xprop clock-trees gray-buses targets
 
-signoff: flow-final
-	signoff run signoff/mdd.toml --out build/signoff/mdd; status=$$?; \
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
+signoff: flow-final views
+	signoff run signoff/mdd.toml $(SIGNOFF_FLAGS) --out build/signoff/mdd; status=$$?; \
 		$(MAKE) -k own-checks BENCH_LOGS=build/signoff/mdd/bench || status=1; exit $$status

@@ -1,6 +1,6 @@
 source flow/corners.tcl
 
-read_db $build/route.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 read_constraints constraints/mdd_func.sdc
 set_propagated_clock [all_clocks]
