@@ -24,7 +24,7 @@ step() {
 }
 
 # the function checks build and run the testbench on their own threads, beside the flow
-signoff run signoff/mdd.toml --only lock,design,bench,mutants --out build/signoff/ci > build/ci/function.out 2>&1 &
+signoff run signoff/mdd.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci > build/ci/function.out 2>&1 &
 function_job=$!
 
 step flow make flow-place
@@ -32,7 +32,7 @@ step floorplan make check-floorplan
 step equivalence make equiv
 step early make early
 
-echo "== function: signoff run --only lock,design,bench,mutants"
+echo "== function: signoff run --only lock,design,bench,coverage,mutants"
 if wait $function_job; then
     passed=$((passed + 1))
     echo "== function: pass"
