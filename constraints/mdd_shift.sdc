@@ -11,6 +11,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# the tester holds every reset pin deasserted while it shifts, so the bypass carries no edge
+set_case_analysis 1 [get_ports {core_rst_n rxa_rst_n rxb_rst_n rxr_rst_n ring_rst_n}]
+
 source [file join [file dirname [info script]] mdd_common.sdc]
 
 # scan ports, one chain a bit, against the mean register clock arrival of the chain's clock

@@ -97,14 +97,6 @@ sdc = ["constraints/mdd_func.sdc"]
 name = "shift"
 sdc = ["constraints/mdd_shift.sdc"]
 
-# In scan_mode the reset synchronizers pass the raw reset pin straight to the logic; the tester
-# holds every reset pin steady while it shifts.
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["core_rst_n", "rxa_rst_n", "rxb_rst_n", "rxr_rst_n", "ring_rst_n"]
-reason = "reset pins bypass their synchronizers in scan_mode and are held steady during shift"
-
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "rxa_rst_n", "rxb_rst_n", "rxr_rst_n", "ring_rst_n"]
