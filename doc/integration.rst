@@ -11,7 +11,8 @@ specification.
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed database.
+``make views`` builds these views from the routed database into
+``build/mdd/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -19,21 +20,27 @@ The Makefile builds these views from the routed database.
 
    * - view
      - contents
-   * - GDS
-     - the block with the ASAP7 cells and the SRAM macros merged
-   * - LEF
-     - the abstract with the pins on the west and east edges, the M8 and M9
-       supply pins and obstructions up to M7
-   * - Liberty
-     - the block's timing at SS (0.63 V, 100 C) and FF, from the routed
-       parasitics
-   * - netlist
-     - the routed netlist with the scan chains stitched
-   * - SPEF
+   * - GDS (``mdd.gds``)
+     - the block with the ASAP7 cells merged; the SRAM macros stay empty
+       outlines, since the kit has no layout for them
+   * - LEF (``mdd.lef``)
+     - the abstract with the pins on the west and east edges, the supply
+       pins and obstructions on the routing layers
+   * - Liberty (``mdd_SS.lib``, ``mdd_TT.lib``, ``mdd_FF.lib``)
+     - the block's timing model at each corner from the routed parasitics,
+       with the clock tree built. Each corner is written in a timer session
+       of its own, because a session with several corners loaded gives the
+       fast model the slow clock-to-output. The neighbors' input drivers are
+       left out, so that the model does not count them into every arc.
+   * - netlist (``mdd.v``)
+     - the routed netlist with the scan chains stitched, without fill and
+       tap cells
+   * - SPEF (``mdd.spef``)
      - parasitics of the routed block
-   * - SDC
-     - the functional and shift constraints (``constraints/mdd_func.sdc``
-       and ``constraints/mdd_shift.sdc`` with ``constraints/mdd_common.sdc``)
+   * - SDC (``mdd_func.sdc``, ``mdd_shift.sdc``)
+     - each mode's constraints as the timer reads them with the tree built,
+       the port budgets resolved against the register that stands at the
+       mean clock arrival
 
 The SRAM macros have a typical timing view only, derated by 10% either way in
 the block's timing, so the block's timing figures that pass through a macro
@@ -89,7 +96,9 @@ clock. Release is synchronized inside the block, so the resets need no order
 between them. A lane leaves reset only while ``core_clk`` runs and the core is
 out of reset. The first edge at which each port accepts a transfer is given
 in Mouhoun-MDD ports and registers, section Resets. ``scan_en`` and
-``scan_mode`` must be held low in functional use.
+``scan_mode`` must be held low in functional use. While the scan chains
+shift, every reset pin must be held deasserted, because ``scan_mode`` passes
+the raw reset pins to the logic.
 
 Gray pointer buses
 ------------------

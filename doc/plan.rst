@@ -553,8 +553,9 @@ Cells and nets are derated by 5% early and late. Setup is timed at SS
 are derated by 10% either way, so their figures are estimates.
 
 There are two modes. In ``func`` the scan pins are held at 0. In ``shift``
-every clock runs at 100 MHz with 300 ps of setup uncertainty, and
-``scan_en`` and ``scan_mode`` are held at 1.
+every clock runs at 100 MHz with 300 ps of setup uncertainty,
+``scan_en`` and ``scan_mode`` are held at 1, and every reset pin is held
+deasserted, as the tester does while it shifts.
 
 Each crossing is one of three schemes, each bounded to 800 ps from register
 to register without a hold check: a Gray pointer or toggle through
@@ -710,9 +711,13 @@ most 350 ps and a skew of at most 80 ps.
 
 The core tree enters at the middle of the east edge. Its trunk runs west on
 M5 and M6 to the centre of the sinks, and the tree builder balances the
-branches from there. The SRAM clock pins are sinks of the register tree,
-balanced with the flops, so that the read-data paths see no extra skew. Clock
-gates are nodes of the tree.
+branches from there. The SRAM clock pins are taken off while the tree is
+built. Each SRAM then gets a clock buffer of its own beside its clock pin, fed
+from the net that feeds the nearest leaf buffer, so it is clocked at the level
+of the register leaves and the read-data paths see no extra skew. Hung on a
+leaf net directly, three SRAM pins shared one leaf, and the replay staging
+SRAM became the latest core sink (skew 81.8 ps at SS, run r06). Clock gates
+are nodes of the tree.
 
 The lane trees are short and local. Each drives only its lane's input
 register, elastic-buffer entries, write pointer and synchronizers (about 620
@@ -834,8 +839,8 @@ driver and load on every port.
      - 4 ns each way
      - 5.7 ns
    * - ``core_rst_n``, ``rx?_rst_n``, ``ring_rst_n``
-     - asynchronous; an input delay of 100 ps on the pin's own clock only
-       places it for the timer
+     - asynchronous; an input delay of 100 ps against the mean clock
+       arrival of its domain only places it for the timer
      - 800 ps to every register, ignoring clock latency, with no hold check
 
 Each reset synchronizer's ``scan_mode`` bypass drives a net that synthesis
