@@ -15,6 +15,7 @@ r03    52b1d56   routed, GDS         -10.4      -110.6      +9.7       0        
 r04    52b1d56   whole sign-off      -4.9       -23.2       met        0         pass   18,513            crossings, slew, gatesim and 4.9 ps left open
 r05    d4f5160   detailed placement  +30.9      0           +31.9      n/a       n/a    18,551            crossings fixed; hold cut on reset pins narrowed
 r06    bd6cc8c   routed, GDS         +17.6      0           +9.6       0         0      18,551            shift hold pass dropped; core tree skew 81.8 ps
+r07    63f866e   routed, GDS         +17.7      0           +8.9       0         0      18,551            SRAM clock buffers; resets held in shift
 =====  ========  ==================  =========  ==========  =========  ========  =====  ================  ==========================================
 
 Cell area is the synthesized netlist's, before scan. r01 ran on the working
