@@ -16,6 +16,16 @@ set_case_analysis 1 [get_ports {core_rst_n rxa_rst_n rxb_rst_n rxr_rst_n ring_rs
 
 source [file join [file dirname [info script]] mdd_common.sdc]
 
+# lane inputs, with their functional budgets counted from the mean register clock arrival, as
+# every port budget of this mode is
+foreach {lane max min} {rxa 1240 60 rxb 1240 60 rxr 3100 0} {
+    set lane_inputs [get_ports "${lane}_valid ${lane}_header[*] ${lane}_data[*]"]
+    set outside [at_mean_arrival ${lane}_clk]
+    unset_input_delay -clock ${lane}_clk $lane_inputs
+    set_input_delay {*}$outside -max $max $lane_inputs
+    set_input_delay {*}$outside -min $min $lane_inputs
+}
+
 # scan ports, one chain a bit, against the mean register clock arrival of the chain's clock
 foreach {bit clock} {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 rxa_clk 5 rxb_clk 6 rxr_clk 7 ring_clk} {
     set outside [at_mean_arrival $clock]

@@ -55,19 +55,16 @@ name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 2.0]
 
-# functional ports in the shift mode keep their functional budgets; the lanes, like there, against
-# the pin of the clock that travels with them
+# functional ports in the shift mode keep their functional budgets
 [[timing.port]]
 name = ["rxa_valid", "rxa_header*", "rxa_data*", "rxb_valid", "rxb_header*", "rxb_data*"]
 modes = ["shift"]
 input_ns = [0.06, 1.24]
-against = "pin"
 
 [[timing.port]]
 name = ["rxr_valid", "rxr_header*", "rxr_data*"]
 modes = ["shift"]
 input_ns = [0.0, 3.1]
-against = "pin"
 
 [[timing.port]]
 name = ["m_axis_tdata*", "m_axis_tuser*", "m_axis_tvalid", "m_axis_tlast"]
