@@ -106,7 +106,7 @@ Gray pointer buses
 Each lane has two Gray pointer buses of four bits between its clock and
 ``core_clk``. Every bit must arrive in under 800 ps, and the bits of a bus
 within 100 ps of each other. The figures below are at SS, from the own
-check of the routed design of run r04 (the Gray-bus check, which also reads TT
+check of the routed design of run r08 (the Gray-bus check, which also reads TT
 and FF, where every figure is smaller).
 
 .. list-table::
@@ -119,28 +119,28 @@ and FF, where every figure is smaller).
      - spread (ps)
    * - lane A write pointer, ``rxa_clk`` to ``core_clk``
      - 4
-     - 136.5
-     - 8.8
+     - 138.5
+     - 11.2
    * - lane A read pointer, ``core_clk`` to ``rxa_clk``
      - 4
-     - 125.3
-     - 9.4
+     - 128.5
+     - 18.6
    * - lane B write pointer, ``rxb_clk`` to ``core_clk``
      - 4
-     - 138.1
-     - 9.3
+     - 137.5
+     - 9.1
    * - lane B read pointer, ``core_clk`` to ``rxb_clk``
      - 4
-     - 126.8
-     - 11.2
+     - 130.1
+     - 2.7
    * - replay write pointer, ``rxr_clk`` to ``core_clk``
      - 4
-     - 136.8
-     - 7.2
+     - 135.2
+     - 10.1
    * - replay read pointer, ``core_clk`` to ``rxr_clk``
      - 4
-     - 102.7
-     - 1.3
+     - 129.1
+     - 23.8
 
 Supply and IR drop
 ------------------
@@ -149,6 +149,7 @@ The block has one supply pair, VDD and VSS, with its pins on the M8 and M9
 top straps. Its own grid is allowed a static drop of 2% of the supply on each
 rail from those pins to the cells, 14 mV at 0.70 V. The drop of the chip grid
 up to the block's pins adds to this and must be budgeted at the chip level
-within the chip's own limit. The macros take 21.5 mW. The cells are estimated
-at about 48 mW, and the block's power is to be measured in the first layout
-on the workload run.
+within the chip's own limit. On the workload run at 1.125 GHz the routed
+block takes 85.5 mW, of which 46.8 mW is in the SRAMs, whose power comes from
+their Liberty views and the limits' figures and is an estimate. Its own grid
+drops 1.82% at most (run r08).

@@ -16,6 +16,7 @@ r04    52b1d56   whole sign-off      -4.9       -23.2       met        0        
 r05    d4f5160   detailed placement  +30.9      0           +31.9      n/a       n/a    18,551            crossings fixed; hold cut on reset pins narrowed
 r06    bd6cc8c   routed, GDS         +17.6      0           +9.6       0         0      18,551            shift hold pass dropped; core tree skew 81.8 ps
 r07    63f866e   routed, GDS         +17.7      0           +8.9       0         0      18,551            SRAM clock buffers; resets held in shift
+r08    eff5cc9   whole sign-off      +23.8      0           +7.3       0         pass   18,551            27 checks pass; lock failed on a budget key
 =====  ========  ==================  =========  ==========  =========  ========  =====  ================  ==========================================
 
 Cell area is the synthesized netlist's, before scan. r01 ran on the working
