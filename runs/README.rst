@@ -17,7 +17,10 @@ r05    d4f5160   detailed placement  +30.9      0           +31.9      n/a      
 r06    bd6cc8c   routed, GDS         +17.6      0           +9.6       0         0      18,551            shift hold pass dropped; core tree skew 81.8 ps
 r07    63f866e   routed, GDS         +17.7      0           +8.9       0         0      18,551            SRAM clock buffers; resets held in shift
 r08    eff5cc9   whole sign-off      +23.8      0           +7.3       0         pass   18,551            27 checks pass; lock failed on a budget key
+r09    9be8f30   whole sign-off      +23.8      0           +7.3       0         pass   18,551            SIGNOFF PASS, 28 checks; figures recorded
 =====  ========  ==================  =========  ==========  =========  ========  =====  ================  ==========================================
 
 Cell area is the synthesized netlist's, before scan. r01 ran on the working
-tree before the RTL's first commit. Placed figures use ideal clocks.
+tree before the RTL's first commit. Placed figures use ideal clocks. From r08
+on, WNS and hold are the sign-off's. ``runs/signoff.csv`` is written by the
+sign-off command (``make signoff SIGNOFF_FLAGS=--record``), last in r09.
