@@ -71,3 +71,9 @@ Own checks
     targets: all met
 
 The routed picture of this run is r08_routed.png.
+
+Not checked in this run: the same items as in r09 (antennas N/A, DRC on a
+sample of windows, LVS without device extraction, 93 RTL compare points on
+random cycles, crossings in the functional mode only, SRAM figures as
+estimates). The lock failure left the shift mode's lane budgets unjudged
+against the locked keys until r09.

@@ -56,5 +56,26 @@ Own checks
     gray buses: all met       (slowest bit 138.5 ps, widest spread 23.8 ps)
     targets: all met          (latency 21 core cycles against 22)
 
-``make signoff`` ended with status 0. The two surviving mutants stay listed in
-the testbench notes; they are within the check's bars and have no test yet.
+``make signoff`` ended with status 0. The routed picture is r08_routed.png,
+since the layout is the same.
+
+Not checked
+-----------
+
+- Antennas: the kit has no antenna rules (N/A); the flow's own antenna check
+  found no violation.
+- The record check compared nothing, since this run wrote the file; frozen,
+  rebuilt, levels and faults have nothing listed (N/A).
+- DRC ran on 88 of the die's 437 windows, as the command draws them, and
+  73,356 markers in 16 rules that stock blocks also break are not judged.
+- LVS traced metal and vias to the cells' pins; the kit has no LVS deck, so
+  no device was extracted, and the SRAMs are black boxes.
+- The RTL check rests 93 of 58,943 compare points (the header stages' CRC
+  registers) on 20,000 random cycles, not a proof; scan outputs are not
+  compared and scan_en is held at 0.
+- Crossings searched the functional mode only; the shift mode only shifts the
+  chains.
+- Figures through the SRAMs (timing, power, IR) use typical-only views and
+  are estimates.
+- The two surviving mutants stay listed in the testbench notes; they are
+  within the check's bars and have no test yet.
