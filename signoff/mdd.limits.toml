@@ -91,3 +91,8 @@ macro_mw.fakeram7_64x28 = 1.0
 [[goal]]
 figure = "bench_window_rate"
 min = 1.0
+
+# outline at RTL freeze: 52% starting utilization of cells (scan versions) and macros, near 1.25:1
+[[goal]]
+figure = "die_area_um2"
+max = 40400
