@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
-# core size from the netlist, with every plain flop counted as its scan twin
+# cell area of the netlist, with every plain flop counted as its scan twin
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -23,15 +23,21 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization 0.52
-set aspect 1.25
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+# The outline is fixed since RTL freeze, because both neighbors abut it: 3,256 sites by 814 rows,
+# the core that 52% of the frozen netlist's first synthesis gave at 1.25:1. The starting
+# utilization is still computed, and a netlist that no longer fits the plan's 52% +- 1% stops here.
 set row 0.27
 set site 0.054
-set core_width [expr {$site * round(sqrt($core_area / $aspect) / $site)}]
-set core_height [expr {$row * round($aspect * $core_width / $row)}]
+set core_width [expr {3256 * $site}]
+set core_height [expr {814 * $row}]
+set start_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells with scan %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
     $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: starting utilization %.1f%% of the fixed core" $start_utilization]
+if {$start_utilization > 53.0} {
+    utl::error FLW 7 [format "the netlist needs %.1f%% of the fixed core, over the plan's 52%% + 1%%" \
+        $start_utilization]
+}
 
 # the margin is a whole number of rows, sites and M4/M5 tracks, so the grid below stays aligned.
 set margin 2.16

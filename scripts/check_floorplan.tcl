@@ -25,7 +25,10 @@ set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 
-# outline and utilization
+# outline and utilization; the die is fixed since RTL freeze, 180.144 x 224.100 um
+if {[$die xMin] != 0 || [$die yMin] != 0 || abs([um [$die xMax]] - 180.144) > 1e-6 || abs([um [$die yMax]] - 224.100) > 1e-6} {
+    fail [format "die %.3f x %.3f um, fixed at 180.144 x 224.100 um" [um [$die dx]] [um [$die dy]]]
+}
 set aspect [expr {$core_height / $core_width}]
 if {abs($aspect - 1.25) > 0.02} {
     fail [format "core aspect %.3f, planned 1.25" $aspect]
