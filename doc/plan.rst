@@ -637,6 +637,13 @@ and M5 tracks, so that the grid stays aligned, and measures 182.9 um by
 227.6 um. Cells are RVT, and SLVT is used only where timing needs it, for at
 most 32% of the cells.
 
+The outline was fixed at RTL freeze, since both neighbors abut the block. The
+frozen RTL synthesizes to 13,690 um2 of cells counted with scan, which with
+the macros at 52% and 1.25:1 gives a core of 3,256 sites by 814 rows, 175.82 um
+by 219.78 um. The die is 180.144 um by 224.100 um (40,370 um2, 1.244:1). The
+floorplan step now uses these figures as they stand. It reports the starting
+utilization of the netlist it is given and stops when that exceeds 53%.
+
 Floorplan
 ---------
 
