@@ -21,7 +21,7 @@ module mdd_xprop_tb;
   logic rxr_valid = 1'b0;
   logic [1:0] rxr_header = 2'b01;
   logic [63:0] rxr_data = '0;
-  logic m_axis_tready = 1'b1;
+  logic m_axis_tready = 1'b0;
   logic ring_in_valid = 1'b0;
   logic [15:0] ring_in_data = '0;
   logic scan_en = 1'b0;
@@ -60,7 +60,8 @@ module mdd_xprop_tb;
     forever #5.0 ring_clk = ~ring_clk;
   end
 
-  // outputs sampled at every falling core edge once the resets are released
+  // outputs sampled at every falling core edge once the reset of their domain has acted, from
+  // the fourth edge of its clock
   localparam int COUNT = 6;
   string names [COUNT] = '{"m_axis_tvalid", "m_axis_tlast", "ring_out_valid", "scan_out",
                            "m_axis_tdata", "m_axis_tuser"};
@@ -68,6 +69,7 @@ module mdd_xprop_tb;
   int unknown [COUNT];
   realtime first [COUNT];
   logic checking = 1'b0;
+  logic checking_ring = 1'b0;
   logic start_unknown;
   int failed = 0;
 
@@ -84,7 +86,7 @@ module mdd_xprop_tb;
     if (checking) begin
       sample(0, !$isunknown(m_axis_tvalid), 1'b1);
       sample(1, !$isunknown(m_axis_tlast), 1'b1);
-      sample(2, !$isunknown(ring_out_valid), 1'b1);
+      sample(2, !$isunknown(ring_out_valid), checking_ring);
       sample(3, !$isunknown(scan_out), 1'b1);
       sample(4, !$isunknown(m_axis_tdata), m_axis_tvalid === 1'b1);
       sample(5, !$isunknown(m_axis_tuser), m_axis_tvalid === 1'b1);
@@ -93,6 +95,16 @@ module mdd_xprop_tb;
 
   initial begin
     #0.1 start_unknown = $isunknown(m_axis_tvalid);
+    fork
+      begin
+        repeat (4) @(posedge core_clk);
+        checking = 1'b1;
+      end
+      begin
+        repeat (4) @(posedge ring_clk);
+        checking_ring = 1'b1;
+      end
+    join_none
 
     // 30 ring cycles in reset, then release in a mixed order
     #300;
@@ -101,7 +113,10 @@ module mdd_xprop_tb;
     #1.7 rxa_rst_n = 1'b1;
     #2.3 rxb_rst_n = 1'b1;
     #4.9 rxr_rst_n = 1'b1;
-    checking = 1'b1;
+
+    // the stream stalled across the release, so no output is cleared by a transfer
+    repeat (40) @(posedge core_clk);
+    #0.1 m_axis_tready = 1'b1;
     repeat (600) @(posedge core_clk);
 
     $display("XPROP start m_axis_tvalid unknown %0d", start_unknown);
@@ -110,7 +125,7 @@ module mdd_xprop_tb;
                unknown[i] ? first[i] : 0.0);
       if (unknown[i] != 0) failed++;
     end
-    if (failed != 0) $error("%0d outputs were unknown after reset", failed);
+    if (failed != 0) $error("%0d outputs were unknown once the reset had acted", failed);
     $display("XPROP DONE");
     $finish;
   end
