@@ -92,11 +92,13 @@ proc output_net {inst} {
     return $net
 }
 set report [open $build/scan_chains.txt w]
+set order [open $build/scan_order.txt w]
 dict for {k flops} $chains {
     set net [[$block findBTerm scan_in\[$k\]] getNet]
     foreach flop $flops {
         [$flop findITerm SI] connect $net
         set net [output_net $flop]
+        puts $order "$k [$flop getName]"
     }
 
     # scan_out is tied low through a buffer in the RTL's netlist; that buffer now takes the chain
@@ -117,6 +119,7 @@ dict for {k flops} $chains {
     puts $report "chain $k [dict get $chain_clocks $k] [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]"
 }
 close $report
+close $order
 
 # tie cells left without loads
 foreach inst [$block getInsts] {
