@@ -119,6 +119,27 @@ height (y = 218.316 um)::
     FAIL: east pins differ from the pin order at position 0 from the north: rxa_data[3] placed, ring_out_data[15] listed
     floorplan check: 2 failures
 
+The two misses mended
+---------------------
+
+Both passing faults were taken as weaknesses of the checks, and both checks
+were changed (commits 16668b7 and 75371bb). The X-propagation run now samples
+each output from the fourth edge of its clock in reset, and holds
+``m_axis_tready`` low for 40 core cycles after the release. The stitch stage
+now writes each chain's whole order (``scan_order.txt``), and the scan check
+compares it flop by flop with the traced chains. On the same damaged copies::
+
+    FAIL  m_axis_tvalid: 51 unknown of 987 samples, first at 303.627 ns (limit 0)
+    xprop_sim: 5 passed, 1 failed, 0 s
+
+    FAIL  chain 4 order against scan_order.txt: 628 traced, 628 recorded, first difference at
+          position 314: u_lane_a.mem_q[206]$_DFFE_PP_ traced, u_lane_a.mem_q[72]$_DFFE_PP_ recorded
+    scan_shift_sim: build/swap2/final.v, 24 passed, 1 failed, 6 s
+
+The undamaged RTL passes the new X-propagation run (6 passed), and the routed
+netlist of a rebuild of the same layout passes the scan check (25 passed).
+The write-pointer fault still fails the X-propagation run (2 failed).
+
 Not checked
 -----------
 
@@ -127,5 +148,4 @@ Not checked
 - A cut that leaves the chain traceable (an SI moved to an earlier flop of
   the same chain) was not tried.
 - The clock-tree and target checks were not run on damaged inputs.
-- The two passing faults are misses of the checks as they stand. The checks
-  were not changed in this run.
+- The cut was not tried again after the scan check changed.
