@@ -203,9 +203,10 @@ sim-rtl:
 sim-netlist:
 	$(call run-netlist-simulation,$(SIM_FILES),$(SIM_TOP),$(SIM_SEED),$(SIM_LOG))
 
-# own checks of the routed design: clock trees, Gray pointer buses and the remaining targets
+# own checks of the routed design: clock trees, Gray pointer buses, the remaining targets and the
+# pins against the neighbors' order
 
-.PHONY: clock-trees gray-buses targets
+.PHONY: clock-trees gray-buses targets pins
 
 BENCH_LOGS ?= build/signoff/mdd/bench
 own_check_lines = grep -E '^(pass|FAIL|Error|clock trees|gray buses)' $(1)
@@ -221,12 +222,15 @@ gray-buses:
 targets:
 	scripts/check_targets $(BUILD) $(BENCH_LOGS)
 
+pins:
+	scripts/check_pins $(BUILD)
+
 # the whole sign-off: every stage from a clean checkout to GDS, the sign-off command on the routed
 # design, then the own checks; the first failure is kept as the result
 
 .PHONY: own-checks signoff
 
-own-checks: scan-shift xprop clock-trees gray-buses targets
+own-checks: scan-shift xprop clock-trees gray-buses targets pins
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=

@@ -58,6 +58,15 @@ edge holds ``core_clk`` and ``core_rst_n`` at the middle, the ring ports and
 the scan ports. Both neighbors drive the block through an RVT BUFx4 and load
 each output with about 3 fF, and the block's port timing assumes this.
 
+The west edge's order is transcribed from two port lists, which Mouhoun-MDD
+ports and registers names in section Pin order: the PCS's list of the lane
+ports, given once for each lane, and the strategy engine's list of the output
+stream. The order is checked on the abstract (``mdd.lef``) and on the routed
+DEF by ``make pins``, one of the own checks. Every signal pin must stand
+exactly once in the order and lie on its edge, in the listed order from the
+north. The pins of each edge alternate between M4 and M6, with M4 at the north
+end, and the abstract's pin shapes must equal those of the DEF.
+
 Clocks and resets
 -----------------
 
