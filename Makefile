@@ -156,13 +156,16 @@ $(BUILD)/mdd_routed.png: $(BUILD)/final_picture.inputs $(BUILD)/final.odb
 	QT_QPA_PLATFORM=offscreen openroad -threads 8 -exit flow/final_picture.tcl > $(BUILD)/final_picture.log 2>&1
 
 # hand-off views: abstract, constraints of both modes as read with the tree built, a timing model
-# for each corner (each in a session of its own), netlist, parasitics and GDS
+# for each corner (each in a session of its own), netlist, parasitics, GDS, the routed DEF and
+# database, the pin order and the Gray-bus figures, listed in a manifest with the commit and run
 
 .PHONY: views
 
+RUN ?= unrecorded
 view_corners = SS TT FF
-view_files = $(addprefix $(BUILD)/views/,mdd.lef mdd_func.sdc mdd_shift.sdc $(foreach corner,$(view_corners),mdd_$(corner).lib) mdd.v mdd.spef mdd.gds)
-views: $(view_files)
+view_files = $(addprefix $(BUILD)/views/,mdd.lef mdd_func.sdc mdd_shift.sdc $(foreach corner,$(view_corners),mdd_$(corner).lib) \
+	mdd.v mdd.spef mdd.gds mdd.def mdd.odb pin_order.txt gray_buses.txt)
+views: $(view_files) $(BUILD)/views/MANIFEST.txt
 
 $(eval $(call inputs,views,$(BUILD)/final.inputs flow/common.tcl flow/views_constraints.tcl flow/views_timing.tcl constraints/mdd_shift.sdc))
 
@@ -185,6 +188,22 @@ $(BUILD)/views/mdd.spef: $(BUILD)/final.odb
 
 $(BUILD)/views/mdd.gds: $(BUILD)/mdd.gds
 	mkdir -p $(@D) && cp $< $@
+
+$(BUILD)/views/mdd.def: $(BUILD)/final.odb
+	mkdir -p $(@D) && cp $(BUILD)/final.def $@
+
+$(BUILD)/views/mdd.odb: $(BUILD)/final.odb
+	mkdir -p $(@D) && cp $< $@
+
+$(BUILD)/views/pin_order.txt: flow/pin_order.txt
+	mkdir -p $(@D) && cp $< $@
+
+$(BUILD)/views/gray_buses.txt: $(BUILD)/gray_buses.txt
+	mkdir -p $(@D) && cp $< $@
+
+# rewritten at every call, since the commit and run may change without the files
+$(BUILD)/views/MANIFEST.txt: $(view_files) FORCE
+	scripts/write_manifest $(@D) $(RUN)
 
 # own checks of what sign-off does not measure
 
@@ -215,9 +234,14 @@ clock-trees:
 	scripts/check_clock_trees $(BUILD) > $(BUILD)/clock_trees.log 2>&1; status=$$?; \
 		$(call own_check_lines,$(BUILD)/clock_trees.log); exit $$status
 
-gray-buses:
-	scripts/check_gray_buses $(BUILD) > $(BUILD)/gray_buses.log 2>&1; status=$$?; \
-		$(call own_check_lines,$(BUILD)/gray_buses.log); exit $$status
+# the Gray-bus check runs once for each routed design. It writes the figures that the views carry
+# only when it has measured every bus, and gray-buses judges its log.
+$(BUILD)/gray_buses.txt: $(BUILD)/final.odb scripts/check_gray_buses scripts/load_final.tcl $(func_constraints)
+	scripts/check_gray_buses $(BUILD) > $(BUILD)/gray_buses.log 2>&1; \
+		test -s $@ || { $(call own_check_lines,$(BUILD)/gray_buses.log); exit 1; }
+
+gray-buses: $(BUILD)/gray_buses.txt
+	@$(call own_check_lines,$(BUILD)/gray_buses.log); grep -q '^gray buses: all met$$' $(BUILD)/gray_buses.log
 
 targets:
 	scripts/check_targets $(BUILD) $(BENCH_LOGS)

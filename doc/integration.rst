@@ -41,6 +41,23 @@ Hand-off views
      - each mode's constraints as the timer reads them with the tree built,
        the port budgets resolved against the register that stands at the
        mean clock arrival
+   * - DEF (``mdd.def``)
+     - the routed layout
+   * - database (``mdd.odb``)
+     - the routed database in the router's own format, which OpenROAD
+       cannot read
+   * - pin order (``pin_order.txt``)
+     - the order of the pins on each edge from the north, as placed
+   * - Gray-bus figures (``gray_buses.txt``)
+     - the slowest bit and the spread of each lane's two pointer buses at
+       SS, TT and FF, from the Gray-bus check of the routed design
+   * - manifest (``MANIFEST.txt``)
+     - every view with its size, contents and SHA-256 digest, and the
+       commit and run that built the set
+
+The manifest names the run given as ``make views RUN=r09``, or "unrecorded"
+without it. The commit is marked "+changes" when the tree held uncommitted
+changes.
 
 The SRAM macros have a typical timing view only, derated by 10% either way in
 the block's timing, so the block's timing figures that pass through a macro
