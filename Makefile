@@ -205,6 +205,13 @@ $(BUILD)/views/gray_buses.txt: $(BUILD)/gray_buses.txt
 $(BUILD)/views/MANIFEST.txt: $(view_files) FORCE
 	scripts/write_manifest $(@D) $(RUN)
 
+# each view read where it will be used: the abstract and the SS model at a top level against flat
+# timing, both constraint files on the routed netlist, and the GDS against the DEF. It is no part of
+# the own checks.
+.PHONY: read-views
+read-views: views
+	scripts/read_views $(BUILD)
+
 # own checks of what sign-off does not measure
 
 .PHONY: scan-shift xprop sim-rtl sim-netlist

@@ -21,8 +21,9 @@ Hand-off views
    * - view
      - contents
    * - GDS (``mdd.gds``)
-     - the block with the ASAP7 cells merged; the SRAM macros stay empty
-       outlines, since the kit has no layout for them
+     - the block with the ASAP7 cells merged. The kit has no layout for the
+       SRAMs, so their cells are empty and carry no outline. Each SRAM cell
+       is placed at its DEF position.
    * - LEF (``mdd.lef``)
      - the abstract with the pins on the west and east edges, the supply
        pins and obstructions on the routing layers
@@ -62,6 +63,27 @@ changes.
 The SRAM macros have a typical timing view only, derated by 10% either way in
 the block's timing, so the block's timing figures that pass through a macro
 are estimates.
+
+At a top level, the port budgets that the block's constraints count against
+the mean register clock arrival (the output stream, ``m_axis_tready``, the
+ring, the scan and the reset ports) must count from the clock latency of the
+block's registers, because the model's arcs include the block's clock tree.
+At the top that latency is the network latency to the block's clock pin plus
+the internal latency that the model gives, and the timer reports their sum
+with ``report_clock_latency -include_internal_latency``. An input budget is
+raised, and an output budget lowered, by that latency (the late one for
+setup, the early one for hold). The lane inputs count from their clock pins,
+as in the block.
+
+``make read-views`` reads the views back where they will be used. The
+abstract and the SS model are timed in a top level that holds the block as a
+black box with the functional constraints at its ports, and each port group's
+worst setup and hold slack must lie within 10 ps of flat timing of the routed
+netlist with its parasitics. Both constraint files are read on the routed
+netlist, where no object may be unmatched, and the functional one must give
+the port slacks of the source constraints within 0.5 ps. The GDS must have the
+top cell ``mdd`` with the die as its outline, the routing, pin and die layers,
+and each SRAM at its DEF position with the outline of its LEF.
 
 Pin order
 ---------
