@@ -95,7 +95,10 @@ failed steps. It takes about ten minutes.
 
 Other targets: `make flow-place` (synthesis to detailed placement),
 `make flow-final` (clock trees, routing, the ECO stage, GDS and the routed
-picture), `make views` (the hand-off views in `build/mdd/views/`),
+picture), `make views` (the hand-off views in `build/mdd/views/`, with a
+manifest that names the commit and the run given as `RUN=`),
+`make read-views` (each view read back at a top level, on the routed netlist
+and in KLayout), `make pins` (the pins against the neighbors' order),
 `make signoff` (every stage from a clean checkout, the views, the whole
 sign-off and the project's own checks; `SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`),
