@@ -21,8 +21,9 @@ Hand-off views
    * - view
      - contents
    * - GDS (``mdd.gds``)
-     - the block with the ASAP7 cells merged; the SRAM macros stay empty
-       outlines, since the kit has no layout for them
+     - the block with the ASAP7 cells merged. The kit has no layout for the
+       SRAMs, so their cells are empty and carry no outline. Each SRAM cell
+       is placed at its DEF position.
    * - LEF (``mdd.lef``)
      - the abstract with the pins on the west and east edges, the supply
        pins and obstructions on the routing layers
@@ -41,10 +42,48 @@ Hand-off views
      - each mode's constraints as the timer reads them with the tree built,
        the port budgets resolved against the register that stands at the
        mean clock arrival
+   * - DEF (``mdd.def``)
+     - the routed layout
+   * - database (``mdd.odb``)
+     - the routed database in the router's own format, which OpenROAD
+       cannot read
+   * - pin order (``pin_order.txt``)
+     - the order of the pins on each edge from the north, as placed
+   * - Gray-bus figures (``gray_buses.txt``)
+     - the slowest bit and the spread of each lane's two pointer buses at
+       SS, TT and FF, from the Gray-bus check of the routed design
+   * - manifest (``MANIFEST.txt``)
+     - every view with its size, contents and SHA-256 digest, and the
+       commit and run that built the set
+
+The manifest names the run given as ``make views RUN=r09``, or "unrecorded"
+without it. The commit is marked "+changes" when the tree held uncommitted
+changes.
 
 The SRAM macros have a typical timing view only, derated by 10% either way in
 the block's timing, so the block's timing figures that pass through a macro
 are estimates.
+
+At a top level, the port budgets that the block's constraints count against
+the mean register clock arrival (the output stream, ``m_axis_tready``, the
+ring, the scan and the reset ports) must count from the clock latency of the
+block's registers, because the model's arcs include the block's clock tree.
+At the top that latency is the network latency to the block's clock pin plus
+the internal latency that the model gives, and the timer reports their sum
+with ``report_clock_latency -include_internal_latency``. An input budget is
+raised, and an output budget lowered, by that latency (the late one for
+setup, the early one for hold). The lane inputs count from their clock pins,
+as in the block.
+
+``make read-views`` reads the views back where they will be used. The
+abstract and the SS model are timed in a top level that holds the block as a
+black box with the functional constraints at its ports, and each port group's
+worst setup and hold slack must lie within 10 ps of flat timing of the routed
+netlist with its parasitics. Both constraint files are read on the routed
+netlist, where no object may be unmatched, and the functional one must give
+the port slacks of the source constraints within 0.5 ps. The GDS must have the
+top cell ``mdd`` with the die as its outline, the routing, pin and die layers,
+and each SRAM at its DEF position with the outline of its LEF.
 
 Pin order
 ---------
@@ -57,6 +96,15 @@ turns. The east
 edge holds ``core_clk`` and ``core_rst_n`` at the middle, the ring ports and
 the scan ports. Both neighbors drive the block through an RVT BUFx4 and load
 each output with about 3 fF, and the block's port timing assumes this.
+
+The west edge's order is transcribed from two port lists, which Mouhoun-MDD
+ports and registers names in section Pin order: the PCS's list of the lane
+ports, given once for each lane, and the strategy engine's list of the output
+stream. The order is checked on the abstract (``mdd.lef``) and on the routed
+DEF by ``make pins``, one of the own checks. Every signal pin must stand
+exactly once in the order and lie on its edge, in the listed order from the
+north. The pins of each edge alternate between M4 and M6, with M4 at the north
+end, and the abstract's pin shapes must equal those of the DEF.
 
 Clocks and resets
 -----------------
