@@ -3,6 +3,10 @@ source flow/common.tcl
 set mode $::env(VIEW_MODE)
 read_db $build/final.odb
 
+# the budgets' reference registers are picked at the mean clock arrival, which the routed
+# parasitics move by some 80 ps on core_clk
+read_spef $build/final.spef
+
 # constraints of one mode as the timer reads them with the tree built, port budgets resolved
 set ::clock_tree_built 1
 read_constraints constraints/mdd_$mode.sdc
