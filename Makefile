@@ -137,19 +137,22 @@ $(BUILD)/final.odb: $(BUILD)/final.inputs $(BUILD)/eco.odb
 	head -6 $(BUILD)/final_timing.rpt
 
 # GDS: the routed DEF merged with the kit's cell layouts. The SRAMs have no layout in the kit and
-# stay empty outlines.
+# stay empty cells, each with its LEF outline on the cell-boundary layer.
 kit = $(FLOW_HOME)/platforms/asap7
 kit_lefs = $(kit)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L,$(kit)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_64x28,$(kit)/lef/$(macro).lef)
 kit_gds = $(foreach vt,R L,$(kit)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(BUILD)/mdd.gds: $(BUILD)/final.odb
+$(BUILD)/mdd.gds: $(BUILD)/final.odb flow/gds_outlines.py
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(kit)/KLayout/asap7.lyt \
 		--output $(BUILD)/klayout.lyt --lef-files $(kit_lefs) --reference-dir $(BUILD)
 	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=mdd \
 		-rd in_def=$(BUILD)/final.def -rd in_files="$(kit_gds)" -rd seal_file="" \
-		-rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+		-rd out_file=$(BUILD)/mdd_merged.gds -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	python3 flow/gds_outlines.py $(BUILD)/mdd_merged.gds $@ $(filter $(kit)/lef/fake%,$(kit_lefs)) >> $(BUILD)/gds.log 2>&1 || \
+		{ tail -5 $(BUILD)/gds.log; exit 1; }
+	tail -1 $(BUILD)/gds.log
 
 $(eval $(call inputs,final_picture,$(BUILD)/final.inputs flow/final_picture.tcl))
 $(BUILD)/mdd_routed.png: $(BUILD)/final_picture.inputs $(BUILD)/final.odb

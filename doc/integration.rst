@@ -22,8 +22,8 @@ Hand-off views
      - contents
    * - GDS (``mdd.gds``)
      - the block with the ASAP7 cells merged. The kit has no layout for the
-       SRAMs, so their cells are empty and carry no outline. Each SRAM cell
-       is placed at its DEF position.
+       SRAMs, so their cells are empty but for the LEF outline on the
+       cell-boundary layer (100/0), placed as in the DEF.
    * - LEF (``mdd.lef``)
      - the abstract with the pins on the west and east edges, the supply
        pins and obstructions on the routing layers
@@ -59,10 +59,6 @@ Hand-off views
 The manifest names the run given as ``make views RUN=r09``, or "unrecorded"
 without it. The commit is marked "+changes" when the tree held uncommitted
 changes.
-
-The SRAM macros have a typical timing view only, derated by 10% either way in
-the block's timing, so the block's timing figures that pass through a macro
-are estimates.
 
 At a top level, the port budgets that the block's constraints count against
 the mean register clock arrival (the output stream, ``m_axis_tready``, the
@@ -106,56 +102,240 @@ exactly once in the order and lie on its edge, in the listed order from the
 north. The pins of each edge alternate between M4 and M6, with M4 at the north
 end, and the abstract's pin shapes must equal those of the DEF.
 
-Clocks and resets
------------------
+Clocks
+------
 
-The block has five clocks, all asynchronous to each other.
+The block has five clocks, all asynchronous to each other. Each has its own
+tree inside the block. The figures below are from the clock-tree check of
+the routed design of run r13, with the derates taken off. Insertion is the
+latest arrival at a register or SRAM clock pin, counted from the block's
+clock pin, and the mean arrival is that of the registers that the port
+budgets count from (the sign-off's figure).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 60
+   :widths: 16 10 20 20 16 18
 
    * - clock
+     - corner
+     - insertion (ps)
+     - mean arrival (ps)
+     - skew (ps)
      - frequency
-     - timing reference at the boundary
-   * - ``rxa_clk``, ``rxb_clk``
-     - 402.83 MHz
-     - travels with its lane's data, input delay 1,240 ps (60 ps minimum)
-       from the clock pin
-   * - ``rxr_clk``
-     - 161.13 MHz
-     - travels with the replay data, input delay 3,100 ps from the clock pin
    * - ``core_clk``
+     - SS / TT / FF
+     - 250.5 / 193.2 / 161.6
+     - 220.3 / 166.3 / 136.8
+     - 38.5 / 33.3 / 30.7
      - 1,125 MHz
-     - output stream 400 ps each way against the mean arrival of the block's
-       register clock
+   * - ``rxa_clk``
+     - SS / TT / FF
+     - 160.5 / 121.4 / 99.6
+     - 145.5 / 109.6 / 90.0
+     - 14.2 / 9.9 / 8.6
+     - 402.83 MHz
+   * - ``rxb_clk``
+     - SS / TT / FF
+     - 172.6 / 131.8 / 108.5
+     - 159.7 / 121.8 / 100.5
+     - 13.3 / 10.1 / 8.4
+     - 402.83 MHz
+   * - ``rxr_clk``
+     - SS / TT / FF
+     - 190.0 / 143.2 / 118.5
+     - 171.3 / 131.2 / 109.2
+     - 16.4 / 11.7 / 10.2
+     - 161.13 MHz
    * - ``ring_clk``
+     - SS / TT / FF
+     - 85.3 / 61.4 / 48.3
+     - 78.4 / 56.8 / 45.4
+     - 7.1 / 4.9 / 4.0
      - 100 MHz
-     - ring 4 ns each way against the mean arrival of the block's register
-       clock
 
-Each lane clock must be routed with its lane's data so that the two arrive
-together at the block's pins. Each tree inside the block has an insertion
-delay of at most 350 ps, which the chip clock plan takes into account for
-``core_clk`` and ``ring_clk``.
+The chip clock plan balances ``core_clk`` and ``ring_clk`` against these
+insertions, because the stream and the ring count their budgets from the
+block's mean register arrival. Each tree stays under 350 ps at every corner.
+
+Each lane clock arrives with its lane's data. The PCS launches a lane's
+inputs on the rising edge of the lane clock, and clock and data must be
+routed together so that, at the block's pins, the data settles no later than
+1,240 ps and changes no earlier than 60 ps after the clock edge at the
+block's clock pin (3,100 ps and 0 ps for replay). The block's own tree is
+inside these figures.
+
+Port budgets
+------------
+
+Every input is driven by an RVT BUFx4 of the neighbor, clocks included, and
+every output sees 3 fF, one buffer input and some 12 um of M4. The delays
+below are the neighbor's share of the clock period, outside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - ports
+     - clock
+     - functional mode, max / min
+     - shift mode, max / min
+   * - ``rxa_*``, ``rxb_*`` inputs
+     - own lane
+     - 1,240 / 60 ps after the clock pin
+     - 1,240 / 60 ps after the mean arrival
+   * - ``rxr_*`` inputs
+     - ``rxr_clk``
+     - 3,100 / 0 ps after the clock pin
+     - 3,100 / 0 ps after the mean arrival
+   * - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tvalid``,
+       ``m_axis_tlast``
+     - ``core_clk``
+     - output 400 / 0 ps from the mean arrival
+     - the same
+   * - ``m_axis_tready``
+     - ``core_clk``
+     - input 400 / 0 ps after the mean arrival
+     - the same
+   * - ``ring_in_*``
+     - ``ring_clk``
+     - input 4,000 / 0 ps after the mean arrival
+     - the same
+   * - ``ring_out_*``
+     - ``ring_clk``
+     - output 4,000 / 0 ps from the mean arrival
+     - the same
+   * - ``scan_in``, ``scan_out``
+     - chain clock
+     - 100 / 0 ps, idle
+     - 2,000 / 0 ps from the mean arrival
+   * - ``*_rst_n``
+     - own domain
+     - asynchronous, 800 ps to every register like a crossing
+     - held deasserted
+   * - ``scan_en``, ``scan_mode``
+     -
+     - held at 0
+     - held at 1
+
+In the shift mode every clock runs at 100 MHz. At a top level, the budgets
+that count from the mean arrival count from the block's clock latency, which
+the timing model gives (see Hand-off views).
+
+Resets
+------
 
 Each reset pin is active low and may be asserted at any time without a
 clock. Release is synchronized inside the block, so the resets need no order
-between them. A lane leaves reset only while ``core_clk`` runs and the core is
-out of reset. The first edge at which each port accepts a transfer is given
-in Mouhoun-MDD ports and registers, section Resets. ``scan_en`` and
-``scan_mode`` must be held low in functional use. While the scan chains
-shift, every reset pin must be held deasserted, because ``scan_mode`` passes
-the raw reset pins to the logic.
+between them. Edges below are rising edges of the domain's clock, counted from
+the first one at which the pin is seen at its new level. A reset reaches its
+domain's logic at the second edge after the pin falls and is released at the
+fourth edge after it rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - reset
+     - effect
+     - first transfer accepted
+   * - ``rxa_rst_n``, ``rxb_rst_n``, ``rxr_rst_n``
+     - the lane's write side at once, its core side through a synchronizer;
+       the lane's passed packet ends aborted
+     - a block at the 12th lane edge after the pin rises, with ``core_clk``
+       running and the core out of reset
+   * - ``core_rst_n``
+     - all three lanes, the merge, the message unit, the record buffer,
+       counters and registers; SRAM contents are kept; ``m_axis_tvalid`` is
+       low from the second core edge after the pin falls
+     - ``m_axis_tready`` at the 5th core edge after the pin rises; a ring
+       request whose first flit is at the 5th ring edge, or later; each lane
+       by the 12th edge of its clock
+   * - ``ring_rst_n``
+     - the ring node and its forward buffer; an access in flight completes
+       in the core and its response is dropped
+     - a frame whose first flit is at the 5th ring edge after the pin rises
+
+Before the core reset has acted after power-up (the first two core edges),
+the stream port can show a random record with ``m_axis_tvalid`` high, and
+the strategy engine must not take it (run r11). ``scan_en`` and
+``scan_mode`` must be held low in functional use. While the chains shift,
+every reset pin must be held deasserted, because ``scan_mode`` passes the raw
+reset pins to the logic. The full rules are in Mouhoun-MDD ports and
+registers, section Resets.
+
+Scan
+----
+
+The eight chains are stitched by location, each in one clock domain. The
+ASAP7 scan flop has only an inverted output, so a chain inverts at every flop
+and at each inverter between flops. The order of each chain, from
+``scan_in`` to ``scan_out``, is written by the stitching stage as
+``scan_order.txt`` in the build folder, and the scan-shift check holds the
+routed netlist to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 14 20 26
+
+   * - ports
+     - clock
+     - flops
+     - scan_in to scan_out
+     - shift
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - ``core_clk``
+     - 4,313
+     - inverting
+     - 100 MHz, ``scan_en`` and ``scan_mode`` at 1
+   * - ``scan_in[1]``, ``scan_out[1]``
+     - ``core_clk``
+     - 4,313
+     - inverting
+     - the same
+   * - ``scan_in[2]``, ``scan_out[2]``
+     - ``core_clk``
+     - 4,313
+     - inverting
+     - the same
+   * - ``scan_in[3]``, ``scan_out[3]``
+     - ``core_clk``
+     - 4,312
+     - true
+     - the same
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - ``rxa_clk``
+     - 628
+     - true
+     - the same
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - ``rxb_clk``
+     - 628
+     - true
+     - the same
+   * - ``scan_in[6]``, ``scan_out[6]``
+     - ``rxr_clk``
+     - 628
+     - true
+     - the same
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``ring_clk``
+     - 159
+     - inverting
+     - the same
+
+Chain lengths and polarities are those of the scan-shift check of run r13,
+which flushed every chain at each chain's own clock. The synchronizers'
+``async_q`` flops stay off the chains.
 
 Gray pointer buses
 ------------------
 
 Each lane has two Gray pointer buses of four bits between its clock and
 ``core_clk``. Every bit must arrive in under 800 ps, and the bits of a bus
-within 100 ps of each other. The figures below are at SS, from the own
-check of the routed design of run r08 (the Gray-bus check, which also reads TT
-and FF, where every figure is smaller).
+within 100 ps of each other. The figures below are at SS, from the Gray-bus
+check of the routed design of run r13, which also reads TT and FF, where
+every figure is smaller. ``gray_buses.txt`` in the hand-off set gives all
+three corners.
 
 .. list-table::
    :header-rows: 1
@@ -193,11 +373,49 @@ and FF, where every figure is smaller).
 Supply and IR drop
 ------------------
 
-The block has one supply pair, VDD and VSS, with its pins on the M8 and M9
-top straps. Its own grid is allowed a static drop of 2% of the supply on each
-rail from those pins to the cells, 14 mV at 0.70 V. The drop of the chip grid
-up to the block's pins adds to this and must be budgeted at the chip level
-within the chip's own limit. On the workload run at 1.125 GHz the routed
-block takes 85.5 mW, of which 46.8 mW is in the SRAMs, whose power comes from
-their Liberty views and the limits' figures and is an estimate. Its own grid
-drops 1.82% at most (run r08).
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - pin
+     - layers
+     - budget
+   * - ``VDD``
+     - M8 and M9 top straps
+     - 2% of 0.70 V (14 mV) from the pins to the cells; 1.82% measured
+   * - ``VSS``
+     - M8 and M9 top straps
+     - 2% of 0.70 V (14 mV); 1.71% measured
+
+The measured drops are the sign-off's static analysis of run r13 at the
+workload's power, with every M9 pin shape taken as an ideal source. The drop
+of the chip grid up to the block's pins comes on top and must be held within
+the chip's own limit less the block's 2%. On the workload run at 1.125 GHz
+the routed block takes 85.5 mW, of which 46.8 mW is in the SRAMs.
+
+What rests on the SRAMs' typical views
+--------------------------------------
+
+The kit gives each SRAM one typical timing view and no layout. The block's
+timing derates the SRAMs by 10% either way, so every slack on a path through
+an SRAM pin is an estimate. Their power comes from the Liberty views and the
+limits' figures (2.5, 4.0 and 1.0 mW for the three kinds), so the power and
+the IR drop are estimates too. In the GDS each SRAM is an empty cell with its
+LEF outline on the cell-boundary layer, and DRC and LVS read it as a black
+box with its LEF pins.
+
+What the sign-off does not check
+--------------------------------
+
+- DRC runs the flow's KLayout deck, as the kit has no sign-off deck, on 88 of
+  the die's 437 windows of 10 um, and 16 rules that stock blocks also break
+  are not judged.
+- LVS traces the GDS's metal and vias to every pin. No device is extracted,
+  since the kit has no LVS deck.
+- The SRAMs are black boxes in DRC and LVS, and their timing and power rest
+  on typical-only views.
+- Power leaves out glitches, since the activity comes from a simulation
+  without cell delays.
+- Crossings are checked for structure only. Gray coding, pulse widths and the
+  stability of the held words rest on the testbench and the Gray-bus check.
+- Equivalence is compared with ``scan_en`` at 0, without the scan outputs.
