@@ -1210,12 +1210,32 @@ module mdd_tb;
     endcase
   endtask
 
-  // a lane reset in the middle of a frame; after the pin rises the lane gets ten start blocks,
-  // which must be ignored, and then the frame of after_seq with its start block at the 12th edge.
-  task automatic reset_lane(int lane, int hold, logic [31:0] after_seq, byte_q after_payload);
-    frame_rec cut;
+  // after a lane reset the lane gets ten start blocks, which must be ignored, and then the frame
+  // of after_seq with its start block at the 12th edge. That frame is recorded only once its last
+  // block is in, so that a copy cut by the reset cannot be taken for it.
+  task automatic restart_lane(int lane, logic [31:0] after_seq, byte_q after_payload);
     frame_rec fr;
     block_q bogus;
+    void'(feed[lane].flush());
+    for (int i = 0; i < 10; i++)
+      bogus.push_back(START_BLOCK);
+    feed[lane].push_blocks(bogus, null);
+    fr = send(lane, after_seq, after_payload, 3, null, 0);
+    wait_blocks(fr, 0);
+    if (fr.block_time[0] != lane_edge12[lane])
+      fail($sformatf("bench: the first frame after the lane %0d reset started at %0t, not at the 12th edge %0t",
+                     lane, fr.block_time[0], lane_edge12[lane]));
+    fork
+      begin
+        wait_blocks(fr, fr.blocks - 1);
+        sent[frame_key(lane, after_seq)] = fr;
+      end
+    join_none
+  endtask
+
+  // a lane reset in the middle of a frame, with the pin low for hold lane edges
+  task automatic reset_lane(int lane, int hold, logic [31:0] after_seq, byte_q after_payload);
+    frame_rec cut;
     cut = feed[lane].flush();
     if (cut != null)
       cut.allowed = ALLOW_ABORTED;
@@ -1226,15 +1246,24 @@ module mdd_tb;
       lane_edge(lane);
     #0.61;
     lane_pin(lane, 1'b1);
-    void'(feed[lane].flush());
-    for (int i = 0; i < 10; i++)
-      bogus.push_back(START_BLOCK);
-    feed[lane].push_blocks(bogus, null);
-    fr = send(lane, after_seq, after_payload, 3);
-    wait_blocks(fr, 0);
-    if (fr.block_time[0] != lane_edge12[lane])
-      fail($sformatf("bench: the first frame after the lane %0d reset started at %0t, not at the 12th edge %0t",
-                     lane, fr.block_time[0], lane_edge12[lane]));
+    restart_lane(lane, after_seq, after_payload);
+  endtask
+
+  // a lane reset pulse that a single core edge sees low, and perhaps no lane edge. The lane's
+  // edges are counted again from the first one after the pulse.
+  task automatic pulse_lane(int lane, logic [31:0] after_seq, byte_q after_payload);
+    frame_rec cut;
+    cut = feed[lane].flush();
+    if (cut != null)
+      cut.allowed = ALLOW_ABORTED;
+    @(posedge core_clk);
+    #0.3;
+    lane_pin(lane, 1'b0);
+    @(posedge core_clk);
+    #0.3;
+    lane_pin(lane, 1'b1);
+    lane_edges[lane] = 0;
+    restart_lane(lane, after_seq, after_payload);
   endtask
 
   task automatic core_reset(int hold);
@@ -2167,6 +2196,7 @@ module mdd_tb;
     logic [31:0] d;
     logic [31:0] seq;
     byte_q p;
+    frame_rec fr;
     release_all();
     reg_check(REG_ID, ID_VALUE, '1, "ID");
 
@@ -2297,6 +2327,47 @@ module mdd_tb;
     end
     expect_through(seq + 11);
     seq += 12;
+    settle(200);
+
+    note("lane A and then lane B reset in mid-packet by a pulse that one core edge sees");
+    for (int lane = LANE_A; lane <= LANE_B; lane++) begin
+      feed[1 - lane].push_idle(10);
+      for (logic [31:0] s = seq; s <= seq + 8; s++) begin
+        p = make_payload(s, 300, STYLE_T5);
+        if (s != seq + 4)
+          void'(send(1 - lane, s, p));
+        if (s <= seq + 3)
+          fr = send(lane, s, p);
+      end
+      wait_blocks(fr, 12);
+      pulse_lane(lane, seq + 4, make_payload(seq + 4, 300, STYLE_T5));
+      for (logic [31:0] s = seq + 5; s <= seq + 8; s++)
+        void'(send(lane, s, make_payload(s, 300, STYLE_T5)));
+      expect_through(seq + 8, 8000);
+      expect_bad(seq + 3, lane, STATUS_ABORTED, "lane reset pulse in mid-packet");
+      expect_once_from(seq + 4, lane, "first frame after the lane reset pulse");
+      seq += 9;
+      settle(200);
+    end
+
+    // the pulse comes before the segment's last block can have crossed into the core, whose side
+    // of the lane is in reset by then, so the segment must be discarded
+    note("replay reset by a pulse that one core edge sees, right after a segment's last block");
+    feed[LANE_B].push_idle(10);
+    p = make_payload(seq, 200, STYLE_T5);
+    lose(LANE_A, p);
+    lose(LANE_B, p);
+    for (logic [31:0] s = seq + 1; s <= seq + 3; s++)
+      send_both(s, make_payload(s, 200, STYLE_T5));
+    settle(300);
+    fr = send(LANE_R, seq, p);
+    fr.allowed = ALLOW_NONE;
+    while (!fr.done)
+      @(posedge core_clk);
+    pulse_lane(LANE_R, seq, p);
+    expect_through(seq + 3, 8000);
+    expect_once_from(seq, LANE_R, "segment sent again after the replay reset pulse");
+    seq += 4;
     settle(200);
 
     note("staging registers after a core reset");
