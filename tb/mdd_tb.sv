@@ -225,6 +225,7 @@ module mdd_tb;
   // lanes
   lane_feed feed[3];
   int lane_edges[3] = '{default: 0};
+  realtime lane_edge_time[3] = '{default: 0.0};
   realtime lane_edge12[3] = '{default: 0.0};
   int core_release_edges = 0;
   realtime core_release_edge12 = 0.0;
@@ -255,6 +256,7 @@ module mdd_tb;
     bit valid;
     logic [65:0] block;
     lane_edges[LANE_A] = rxa_rst_n ? lane_edges[LANE_A] + 1 : 0;
+    lane_edge_time[LANE_A] = $realtime;
     if (lane_edges[LANE_A] == 12)
       lane_edge12[LANE_A] = $realtime;
     core_release_edges = core_rst_n ? core_release_edges + 1 : 0;
@@ -270,6 +272,7 @@ module mdd_tb;
     bit valid;
     logic [65:0] block;
     lane_edges[LANE_B] = rxb_rst_n ? lane_edges[LANE_B] + 1 : 0;
+    lane_edge_time[LANE_B] = $realtime;
     if (lane_edges[LANE_B] == 12)
       lane_edge12[LANE_B] = $realtime;
     feed[LANE_B].step($realtime, valid, block);
@@ -282,6 +285,7 @@ module mdd_tb;
     bit valid;
     logic [65:0] block;
     lane_edges[LANE_R] = rxr_rst_n ? lane_edges[LANE_R] + 1 : 0;
+    lane_edge_time[LANE_R] = $realtime;
     if (lane_edges[LANE_R] == 12)
       lane_edge12[LANE_R] = $realtime;
     feed[LANE_R].step($realtime, valid, block);
@@ -1264,6 +1268,22 @@ module mdd_tb;
     lane_pin(lane, 1'b1);
     lane_edges[lane] = 0;
     restart_lane(lane, after_seq, after_payload);
+  endtask
+
+  // Returns just after an edge of the lead lane from which a frame pushed on it, and one pushed
+  // on the other lane behind a single idle block, are taken by the design between low and high ns
+  // apart. The two clocks drift by 1 ps a cycle, so this can wait for several microseconds.
+  task automatic align_lanes(int lead, real low, real high);
+    int late;
+    real lag;
+    late = 1 - lead;
+    forever begin
+      lane_edge(lead);
+      #0.1;
+      lag = lane_edge_time[late] + 3.0 * lane_period[late] - lane_edge_time[lead] - 2.0 * lane_period[lead];
+      if (lag >= low && lag <= high)
+        break;
+    end
   endtask
 
   task automatic core_reset(int hold);
@@ -2276,6 +2296,26 @@ module mdd_tb;
       seq++;
     end
     expect_through(seq - 1);
+    settle(200);
+
+    // Identical frames take the same time to the merge on A and B, and the crossing adds at most
+    // one core cycle. A copy whose blocks arrive more than one core cycle earlier is passed.
+    note("payloads of 4 to 6 bytes in lane 2, on one feed just over a core cycle ahead of the other");
+    for (int lead = LANE_A; lead <= LANE_B; lead++)
+      for (int size = 4; size <= 6; size++) begin
+        p = packet_header(seq);
+        while (p.size() > size)
+          void'(p.pop_back());
+        wait_feeds();
+        core_cycles(20);
+        align_lanes(lead, core_period + 0.1, core_period + 0.5);
+        void'(send(lead, seq, p));
+        feed[1 - lead].push_idle(1);
+        void'(send(1 - lead, seq, p));
+        expect_through(seq);
+        expect_once_from(seq, lead, "copy ahead by one core cycle");
+        seq++;
+      end
     settle(200);
 
     note("eight packets parked behind a loss on both feeds, then copies while the queue is full");
