@@ -188,13 +188,16 @@ $(BUILD)/views/mdd.gds: $(BUILD)/mdd.gds
 
 # own checks of what sign-off does not measure
 
-.PHONY: scan-shift xprop sim-rtl sim-netlist
+.PHONY: scan-shift xprop latency sim-rtl sim-netlist
 
 scan-shift:
 	scripts/scan_shift_sim $(BUILD)
 
 xprop:
 	scripts/xprop_sim
+
+latency:
+	scripts/latency_sim
 
 # one simulator run for the scripts above, which read its log
 sim-rtl:
@@ -226,7 +229,7 @@ targets:
 
 .PHONY: own-checks signoff
 
-own-checks: scan-shift xprop clock-trees gray-buses targets
+own-checks: scan-shift xprop latency clock-trees gray-buses targets
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
