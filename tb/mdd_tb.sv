@@ -2298,22 +2298,23 @@ module mdd_tb;
     expect_through(seq - 1);
     settle(200);
 
-    // Identical frames take the same time to the merge on A and B, and the crossing adds at most
-    // one core cycle. A copy whose blocks arrive more than one core cycle earlier is passed.
-    note("payloads of 4 to 6 bytes in lane 2, on one feed just over a core cycle ahead of the other");
-    for (int lead = LANE_A; lead <= LANE_B; lead++)
+    // Identical frames take the same time to the merge on A and B, and each crossing may add one
+    // core cycle. Starts in one cycle go to A first, so a copy on A must be passed when it arrives
+    // more than one core cycle ahead, and a copy on B when it arrives more than two ahead.
+    note("payloads of 4 to 6 bytes in lane 2, on one feed just over one (A) or two (B) core cycles ahead");
+    for (int lead = LANE_B; lead >= LANE_A; lead--)
       for (int size = 4; size <= 6; size++) begin
         p = packet_header(seq);
         while (p.size() > size)
           void'(p.pop_back());
         wait_feeds();
         core_cycles(20);
-        align_lanes(lead, core_period + 0.1, core_period + 0.5);
+        align_lanes(lead, (lead + 1) * core_period + 0.1, (lead + 1) * core_period + 0.5);
         void'(send(lead, seq, p));
         feed[1 - lead].push_idle(1);
         void'(send(1 - lead, seq, p));
         expect_through(seq);
-        expect_once_from(seq, lead, "copy ahead by one core cycle");
+        expect_once_from(seq, lead, "copy ahead by more than the crossings' uncertainty");
         seq++;
       end
     settle(200);
