@@ -67,13 +67,6 @@ module mdd_latency_probe (
   int worst = -1000;
   int worst_raw = -1000;
 
-  function automatic bit is_terminate(logic [7:0] block_type);
-    case (block_type)
-      8'h87, 8'h99, 8'hAA, 8'hB4, 8'hCC, 8'hD2, 8'hE1, 8'hFF: return 1'b1;
-      default: return 1'b0;
-    endcase
-  endfunction
-
   function automatic void lane_read(int lane, logic [65:0] entry);
     int f;
     bit control;
