@@ -217,13 +217,16 @@ read-views: views
 
 # own checks of what sign-off does not measure
 
-.PHONY: scan-shift xprop sim-rtl sim-netlist
+.PHONY: scan-shift xprop latency sim-rtl sim-netlist
 
 scan-shift:
 	scripts/scan_shift_sim $(BUILD)
 
 xprop:
 	scripts/xprop_sim
+
+latency:
+	scripts/latency_sim
 
 # one simulator run for the scripts above, which read its log
 sim-rtl:
@@ -264,7 +267,7 @@ pins:
 
 .PHONY: own-checks signoff
 
-own-checks: scan-shift xprop clock-trees gray-buses targets pins
+own-checks: scan-shift xprop latency clock-trees gray-buses targets pins
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
