@@ -1298,6 +1298,28 @@ module mdd_tb;
       staged_known[t][k] = 0;
   endtask
 
+  // a ring reset with a core reset pulse inside it, whose pin falls early ns before the 4th ring
+  // edge after the ring pin and stays low for width ns
+  task automatic ring_reset_with_core(real early, real width);
+    @(posedge ring_clk);
+    #2.3;
+    ring_rst_n = 1'b0;
+    repeat (3)
+      @(posedge ring_clk);
+    #(10.0 - early);
+    core_rst_n = 1'b0;
+    #(width);
+    core_rst_n = 1'b1;
+    foreach (staged_known[t, k])
+      staged_known[t][k] = 0;
+    repeat (5)
+      @(posedge ring_clk);
+    #3.7;
+    ring_rst_n = 1'b1;
+    repeat (6)
+      @(posedge ring_clk);
+  endtask
+
   // end of a run
   task automatic final_checks();
     logic [31:0] value;
@@ -1748,6 +1770,8 @@ module mdd_tb;
     frame_rec fr;
     int status;
     logic [31:0] value;
+    real pulse_early[4] = '{2.5, 4.0, 5.5, 5.0};
+    real pulse_width[4] = '{3.0, 4.0, 5.0, 30.0};
     bring_up(TEMPLATE_T5, 1);
 
     note("lane A alone");
@@ -1874,6 +1898,23 @@ module mdd_tb;
     if (ring_forwarded.size() != 2 || ring_forwarded[0] != {32'h0, REG_ID, 4'h1, 1'b0, 1'b0, 2'b00, 8'hE1}
         || ring_forwarded[1] != {32'hCAFE_F00D, 16'h0123, 4'h0, 1'b1, 1'b1, 2'b00, 8'hE2})
       fail($sformatf("forwarded ring frames are wrong (%0d seen)", ring_forwarded.size()));
+
+    note("ring and core together: a core reset that the node sees at one ring edge");
+    // The node's request toggle is cleared only by a core reset inside a ring reset, and the
+    // acknowledge follows it. A long one is given first, so that each write below leaves both at 1,
+    // and two reads follow each placement to keep that parity. The last placement spans three ring
+    // edges and must clear the register as well.
+    ring_reset_with_core(5.0, 30.0);
+    reg_check(REG_ID, ID_VALUE, '1, "ID after a ring reset with a core reset inside");
+    reg_check(REG_ID, ID_VALUE, '1, "ID after a ring reset with a core reset inside");
+    foreach (pulse_early[i]) begin
+      reg_write(REG_A_ADDRESS, 32'h0000_0055 + i);
+      ring_reset_with_core(pulse_early[i], pulse_width[i]);
+      reg_check(REG_A_ADDRESS, 32'h0, '1,
+                $sformatf("A_ADDRESS after a core reset pulse of %.1f ns from %.1f ns before a ring edge",
+                          pulse_width[i], pulse_early[i]));
+      reg_check(REG_ID, ID_VALUE, '1, "ID after a core reset inside a ring reset");
+    end
   endtask
 
   task automatic test_stall();
