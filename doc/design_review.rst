@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it and recomputing its budgets. Findings R1
 to R10 come from that review and S1 to S6 from a second reading of the plan.
-M1 to M3 are counterexamples of the merge models, and T1 to T3 are faults
+M1 to M3 are counterexamples of the merge models, and T1 to T4 are faults
 that came to light with the RTL. Every finding held
 for the plan as it stood, and the specification now carries each fix. Test names are runs of the testbench. The area, outline,
 macro placement, pin count, lane and parking rates, SRAM read timing, port
@@ -203,3 +203,14 @@ budgets, clock insertion and latency were recomputed and found consistent.
      - Latency is counted from the block that completes the payload word
        holding the window's last byte.
      - badcopy, schema
+   * - T4
+     - A core reset that the ring domain sees at one ring edge only, while
+       the ring is in reset, clears the request toggle at the edge at which
+       the ring sees the core leave reset. The cleared toggle and the end of
+       the echo cross into the core together, the acknowledge stops
+       following at that edge, and the core repeats the last ring access
+       with its held fields.
+     - high
+     - The acknowledge follows the request toggle for two more core edges
+       after the echo ends.
+     - resets

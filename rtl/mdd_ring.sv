@@ -283,8 +283,16 @@ module mdd_ring (
   // with not ready and no request is taken from a toggle that was still moving.
   logic core_follow;
   logic core_pending;
+  logic [1:0] echo_hold_q;
 
-  assign core_follow = core_rst || core_rst_echo;
+  // The ring side clears its request toggle at the same ring edge at which it sees the core leave
+  // reset, so the cleared toggle and the end of the echo cross together. Following for two more
+  // edges takes the cleared toggle in even when its synchronizer resolves an edge later.
+  always_ff @(posedge core_clk) begin
+    echo_hold_q <= {echo_hold_q[0], core_rst_echo};
+  end
+
+  assign core_follow = core_rst || core_rst_echo || (|echo_hold_q);
 
   assign core_pending = req_toggle_core != ack_toggle_q;
 
