@@ -56,7 +56,7 @@ Hand-off views
      - every view with its size, contents and SHA-256 digest, and the
        commit and run that built the set
 
-The manifest names the run given as ``make views RUN=r09``, or "unrecorded"
+The manifest names the run given as ``make views RUN=r13``, or "unrecorded"
 without it. The commit is marked "+changes" when the tree held uncommitted
 changes.
 
@@ -124,33 +124,33 @@ budgets count from (the sign-off's figure).
      - frequency
    * - ``core_clk``
      - SS / TT / FF
-     - 250.5 / 193.2 / 161.6
-     - 220.3 / 166.3 / 136.8
-     - 38.5 / 33.3 / 30.7
+     - 240.9 / 183.9 / 152.2
+     - 213.6 / 160.2 / 131.2
+     - 37.9 / 30.3 / 27.5
      - 1,125 MHz
    * - ``rxa_clk``
      - SS / TT / FF
-     - 160.5 / 121.4 / 99.6
-     - 145.5 / 109.6 / 90.0
-     - 14.2 / 9.9 / 8.6
+     - 160.5 / 124.0 / 103.3
+     - 150.7 / 115.7 / 96.3
+     - 14.9 / 10.8 / 9.9
      - 402.83 MHz
    * - ``rxb_clk``
      - SS / TT / FF
-     - 172.6 / 131.8 / 108.5
-     - 159.7 / 121.8 / 100.5
-     - 13.3 / 10.1 / 8.4
+     - 191.4 / 148.3 / 123.1
+     - 179.4 / 136.1 / 112.2
+     - 14.3 / 11.0 / 10.6
      - 402.83 MHz
    * - ``rxr_clk``
      - SS / TT / FF
-     - 190.0 / 143.2 / 118.5
-     - 171.3 / 131.2 / 109.2
-     - 16.4 / 11.7 / 10.2
+     - 162.1 / 125.4 / 104.9
+     - 151.1 / 115.7 / 96.3
+     - 12.4 / 9.9 / 8.8
      - 161.13 MHz
    * - ``ring_clk``
      - SS / TT / FF
-     - 85.3 / 61.4 / 48.3
-     - 78.4 / 56.8 / 45.4
-     - 7.1 / 4.9 / 4.0
+     - 84.2 / 62.1 / 49.9
+     - 78.5 / 57.1 / 45.9
+     - 8.5 / 6.8 / 6.2
      - 100 MHz
 
 The chip clock plan balances ``core_clk`` and ``ring_clk`` against these
@@ -284,23 +284,23 @@ routed netlist to it.
      - shift
    * - ``scan_in[0]``, ``scan_out[0]``
      - ``core_clk``
-     - 4,313
-     - inverting
+     - 4,314
+     - true
      - 100 MHz, ``scan_en`` and ``scan_mode`` at 1
    * - ``scan_in[1]``, ``scan_out[1]``
      - ``core_clk``
-     - 4,313
-     - inverting
+     - 4,314
+     - true
      - the same
    * - ``scan_in[2]``, ``scan_out[2]``
      - ``core_clk``
-     - 4,313
-     - inverting
+     - 4,314
+     - true
      - the same
    * - ``scan_in[3]``, ``scan_out[3]``
      - ``core_clk``
-     - 4,312
-     - true
+     - 4,311
+     - inverting
      - the same
    * - ``scan_in[4]``, ``scan_out[4]``
      - ``rxa_clk``
@@ -347,28 +347,28 @@ three corners.
      - spread (ps)
    * - lane A write pointer, ``rxa_clk`` to ``core_clk``
      - 4
-     - 138.5
+     - 135.1
      - 11.2
    * - lane A read pointer, ``core_clk`` to ``rxa_clk``
      - 4
-     - 128.5
-     - 18.6
+     - 136.7
+     - 8.1
    * - lane B write pointer, ``rxb_clk`` to ``core_clk``
      - 4
-     - 137.5
-     - 9.1
+     - 138.5
+     - 11.6
    * - lane B read pointer, ``core_clk`` to ``rxb_clk``
      - 4
-     - 130.1
-     - 2.7
+     - 133.9
+     - 7.7
    * - replay write pointer, ``rxr_clk`` to ``core_clk``
      - 4
-     - 135.2
-     - 10.1
+     - 136.3
+     - 13.6
    * - replay read pointer, ``core_clk`` to ``rxr_clk``
      - 4
-     - 129.1
-     - 23.8
+     - 118.7
+     - 17.6
 
 Supply and IR drop
 ------------------
@@ -382,16 +382,16 @@ Supply and IR drop
      - budget
    * - ``VDD``
      - M8 and M9 top straps
-     - 2% of 0.70 V (14 mV) from the pins to the cells; 1.82% measured
+     - 2% of 0.70 V (14 mV) from the pins to the cells; 1.79% measured
    * - ``VSS``
      - M8 and M9 top straps
-     - 2% of 0.70 V (14 mV); 1.71% measured
+     - 2% of 0.70 V (14 mV); 1.70% measured
 
 The measured drops are the sign-off's static analysis of run r13 at the
 workload's power, with every M9 pin shape taken as an ideal source. The drop
 of the chip grid up to the block's pins comes on top and must be held within
 the chip's own limit less the block's 2%. On the workload run at 1.125 GHz
-the routed block takes 85.5 mW, of which 46.8 mW is in the SRAMs.
+the routed block takes 85.2 mW, of which 46.8 mW is in the SRAMs.
 
 What rests on the SRAMs' typical views
 --------------------------------------
@@ -408,8 +408,8 @@ What the sign-off does not check
 --------------------------------
 
 - DRC runs the flow's KLayout deck, as the kit has no sign-off deck, on 88 of
-  the die's 437 windows of 10 um, and 16 rules that stock blocks also break
-  are not judged.
+  the die's 437 windows of 10 um, and 14 rules that stock blocks also break
+  are not judged (r13).
 - LVS traces the GDS's metal and vias to every pin. No device is extracted,
   since the kit has no LVS deck.
 - The SRAMs are black boxes in DRC and LVS, and their timing and power rest
