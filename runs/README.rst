@@ -18,9 +18,16 @@ r06    bd6cc8c   routed, GDS         +17.6      0           +9.6       0        
 r07    63f866e   routed, GDS         +17.7      0           +8.9       0         0      18,551            SRAM clock buffers; resets held in shift
 r08    eff5cc9   whole sign-off      +23.8      0           +7.3       0         pass   18,551            27 checks pass; lock failed on a budget key
 r09    9be8f30   whole sign-off      +23.8      0           +7.3       0         pass   18,551            SIGNOFF PASS, 28 checks; figures recorded
+r10    916ae8d   own checks          n/a        n/a         n/a        n/a       n/a    18,551            scan order and X during reset now checked
+r11    52b1d56   gate-level sim      n/a        n/a         n/a        n/a       n/a    18,513            r04 mismatch was the bench's, not the netlist's
+r12    c8d6dfd   routed, views       +17.7      0           +8.9       0         n/a    18,551            SRAM outlines in GDS; SDC with parasitics
+r13    0744093   whole sign-off      +23.5      0           +7.8       0         pass   18,597            SIGNOFF PASS with the outline goal; ring fix
+r14    73fc228   release sign-off    @R14@
 =====  ========  ==================  =========  ==========  =========  ========  =====  ================  ==========================================
 
 Cell area is the synthesized netlist's, before scan. r01 ran on the working
 tree before the RTL's first commit. Placed figures use ideal clocks. From r08
 on, WNS and hold are the sign-off's. ``runs/signoff.csv`` is written by the
-sign-off command (``make signoff SIGNOFF_FLAGS=--record``), last in r09.
+sign-off command (``make signoff SIGNOFF_FLAGS=--record``), last in r13.
+r10 and r11 ran checks on earlier layouts and netlists, whose figures are
+those of r09 and r04; r12's figures are the flow's own.

@@ -140,6 +140,23 @@ The undamaged RTL passes the new X-propagation run (6 passed), and the routed
 netlist of a rebuild of the same layout passes the scan check (25 passed).
 The write-pointer fault still fails the X-propagation run (2 failed).
 
+Latency probe
+-------------
+
+The latency check (``scripts/latency_sim`` and its probe, commit f2b17f7)
+came later and was run twice on bad inputs. With its limit lowered to 10 core
+cycles it failed every run::
+
+    FAIL  test=skew: 502 records, 0 held by tready, latency_core_max 13 (raw 14), 500 over 10
+    FAIL  test=loss: 888 records, 0 held by tready, latency_core_max 15 (raw 16), 888 over 10
+    FAIL  test=mutants: 4327 records, 0 held by tready, latency_core_max 15 (raw 21), 4327 over 10
+    latency_sim: 12 runs, 9527 records over 10 core cycles, 7 s          (exit 1)
+
+With the probe's sequence-number tag off by one it stopped::
+
+    latency_sim: cannot run: test=skew: LATENCY unmatched lane 0 seq 1000 pos 51:
+                 no frame carried this number                            (exit 2)
+
 Not checked
 -----------
 
