@@ -22,7 +22,7 @@ r10    916ae8d   own checks          n/a        n/a         n/a        n/a      
 r11    52b1d56   gate-level sim      n/a        n/a         n/a        n/a       n/a    18,513            r04 mismatch was the bench's, not the netlist's
 r12    c8d6dfd   routed, views       +17.7      0           +8.9       0         n/a    18,551            SRAM outlines in GDS; SDC with parasitics
 r13    0744093   whole sign-off      +23.5      0           +7.8       0         pass   18,597            SIGNOFF PASS with the outline goal; ring fix
-r14    73fc228   release sign-off    @R14@
+r14    73fc228   release sign-off    +23.5      0           +7.8       0         pass   18,597            release bars pass, 29 checks; release 1.0
 =====  ========  ==================  =========  ==========  =========  ========  =====  ================  ==========================================
 
 Cell area is the synthesized netlist's, before scan. r01 ran on the working
