@@ -98,7 +98,9 @@ Open
 - Hold at FF has 7.8 ps on scan shift paths. The ECO stage passed the routed
   database unchanged, and its repair branch has not been signed off.
 - The hand-off SDC's port slacks stand up to 0.7 ps off the source
-  constraints' (r12).
+  constraints' (r12, limit 0.5 ps). This miss of an own check is listed in
+  ``signoff/pending`` under the key ``read-views``. The row was added after
+  r14, which ran with an empty list, and no release run was made with it.
 - The SRAMs have typical timing views only and no layout, so their timing,
   power and IR figures are estimates, and DRC and LVS read them as black
   boxes. DRC covers 88 of 437 windows with the flow's deck, and LVS extracts

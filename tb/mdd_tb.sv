@@ -1270,17 +1270,17 @@ module mdd_tb;
     restart_lane(lane, after_seq, after_payload);
   endtask
 
-  // Returns just after an edge of the lead lane from which a frame pushed on it, and one pushed
+  // Returns just after an edge of the leading lane from which a frame pushed on it, and one pushed
   // on the other lane behind a single idle block, are taken by the design between low and high ns
   // apart. The two clocks drift by 1 ps a cycle, so this can wait for several microseconds.
-  task automatic align_lanes(int lead, real low, real high);
+  task automatic align_lanes(int ahead, real low, real high);
     int late;
     real lag;
-    late = 1 - lead;
+    late = 1 - ahead;
     forever begin
-      lane_edge(lead);
+      lane_edge(ahead);
       #0.1;
-      lag = lane_edge_time[late] + 3.0 * lane_period[late] - lane_edge_time[lead] - 2.0 * lane_period[lead];
+      lag = lane_edge_time[late] + 3.0 * lane_period[late] - lane_edge_time[ahead] - 2.0 * lane_period[ahead];
       if (lag >= low && lag <= high)
         break;
     end
@@ -2343,19 +2343,19 @@ module mdd_tb;
     // core cycle. Starts in one cycle go to A first, so a copy on A must be passed when it arrives
     // more than one core cycle ahead, and a copy on B when it arrives more than two ahead.
     note("payloads of 4 to 6 bytes in lane 2, on one feed just over one (A) or two (B) core cycles ahead");
-    for (int lead = LANE_B; lead >= LANE_A; lead--)
+    for (int ahead = LANE_B; ahead >= LANE_A; ahead--)
       for (int size = 4; size <= 6; size++) begin
         p = packet_header(seq);
         while (p.size() > size)
           void'(p.pop_back());
         wait_feeds();
         core_cycles(20);
-        align_lanes(lead, (lead + 1) * core_period + 0.1, (lead + 1) * core_period + 0.5);
-        void'(send(lead, seq, p));
-        feed[1 - lead].push_idle(1);
-        void'(send(1 - lead, seq, p));
+        align_lanes(ahead, (ahead + 1) * core_period + 0.1, (ahead + 1) * core_period + 0.5);
+        void'(send(ahead, seq, p));
+        feed[1 - ahead].push_idle(1);
+        void'(send(1 - ahead, seq, p));
         expect_through(seq);
-        expect_once_from(seq, lead, "copy ahead by more than the crossings' uncertainty");
+        expect_once_from(seq, ahead, "copy ahead by more than the crossings' uncertainty");
         seq++;
       end
     settle(200);

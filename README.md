@@ -84,7 +84,8 @@ X-propagation, Gray-bus, floorplan and latency checks on damaged inputs
 (r10), the pin check (r12) and the fixed outline (r13) likewise, and the
 clock-tree and target checks on real layouts (r06, r04). The
 gate-level mismatch of r04 was traced to the testbench's judgement before
-reset (r11). `signoff/pending` is empty, and there is no `tb/pending`.
+reset (r11). `signoff/pending` holds one row, the read-back miss below,
+under the project's own key `read-views`; there is no `tb/pending`.
 
 Open and known weaknesses:
 
@@ -98,7 +99,8 @@ Open and known weaknesses:
   for a status-only record.
 - The hand-off SDC names one register for each clock's mean arrival, and its
   port slacks stand 0.6 to 0.7 ps off the source constraints' in the
-  read-back (r12, one miss left standing).
+  read-back (r12, limit 0.5 ps), listed in `signoff/pending`. The row was
+  added after the release run r14, which ran with an empty list.
 - Before the core reset has acted after power-up, the stream port can show a
   random record (r11); the integration notes tell the strategy engine to
   ignore it.
