@@ -8,6 +8,10 @@ loads the schema tables, sets the filters and reads the status and counters
 over a 16-bit register ring. The structure and the budgets behind what is
 seen here are in the Mouhoun-MDD specification.
 
+This document describes releases 1.0 and 1.1. They differ only in the
+register map: release 1.1 reads a new ID and adds a counter clear to COMMAND.
+Every other statement holds for both.
+
 Ports
 -----
 
@@ -616,7 +620,8 @@ answers its requests with status 1 without any access.
 Registers
 ---------
 
-Registers are 32 bits wide, at word addresses, on the core clock.
+Registers are 32 bits wide, at word addresses, on the core clock. Where the
+two releases differ, the table gives both.
 
 .. list-table::
    :header-rows: 1
@@ -629,12 +634,13 @@ Registers are 32 bits wide, at word addresses, on the core clock.
    * - 0x0000
      - ID
      - RO
-     - 0x4D440001
+     - 0x4D440001 in release 1.0, 0x4D440002 in release 1.1
    * - 0x0001
      - COMMAND
      - WO
-     - bit 0 resynchronize, bit 1 abandon gap, each acting when written 1.
-       Reads return 0.
+     - bit 0 resynchronize, bit 1 abandon gap, and in release 1.1 bit 2
+       clear counters, each acting when written 1. Any combination can be
+       written in one access. Release 1.0 drops bit 2. Reads return 0.
    * - 0x0002
      - FILTER_ENABLE
      - RW
@@ -737,7 +743,8 @@ Registers are 32 bits wide, at word addresses, on the core clock.
      - table 1, word w, descriptor k
 
 Configuration registers reset to 0. Counters are 32 bits, wrap, are cleared
-by a core reset and cannot be written. Several pulses in one cycle (from
+by a core reset and cannot be written. In release 1.1 they are also cleared by
+COMMAND bit 2, as described below. Several pulses in one cycle (from
 different lanes) are all counted. Unused bits of a written register are
 dropped and read 0. A read of COMMAND returns 0 with status 0. A write to a
 read-only register and any access to an unmapped address are answered with
@@ -755,6 +762,67 @@ them needs only its k = 3 write. The staging registers reset to 0.
 Every ring access to an SRAM takes one cycle of its port and stalls only the
 step of the message unit that uses that SRAM (the template lookup for the
 directory, the descriptor read for the tables).
+
+Counter clear (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ring access reaches the registers in one core cycle, its access cycle. A
+write to COMMAND with bit 2 set loads 0 into all ten counters, CNT_PASSED to
+CNT_OVERFLOW, at the core edge that ends its access cycle. Nothing else is
+reset: ``next_seq``, the park queue, the staging, the filters and the
+tables keep their state, and traffic goes on.
+
+A unit raises a count event for one core cycle, and the event is held for one
+cycle in an event register before it is added to its counter. An event raised
+in cycle N is therefore added at the edge that ends cycle N + 1. For a clear
+whose access cycle is C, this gives one rule for every counter. After the
+clear, each counter holds exactly the events raised in cycle C or later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - event raised in
+     - outcome for a clear in cycle C
+   * - cycle C - 2 or earlier
+     - counted, then cleared at the end of C
+   * - cycle C - 1 (in the event register during C)
+     - dropped, never counted
+   * - cycle C
+     - counted at the end of C + 1, the counter reads 1 or more
+   * - cycle C by several lanes (CNT_FILTERED, CNT_OVERFLOW)
+     - each is counted, so the counter reads the number of lanes that raised
+       it in C, and nothing raised in C - 1 is counted
+
+CNT_RECORDS raises its event in the cycle after the record is taken on the
+output stream, so a record taken in cycle C - 1 or later is counted after a
+clear in cycle C and one taken in C - 2 or earlier is not. The access cycle
+follows the request on the ring by the synchronizer of the ring crossing, so
+it is not fixed from the ports to the cycle. The cut falls in the same cycle
+for all ten counters.
+
+The clear acts on the counters alone, so it meets the other commands as
+follows.
+
+* Written with resynchronize or abandon, or both, in one access, the counters
+  are cleared at the end of the access cycle and the commands act as they do
+  alone. Both commands act in later cycles, so whatever they count (an
+  abandoned gap in CNT_ABANDON, packets that they drop or discard) is counted
+  after the clear.
+* The node has at most one access open, so a counter read and a clear never
+  share an access cycle. A read whose access is before the clear's returns
+  the count before the clear. A read in access cycle R after a clear in C
+  returns the events raised in cycles C to R - 2, since a read takes the
+  counter as it stands during R.
+* A core reset clears the counters and the event registers. No access
+  reaches the registers in the first core cycle after the reset ends, since
+  the node answers with status 1 until the end of the core reset has crossed
+  to the ring clock and back. A clear in the first access that reaches them
+  follows the rule above. Its event registers hold only events raised after
+  the reset ended, and those raised before C are dropped or cleared.
+
+In release 1.0 a write to COMMAND with bit 2 set does what the same write
+with bit 2 clear does, and the counters keep counting.
 
 Concurrent requests
 -------------------
@@ -801,6 +869,12 @@ Concurrent requests
        and CNT_ABANDON may count one.
    * - a register read of a counter in the cycle it counts
      - the order is free. The read returns the value before or after.
+   * - a counter clear (release 1.1) and a count event
+     - the clear wins in its access cycle C. Events raised in C - 1 are
+       dropped, and events raised in C or later are counted after the clear.
+   * - a counter clear (release 1.1) with resynchronize or abandon
+     - the counters are cleared first. What the commands count is counted
+       after the clear.
 
 Resets
 ------
