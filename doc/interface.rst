@@ -449,11 +449,15 @@ last byte has arrived. Latency is therefore counted from the block that
 completes the payload word holding the window's last byte, and for a window
 that reaches past the payload end from the block that ends the frame.
 
-A window record of an in-order packet passed cut-through is in the output
-register at most 15 core cycles after the elastic-buffer read of that block.
-At the ports this is at most one lane cycle and 19 core cycles, from the
-lane-clock edge that delivers the block to the core edge at which the record
-is on ``m_axis_tdata`` with ``m_axis_tvalid`` high.
+The output register takes one record a core cycle, so the records that one
+block completes leave one after another. A window record of an in-order
+packet passed cut-through that is the k-th window record completed by its
+block (k = 1 for the first) is in the output register at most 14 + k core
+cycles after the elastic-buffer read of that block. At the ports this is at
+most one lane cycle and 18 + k core cycles, from the lane-clock edge that
+delivers the block to the core edge at which the record is on
+``m_axis_tdata`` with ``m_axis_tvalid`` high. The seventh window completed
+by one block is thus bounded by 21 core cycles after the read.
 
 .. list-table::
    :header-rows: 1
@@ -469,10 +473,11 @@ is on ``m_axis_tdata`` with ``m_axis_tvalid`` high.
      - 1 core cycle
    * - elastic-buffer read
      - 1 core cycle
-   * - read to output register
-     - 15 core cycles
+   * - read to output register, k-th window of the block
+     - 14 + k core cycles
 
-On A and B the bound is 2.482 + 19 x 0.889 = 19.37 ns. Replay packets are
+For the first window of a block on A and B the bound is 2.482 + 19 x 0.889 =
+19.37 ns, and each later window of the same block adds one core cycle. Replay packets are
 passed only after they are staged whole, and no latency is specified for
 them.
 

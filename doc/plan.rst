@@ -217,8 +217,11 @@ Pipeline and latency
 --------------------
 
 A window of an in-order packet passed cut-through reaches the output
-register at most 15 core cycles after the elastic-buffer read of the block
-that completes the payload word holding the window's last byte. The header
+register at most 14 + k core cycles after the elastic-buffer read of the block
+that completes the payload word holding the window's last byte, where the
+window is the k-th that this block completes (k = 1 for the first). The
+output register takes one record a core cycle, so each earlier window of the
+same block delays it by one cycle, and the first window has 15. The header
 stage realigns the payload and sends only whole words, so that block is in
 general the one after the block holding the window's last byte. Cycle 0 below is the core
 edge at which the block is loaded into the lane's read register.
