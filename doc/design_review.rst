@@ -214,3 +214,62 @@ budgets, clock insertion and latency were recomputed and found consistent.
      - The acknowledge follows the request toggle for two more core edges
        after the echo ends.
      - resets
+
+Release 1.1 register change
+---------------------------
+
+The counter clear and the new ID of release 1.1 were reviewed against the
+requirements, the interface specification and the RTL change, by working
+cycle-by-cycle cases through a unit bench of the ring node and the patched
+register block (four clock phases, 54 clears and 106 counter reads, with
+events on all ten counters in every cycle). The RTL followed the counter
+clear rule in every case. The findings below are faults of the specification
+text, and each fix is in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - V1
+     - Records stream one a cycle while COMMAND is written with bit 2. The
+       text gave no bound on the access cycle C, so any CNT_RECORDS value
+       agreed with it, and a clear made one cycle late, or one that also
+       emptied the event registers, passed a bench that allowed C a window
+       of two cycles.
+     - medium
+     - The access cycle begins at the second core edge after the ring edge
+       that takes flit 3, or the third when the first synchronizer stage
+       takes the request late. The records that are counted are stated by
+       the edge at which they move.
+     - clear
+   * - V2
+     - The core reset pin is first seen low at the core edge that begins a
+       clear's access cycle. The clear is made and answered with status 0,
+       where the text said that an access open in the core is answered with
+       status 1. The same holds in release 1.0 for every register access.
+     - medium
+     - An access whose access cycle begins before the second core edge
+       after the pin falls is made and answered with its own status. A later
+       one is answered with status 1 and makes no change, except a table
+       access still waiting for its SRAM port. No RTL change.
+     - clear
+   * - V3
+     - Lanes A and B count a filtered frame in C and replay one in C + 3.
+       The text said that the counter reads the number of lanes that raised
+       it in C (2), where the read returns 3.
+     - low
+     - The count after the clear starts from the number of lanes that raised
+       it in C.
+     - clear
+   * - V4
+     - The concurrent-requests table let a read in the cycle a counter counts
+       return the value before or after, while the clear section and the
+       RTL give the value before.
+     - low
+     - The row now gives the value before the count.
+     - clear

@@ -796,15 +796,24 @@ clear, each counter holds exactly the events raised in cycle C or later.
    * - cycle C
      - counted at the end of C + 1, the counter reads 1 or more
    * - cycle C by several lanes (CNT_FILTERED, CNT_OVERFLOW)
-     - each is counted, so the counter reads the number of lanes that raised
-       it in C, and nothing raised in C - 1 is counted
+     - each is counted, so the count after the clear starts from the number
+       of lanes that raised it in C, and nothing raised in C - 1 is counted
 
-CNT_RECORDS raises its event in the cycle after the record is taken on the
-output stream, so a record taken in cycle C - 1 or later is counted after a
-clear in cycle C and one taken in C - 2 or earlier is not. The access cycle
-follows the request on the ring by the synchronizer of the ring crossing, so
-it is not fixed from the ports to the cycle. The cut falls in the same cycle
-for all ten counters.
+The access cycle of a request that finds the node idle and the core out of
+reset begins at the second ``core_clk`` edge after the ``ring_clk`` edge that
+takes flit 3 of the request. It begins at the third when that ring edge falls
+so close to the next core edge that the first stage of the ring crossing's
+synchronizer takes the request one edge late. A clear is therefore made at
+the third core edge after the ring edge, or at the fourth in that case.
+
+CNT_RECORDS raises its event in the cycle after a window record moves on the
+output stream, so a window record that moves at the edge that begins cycle C,
+or at a later edge, is counted after a clear in cycle C, and one that moves
+at an earlier edge is not. Status-only records are never counted. The other
+nine counters count events whose cycle is not tied to the ports to the cycle,
+so for them only events a few cycles away from C can be placed on either side
+of the clear from the ports. The cut falls in the same cycle C for all ten
+counters.
 
 The clear acts on the counters alone, so it meets the other commands as
 follows.
@@ -868,12 +877,15 @@ Concurrent requests
      - answered with status 1 until the late acknowledge arrives, whose
        response is dropped
    * - a core reset while a ring access is in the core
-     - answered with status 1. A write may or may not have taken effect.
+     - an access whose access cycle begins before the second core edge after
+       the pin falls is made and answered with its own status. A later one
+       is answered with status 1 and makes no change, except a table access
+       still waiting for its SRAM port, which may or may not have written.
    * - resynchronize and abandon in one COMMAND write
      - the order is free. The state after it is that of the resynchronize,
        and CNT_ABANDON may count one.
    * - a register read of a counter in the cycle it counts
-     - the order is free. The read returns the value before or after.
+     - the read returns the value before the count.
    * - a counter clear (release 1.1) and a count event
      - the clear wins in its access cycle C. Events raised in C - 1 are
        dropped, and events raised in C or later are counted after the clear.
@@ -919,7 +931,8 @@ pin directly.
        directory word is written with bit 31 set. ``m_axis_tvalid`` is held
        low from the second edge after the pin falls, and ``m_axis_tready``
        is ignored. The ring node forwards frames and answers with status 1.
-       An access open in the core is answered with status 1.
+       An access open in the core is answered as the concurrent requests
+       table gives.
      - ``m_axis_tready`` at the 5th edge of ``core_clk`` after the pin
        rises. A ring request whose first flit is at the 5th edge of
        ``ring_clk`` after the pin rises, or later. Earlier requests may be
