@@ -143,16 +143,20 @@ kit_lefs = $(kit)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L,$(kit)/lef/asap7
 	$(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_64x28,$(kit)/lef/$(macro).lef)
 kit_gds = $(foreach vt,R L,$(kit)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(BUILD)/mdd.gds: $(BUILD)/final.odb flow/gds_outlines.py
+define write-gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(kit)/KLayout/asap7.lyt \
-		--output $(BUILD)/klayout.lyt --lef-files $(kit_lefs) --reference-dir $(BUILD)
+		--output $(1)/klayout.lyt --lef-files $(kit_lefs) --reference-dir $(1)
 	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=mdd \
-		-rd in_def=$(BUILD)/final.def -rd in_files="$(kit_gds)" -rd seal_file="" \
-		-rd out_file=$(BUILD)/mdd_merged.gds -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
-		-r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
-	python3 flow/gds_outlines.py $(BUILD)/mdd_merged.gds $@ $(filter $(kit)/lef/fake%,$(kit_lefs)) >> $(BUILD)/gds.log 2>&1 || \
-		{ tail -5 $(BUILD)/gds.log; exit 1; }
-	tail -1 $(BUILD)/gds.log
+		-rd in_def=$(1)/final.def -rd in_files="$(kit_gds)" -rd seal_file="" \
+		-rd out_file=$(1)/mdd_merged.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
+	python3 flow/gds_outlines.py $(1)/mdd_merged.gds $@ $(filter $(kit)/lef/fake%,$(kit_lefs)) >> $(1)/gds.log 2>&1 || \
+		{ tail -5 $(1)/gds.log; exit 1; }
+	tail -1 $(1)/gds.log
+endef
+
+$(BUILD)/mdd.gds: $(BUILD)/final.odb flow/gds_outlines.py
+	$(call write-gds,$(BUILD))
 
 $(eval $(call inputs,final_picture,$(BUILD)/final.inputs flow/final_picture.tcl))
 $(BUILD)/mdd_routed.png: $(BUILD)/final_picture.inputs $(BUILD)/final.odb
@@ -162,57 +166,63 @@ $(BUILD)/mdd_routed.png: $(BUILD)/final_picture.inputs $(BUILD)/final.odb
 # for each corner (each in a session of its own), netlist, parasitics, GDS, the routed DEF and
 # database, the pin order and the Gray-bus figures, listed in a manifest with the commit and run
 
-.PHONY: views
+.PHONY: views views-1.0
 
 RUN ?= unrecorded
 view_corners = SS TT FF
-view_files = $(addprefix $(BUILD)/views/,mdd.lef mdd_func.sdc mdd_shift.sdc $(foreach corner,$(view_corners),mdd_$(corner).lib) \
-	mdd.v mdd.spef mdd.gds mdd.def mdd.odb pin_order.txt gray_buses.txt)
-views: $(view_files) $(BUILD)/views/MANIFEST.txt
+view_names = mdd.lef mdd_func.sdc mdd_shift.sdc $(foreach corner,$(view_corners),mdd_$(corner).lib) \
+	mdd.v mdd.spef mdd.gds mdd.def mdd.odb pin_order.txt gray_buses.txt
 
-$(eval $(call inputs,views,$(BUILD)/final.inputs flow/common.tcl flow/views_constraints.tcl flow/views_timing.tcl constraints/mdd_shift.sdc))
+# the rules of one hand-off set: $(1) the build folder, $(2) its stage inputs
+define view-rules
+$(1)/views/mdd_func.sdc: $(1)/views.inputs $(1)/final.odb
+	BUILD=$(1) VIEW_MODE=func $$(call run-layout,flow/views_constraints.tcl,$(1)/views_func.log)
 
-$(BUILD)/views/mdd_func.sdc: $(BUILD)/views.inputs $(BUILD)/final.odb
-	VIEW_MODE=func $(call run-layout,flow/views_constraints.tcl,$(BUILD)/views_func.log)
+$(1)/views/mdd.lef: $(1)/views/mdd_func.sdc
 
-$(BUILD)/views/mdd.lef: $(BUILD)/views/mdd_func.sdc
+$(1)/views/mdd_shift.sdc: $(1)/views.inputs $(1)/final.odb
+	BUILD=$(1) VIEW_MODE=shift $$(call run-layout,flow/views_constraints.tcl,$(1)/views_shift.log)
 
-$(BUILD)/views/mdd_shift.sdc: $(BUILD)/views.inputs $(BUILD)/final.odb
-	VIEW_MODE=shift $(call run-layout,flow/views_constraints.tcl,$(BUILD)/views_shift.log)
+$(1)/views/mdd_%.lib: $(1)/views.inputs $(1)/final.odb
+	BUILD=$(1) VIEW_CORNER=$$* $$(call run-layout,flow/views_timing.tcl,$(1)/views_$$*.log)
 
-$(BUILD)/views/mdd_%.lib: $(BUILD)/views.inputs $(BUILD)/final.odb
-	VIEW_CORNER=$* $(call run-layout,flow/views_timing.tcl,$(BUILD)/views_$*.log)
+$(1)/views/mdd.v: $(1)/final.odb
+	mkdir -p $$(@D) && cp $(1)/final.v $$@
 
-$(BUILD)/views/mdd.v: $(BUILD)/final.odb
-	mkdir -p $(@D) && cp $(BUILD)/final.v $@
+$(1)/views/mdd.spef: $(1)/final.odb
+	mkdir -p $$(@D) && cp $(1)/final.spef $$@
 
-$(BUILD)/views/mdd.spef: $(BUILD)/final.odb
-	mkdir -p $(@D) && cp $(BUILD)/final.spef $@
+$(1)/views/mdd.gds: $(1)/mdd.gds
+	mkdir -p $$(@D) && cp $$< $$@
 
-$(BUILD)/views/mdd.gds: $(BUILD)/mdd.gds
-	mkdir -p $(@D) && cp $< $@
+$(1)/views/mdd.def: $(1)/final.odb
+	mkdir -p $$(@D) && cp $(1)/final.def $$@
 
-$(BUILD)/views/mdd.def: $(BUILD)/final.odb
-	mkdir -p $(@D) && cp $(BUILD)/final.def $@
+$(1)/views/mdd.odb: $(1)/final.odb
+	mkdir -p $$(@D) && cp $$< $$@
 
-$(BUILD)/views/mdd.odb: $(BUILD)/final.odb
-	mkdir -p $(@D) && cp $< $@
+$(1)/views/pin_order.txt: flow/pin_order.txt
+	mkdir -p $$(@D) && cp $$< $$@
 
-$(BUILD)/views/pin_order.txt: flow/pin_order.txt
-	mkdir -p $(@D) && cp $< $@
-
-$(BUILD)/views/gray_buses.txt: $(BUILD)/gray_buses.txt
-	mkdir -p $(@D) && cp $< $@
+$(1)/views/gray_buses.txt: $(1)/gray_buses.txt
+	mkdir -p $$(@D) && cp $$< $$@
 
 # rewritten at every call, since the commit and run may change without the files
-$(BUILD)/views/MANIFEST.txt: $(view_files) FORCE
-	scripts/write_manifest $(@D) $(RUN)
+$(1)/views/MANIFEST.txt: $(addprefix $(1)/views/,$(view_names)) FORCE
+	scripts/write_manifest $$(@D) $$(RUN)
+endef
+
+# release 1.0's set; `make views` writes release 1.1's, from the ECO's database
+views-1.0: $(addprefix $(BUILD)/views/,$(view_names)) $(BUILD)/views/MANIFEST.txt
+
+$(eval $(call inputs,views,$(BUILD)/final.inputs flow/common.tcl flow/views_constraints.tcl flow/views_timing.tcl constraints/mdd_shift.sdc))
+$(eval $(call view-rules,$(BUILD)))
 
 # each view read where it will be used: the abstract and the SS model at a top level against flat
-# timing, both constraint files on the routed netlist, and the GDS against the DEF. It is no part of
-# the own checks.
-.PHONY: read-views
-read-views: views
+# timing, both constraint files on the routed netlist, and the GDS against the DEF. `make read-views`
+# reads release 1.1's set and read-views-1.0 release 1.0's.
+.PHONY: read-views read-views-1.0
+read-views-1.0: views-1.0
 	scripts/read_views $(BUILD)
 
 # own checks of what sign-off does not measure
@@ -238,7 +248,7 @@ sim-netlist:
 # own checks of the routed design: clock trees, Gray pointer buses, the remaining targets and the
 # pins against the neighbors' order
 
-.PHONY: clock-trees gray-buses targets pins
+.PHONY: clock-trees gray-buses targets pins-1.0
 
 BENCH_LOGS ?= build/signoff/mdd/bench
 own_check_lines = grep -E '^(pass|FAIL|Error|clock trees|gray buses)' $(1)
@@ -259,7 +269,7 @@ gray-buses: $(BUILD)/gray_buses.txt
 targets:
 	scripts/check_targets $(BUILD) $(BENCH_LOGS)
 
-pins:
+pins-1.0:
 	scripts/check_pins $(BUILD)
 
 # the whole sign-off: every stage from a clean checkout to GDS, the sign-off command on the routed
@@ -267,10 +277,151 @@ pins:
 
 .PHONY: own-checks signoff
 
-own-checks: scan-shift xprop latency clock-trees gray-buses targets pins
+own-checks: scan-shift xprop latency clock-trees gray-buses targets pins-1.0
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# both releases, one after the other: release 1.0's database and the ECO on it, each signed off
+# and given the own checks, and for 1.1 the read-back of its hand-off views. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv; ECO_SIGNOFF_FLAGS applies to release 1.1 alone (--release for its
+# release run).
+.PHONY: signoff-1.0 signoff-1.1
 SIGNOFF_FLAGS ?=
-signoff: flow-final views
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+signoff:
+	$(MAKE) signoff-1.0; status=$$?; $(MAKE) signoff-1.1 || status=1; exit $$status
+
+signoff-1.0: flow-final views-1.0
 	signoff run signoff/mdd.toml $(SIGNOFF_FLAGS) --out build/signoff/mdd; status=$$?; \
 		$(MAKE) -k own-checks BENCH_LOGS=build/signoff/mdd/bench || status=1; exit $$status
+
+signoff-1.1: eco-gds views eco-removed
+	signoff run signoff/mdd_eco.toml $(ECO_SIGNOFF_FLAGS) --out build/signoff/mdd_eco; status=$$?; \
+		$(MAKE) -k eco-own-checks read-views || status=1; exit $$status
+
+# release 1.1: a functional ECO on release 1.0's routed database. The RTL and bench changes are
+# patches (eco/rtl.patch, eco/tb.patch) applied to copies of rtl/ and tb/ in the ECO's build folder;
+# a patch that no longer applies exactly stops the build.
+
+ECO_BUILD = build/mdd_eco
+ECO_SRC = $(ECO_BUILD)/src
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+
+.PHONY: eco-src eco-synth eco-change eco-final eco-gds
+
+eco-src: $(ECO_BUILD)/rtl.done $(ECO_BUILD)/tb.done
+eco-synth: $(ECO_BUILD)/synth.v
+eco-change: $(ECO_BUILD)/eco.odb
+eco-final: $(ECO_BUILD)/final.odb
+eco-gds: $(ECO_BUILD)/mdd.gds $(ECO_BUILD)/mdd_routed.png
+
+$(ECO_BUILD):
+	mkdir -p $@
+
+define eco_inputs
+$(ECO_BUILD)/$(1).inputs: $(2) FORCE | $(ECO_BUILD)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# $(1) folder, rtl or tb
+define eco-apply
+rm -rf $(ECO_SRC)/$(1) && mkdir -p $(ECO_SRC) && cp -r $(1) $(ECO_SRC)/
+patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < eco/$(1).patch
+touch $(ECO_BUILD)/$(1).done
+endef
+
+$(eval $(call eco_inputs,rtl,$(RTL) rtl/files.f eco/rtl.patch))
+$(ECO_BUILD)/rtl.done: $(ECO_BUILD)/rtl.inputs
+	$(call eco-apply,rtl)
+
+$(eval $(call eco_inputs,tb,$(sort $(wildcard tb/*.sv tb/models/*.v)) eco/tb.patch))
+$(ECO_BUILD)/tb.done: $(ECO_BUILD)/tb.inputs
+	$(call eco-apply,tb)
+
+$(eval $(call eco_inputs,synth,$(ECO_BUILD)/rtl.inputs tools/synth.tcl $(func_constraints)))
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.inputs $(ECO_BUILD)/rtl.done
+	$(call run-synthesis,$(ECO_BUILD),constraints/mdd_func.sdc,$(ECO_RTL))
+	cat $(ECO_BUILD)/synth_counts.txt
+
+# the fan-in cones of the changed registers in the patched netlist
+$(ECO_BUILD)/eco_cones.tcl: $(ECO_BUILD)/synth.v flow/eco_cones.py eco/changed_registers.txt
+	echo $(filter-out $(kit)/lef/asap7_tech%,$(kit_lefs)) > $(ECO_BUILD)/lefs.txt
+	echo $(filter-out %SEQ_RVT_SS_nldm_220123.lib %SEQ_LVT_SS_nldm_220123.lib $(kit_lib)/fake%,$(slow_libs)) > $(ECO_BUILD)/libs.txt
+	python3 flow/eco_cones.py $< eco/changed_registers.txt $(ECO_BUILD)/lefs.txt $(ECO_BUILD)/libs.txt $@
+
+# the functional change on release 1.0's routed database (BUILD), with its own timing repair, which
+# keeps every start cell, then the final database, GDS and picture with the scripts of release 1.0
+ECO_LAYOUT = BUILD=$(ECO_BUILD) ECO_START=$(BUILD)
+
+$(eval $(call eco_inputs,eco,$(ECO_BUILD)/synth.inputs $(layout_corners) constraints/mdd_shift.sdc flow/eco_function.tcl flow/eco_cones.py eco/changed_registers.txt))
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.inputs $(ECO_BUILD)/eco_cones.tcl $(BUILD)/final.odb
+	$(ECO_LAYOUT) $(call run-layout,flow/eco_function.tcl,$(ECO_BUILD)/eco.log)
+	grep -E '^ECO' $(ECO_BUILD)/eco.log
+
+$(eval $(call eco_inputs,final,$(ECO_BUILD)/eco.inputs $(layout_corners) flow/final.tcl))
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.inputs $(ECO_BUILD)/eco.odb
+	$(ECO_LAYOUT) $(call run-layout,flow/final.tcl,$(ECO_BUILD)/final.log)
+	head -6 $(ECO_BUILD)/final_timing.rpt
+
+$(ECO_BUILD)/mdd.gds: $(ECO_BUILD)/final.odb flow/gds_outlines.py
+	$(call write-gds,$(ECO_BUILD))
+
+$(eval $(call eco_inputs,final_picture,$(ECO_BUILD)/final.inputs flow/final_picture.tcl))
+$(ECO_BUILD)/mdd_routed.png: $(ECO_BUILD)/final_picture.inputs $(ECO_BUILD)/final.odb
+	BUILD=$(ECO_BUILD) QT_QPA_PLATFORM=offscreen openroad -threads 8 -exit flow/final_picture.tcl > $(ECO_BUILD)/final_picture.log 2>&1
+
+$(ECO_BUILD)/gray_buses.txt: $(ECO_BUILD)/final.odb scripts/check_gray_buses scripts/load_final.tcl $(func_constraints)
+	scripts/check_gray_buses $(ECO_BUILD) > $(ECO_BUILD)/gray_buses.log 2>&1; \
+		test -s $@ || { $(call own_check_lines,$(ECO_BUILD)/gray_buses.log); exit 1; }
+
+# release 1.1's hand-off set
+views: $(addprefix $(ECO_BUILD)/views/,$(view_names)) $(ECO_BUILD)/views/MANIFEST.txt
+
+$(eval $(call eco_inputs,views,$(ECO_BUILD)/final.inputs flow/common.tcl flow/views_constraints.tcl flow/views_timing.tcl constraints/mdd_shift.sdc))
+$(eval $(call view-rules,$(ECO_BUILD)))
+
+read-views: views
+	scripts/read_views $(ECO_BUILD)
+
+# own checks of release 1.1: the patched RTL and bench, and the ECO's layout. The floorplan figures
+# are release 1.0's, which the ECO keeps.
+.PHONY: eco-own-checks eco-scan-shift eco-xprop eco-latency eco-clock-trees eco-gray-buses eco-targets pins
+
+ECO_BENCH_LOGS ?= build/signoff/mdd_eco/bench
+
+eco-scan-shift:
+	scripts/scan_shift_sim $(ECO_BUILD)
+
+eco-xprop: $(ECO_BUILD)/rtl.done
+	scripts/xprop_sim $(ECO_SRC)/rtl
+
+eco-latency: eco-src
+	scripts/latency_sim 15 eco/design.json
+
+eco-clock-trees:
+	scripts/check_clock_trees $(ECO_BUILD) > $(ECO_BUILD)/clock_trees.log 2>&1; status=$$?; \
+		$(call own_check_lines,$(ECO_BUILD)/clock_trees.log); exit $$status
+
+eco-gray-buses: $(ECO_BUILD)/gray_buses.txt
+	@$(call own_check_lines,$(ECO_BUILD)/gray_buses.log); grep -q '^gray buses: all met$$' $(ECO_BUILD)/gray_buses.log
+
+eco-targets:
+	scripts/check_targets $(ECO_BUILD) $(ECO_BENCH_LOGS) $(BUILD)
+
+# the pins of release 1.1's abstract and layout
+pins:
+	scripts/check_pins $(ECO_BUILD)
+
+eco-own-checks: eco-scan-shift eco-xprop eco-latency eco-clock-trees eco-gray-buses eco-targets pins
+
+# the cells that the ECO swept, as the frozen check's exceptions. The committed copy in eco/ must
+# equal the one that the ECO stage writes; a differing sweep stops the sign-off of release 1.1.
+$(ECO_BUILD)/removed_cells.toml: $(ECO_BUILD)/eco.odb
+	awk 'BEGIN { print "# generated by make eco-removed from the ECO stage'"'"'s list of swept cells"; \
+		print "[frozen]"; printf "except = [" } \
+		{ printf "%s\"%s\"", (NR > 1 ? ", " : ""), $$0 } \
+		END { print "]"; print "reason = \"cells of the old fan-in cones of the changed registers, swept once the new cones drive them no more\"" }' \
+		$(ECO_BUILD)/eco_removed.txt > $@
+
+.PHONY: eco-removed
+eco-removed: $(ECO_BUILD)/removed_cells.toml
+	cmp -s $< eco/removed_cells.toml || { echo "eco/removed_cells.toml differs from $<: copy it after checking the sweep"; exit 1; }
