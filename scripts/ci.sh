@@ -32,6 +32,10 @@ step floorplan make check-floorplan
 step equivalence make equiv
 step early make early
 
+# release 1.1: the patches must apply, and the patched bench must pass on the patched RTL
+step eco-patches make eco-src
+step eco-function signoff run signoff/mdd_eco.toml --only lock,design,bench --out build/signoff/ci_eco
+
 echo "== function: signoff run --only lock,design,bench,coverage,mutants"
 if wait $function_job; then
     passed=$((passed + 1))
