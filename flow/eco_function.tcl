@@ -320,24 +320,25 @@ proc reroute_changed {} {
 }
 
 # the clear fans out from the ring's request registers to 320 counter bits, within the 800 ps that
-# the crossing allows, so the new cells need buffers: a repair on the legal places, then one on the
-# global routes where a slack is still under its margin
+# the crossing allows, so the new cells need buffers. They are repaired on global routes, which the
+# routed start nets keep close to their wires: on placement estimates the repair also buffered
+# start nets of paths that the change does not touch (r15).
 hold_start FIRM
-legalize_new
-repair_new -placement
 legalize_new
 reroute_changed
 estimate_parasitics -global_routing
 set setup [worst_slack max]
 set hold [worst_slack min]
 puts [format "ECO: on the global routes setup %.2f ps, hold %.2f ps" $setup $hold]
-if {$setup < $setup_margin || $hold < $hold_margin} {
+for {set round 1} {$round <= 2 && ($setup < $setup_margin || $hold < $hold_margin)} {incr round} {
     global_route -start_incremental
     repair_new -global_routing
     legalize_new
     reroute_changed
     estimate_parasitics -global_routing
-    puts [format "ECO: after the second repair setup %.2f ps, hold %.2f ps" [worst_slack max] [worst_slack min]]
+    set setup [worst_slack max]
+    set hold [worst_slack min]
+    puts [format "ECO: after repair %d on the global routes setup %.2f ps, hold %.2f ps" $round $setup $hold]
 }
 hold_start PLACED
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
