@@ -87,12 +87,12 @@
     "data": [],
     "seconds": 10,
     "plusargs": [
-      "+test=skew",
+      "+test=skew,clear_refused",
       "+test=loss",
       "+test=badcopy,clear",
-      "+test=gap_noise",
+      "+test=gap_noise,clear_sweep",
       "+test=workload",
-      "+test=wrap",
+      "+test=wrap,clear_reset",
       "+test=replay",
       "+test=schema",
       "+test=resets",
