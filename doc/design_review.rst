@@ -223,8 +223,11 @@ requirements, the interface specification and the RTL change, by working
 cycle-by-cycle cases through a unit bench of the ring node and the patched
 register block (four clock phases, 54 clears and 106 counter reads, with
 events on all ten counters in every cycle). The RTL followed the counter
-clear rule in every case. The findings below are faults of the specification
-text, and each fix is in it.
+clear rule in every case. Findings V1 to V4 come from that review and V5 from
+the release 1.1 testbench's development. All are faults of the specification
+text, and each fix is in it. The test names are those of the release 1.1
+bench, chained into release 1.0's runs (``badcopy,clear``,
+``wrap,clear_reset``, ``skew,clear_refused``, ``gap_noise,clear_sweep``).
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +249,7 @@ text, and each fix is in it.
        that takes flit 3, or the third when the first synchronizer stage
        takes the request late. The records that are counted are stated by
        the edge at which they move.
-     - clear
+     - clear, clear_sweep
    * - V2
      - The core reset pin is first seen low at the core edge that begins a
        clear's access cycle. The clear is made and answered with status 0,
@@ -257,7 +260,7 @@ text, and each fix is in it.
        after the pin falls is made and answered with its own status. A later
        one is answered with status 1 and makes no change, except a table
        access still waiting for its SRAM port. No RTL change.
-     - clear
+     - clear_reset
    * - V3
      - Lanes A and B count a filtered frame in C and replay one in C + 3.
        The text said that the counter reads the number of lanes that raised
@@ -265,11 +268,24 @@ text, and each fix is in it.
      - low
      - The count after the clear starts from the number of lanes that raised
        it in C.
-     - clear
+     - badcopy,clear, in part: three lanes count together after a clear,
+       but two lanes were never placed in C itself
    * - V4
      - The concurrent-requests table let a read in the cycle a counter counts
        return the value before or after, while the clear section and the
        RTL give the value before.
      - low
      - The row now gives the value before the count.
-     - clear
+     - clear_sweep
+   * - V5
+     - A write to DIRECTORY[40] whose access cycle begins one or two core
+       edges before the reset pin is seen low is answered with status 1, yet
+       the new word is in the table after the reset. The fix of V2 said
+       that such an access is made and answered with its own status.
+     - low
+     - A table access is answered with its own status only if its
+       acknowledge comes before the second core edge after the pin falls,
+       and a table write whose access cycle begins before that edge may or
+       may not have written.
+     - none: seen in a development run of the testbench, and no run checks
+       it

@@ -692,7 +692,8 @@ two releases differ, the table gives both.
    * - 0x0020
      - CNT_PASSED
      - RO
-     - packets passed, from any source
+     - packets passed, from any source, counted when the merge starts to
+       pass the packet
    * - 0x0021
      - CNT_DUPLICATE
      - RO
@@ -877,10 +878,12 @@ Concurrent requests
      - answered with status 1 until the late acknowledge arrives, whose
        response is dropped
    * - a core reset while a ring access is in the core
-     - an access whose access cycle begins before the second core edge after
-       the pin falls is made and answered with its own status. A later one
-       is answered with status 1 and makes no change, except a table access
-       still waiting for its SRAM port, which may or may not have written.
+     - a register access whose access cycle begins before the second core
+       edge after the pin falls is made and answered with its own status. A
+       later one is answered with status 1 and makes no change. A table
+       access is answered with its own status only if its acknowledge comes
+       before that edge, and with status 1 otherwise. A table write whose
+       access cycle begins before that edge may or may not have written.
    * - resynchronize and abandon in one COMMAND write
      - the order is free. The state after it is that of the resynchronize,
        and CNT_ABANDON may count one.
