@@ -293,7 +293,7 @@ signoff-1.0: flow-final views-1.0
 	signoff run signoff/mdd.toml $(SIGNOFF_FLAGS) --out build/signoff/mdd; status=$$?; \
 		$(MAKE) -k own-checks BENCH_LOGS=build/signoff/mdd/bench || status=1; exit $$status
 
-signoff-1.1: eco-gds views eco-removed
+signoff-1.1: eco-src eco-gds views eco-removed
 	signoff run signoff/mdd_eco.toml $(ECO_SIGNOFF_FLAGS) --out build/signoff/mdd_eco; status=$$?; \
 		$(MAKE) -k eco-own-checks read-views || status=1; exit $$status
 
