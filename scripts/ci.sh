@@ -27,14 +27,18 @@ step() {
 signoff run signoff/mdd.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci > build/ci/function.out 2>&1 &
 function_job=$!
 
+# release 1.1: the patches must apply, and the patched bench must pass on the patched RTL
+(
+    make eco-src > build/ci/eco-patches.out 2>&1 || exit 3
+    signoff run signoff/mdd_eco.toml --only lock,design,bench --out build/signoff/ci_eco > build/ci/eco-function.out 2>&1
+) &
+eco_job=$!
+
 step flow make flow-place
 step floorplan make check-floorplan
 step equivalence make equiv
 step early make early
 
-# release 1.1: the patches must apply, and the patched bench must pass on the patched RTL
-step eco-patches make eco-src
-step eco-function signoff run signoff/mdd_eco.toml --only lock,design,bench --out build/signoff/ci_eco
 
 echo "== function: signoff run --only lock,design,bench,coverage,mutants"
 if wait $function_job; then
@@ -46,6 +50,27 @@ else
     echo "== function: FAIL"
 fi
 tail -25 build/ci/function.out
+
+echo "== eco: make eco-src, then signoff run signoff/mdd_eco.toml --only lock,design,bench"
+wait $eco_job
+eco_status=$?
+if [ $eco_status -eq 0 ]; then
+    passed=$((passed + 2))
+    echo "== eco-patches: pass"
+    echo "== eco-function: pass"
+elif [ $eco_status -eq 3 ]; then
+    failed=$((failed + 2))
+    names+=("eco-patches" "eco-function")
+    echo "== eco-patches: FAIL (no patched sources, so the ECO bench did not run)"
+else
+    passed=$((passed + 1))
+    failed=$((failed + 1))
+    names+=("eco-function")
+    echo "== eco-patches: pass"
+    echo "== eco-function: FAIL"
+fi
+tail -25 build/ci/eco-patches.out
+[ -f build/ci/eco-function.out ] && tail -25 build/ci/eco-function.out
 
 [ $failed -eq 0 ] || echo "failed: ${names[*]}"
 echo "ci: $passed passed, $failed failed"
