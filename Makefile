@@ -279,21 +279,28 @@ pins-1.0:
 
 own-checks: scan-shift xprop latency clock-trees gray-buses targets pins-1.0
 
-# both releases, one after the other: release 1.0's database and the ECO on it, each signed off
-# and given the own checks, and for 1.1 the read-back of its hand-off views. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv; ECO_SIGNOFF_FLAGS applies to release 1.1 alone (--release for its
-# release run).
-.PHONY: signoff-1.0 signoff-1.1
+# both releases: release 1.0's database and the ECO on it, each signed off and given the own
+# checks, and for 1.1 the read-back of its hand-off views. The ECO's layout stages run beside
+# release 1.0's sign-off (they read only its routed database); the two sign-off runs follow one
+# another. SIGNOFF_FLAGS=--record renews runs/signoff.csv; ECO_SIGNOFF_FLAGS applies to release 1.1
+# alone (--release for its release run).
+.PHONY: signoff-1.0 signoff-1.1 eco-layout
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 signoff:
-	$(MAKE) signoff-1.0; status=$$?; $(MAKE) signoff-1.1 || status=1; exit $$status
+	$(MAKE) flow-final views-1.0 eco-src
+	mkdir -p $(ECO_BUILD); $(MAKE) eco-layout > $(ECO_BUILD)/layout.log 2>&1 & eco=$$!; \
+		$(MAKE) signoff-1.0; status=$$?; \
+		wait $$eco || { tail -30 $(ECO_BUILD)/layout.log; status=1; }; \
+		$(MAKE) signoff-1.1 || status=1; exit $$status
+
+eco-layout: eco-src eco-gds views eco-removed
 
 signoff-1.0: flow-final views-1.0
 	signoff run signoff/mdd.toml $(SIGNOFF_FLAGS) --out build/signoff/mdd; status=$$?; \
 		$(MAKE) -k own-checks BENCH_LOGS=build/signoff/mdd/bench || status=1; exit $$status
 
-signoff-1.1: eco-src eco-gds views eco-removed
+signoff-1.1: eco-layout
 	signoff run signoff/mdd_eco.toml $(ECO_SIGNOFF_FLAGS) --out build/signoff/mdd_eco; status=$$?; \
 		$(MAKE) -k eco-own-checks read-views || status=1; exit $$status
 
