@@ -173,7 +173,7 @@ view_corners = SS TT FF
 view_names = mdd.lef mdd_func.sdc mdd_shift.sdc $(foreach corner,$(view_corners),mdd_$(corner).lib) \
 	mdd.v mdd.spef mdd.gds mdd.def mdd.odb pin_order.txt gray_buses.txt
 
-# the rules of one hand-off set: $(1) the build folder, $(2) its stage inputs
+# the rules of one hand-off set: $(1) the build folder, $(2) the release it holds
 define view-rules
 $(1)/views/mdd_func.sdc: $(1)/views.inputs $(1)/final.odb
 	BUILD=$(1) VIEW_MODE=func $$(call run-layout,flow/views_constraints.tcl,$(1)/views_func.log)
@@ -209,14 +209,14 @@ $(1)/views/gray_buses.txt: $(1)/gray_buses.txt
 
 # rewritten at every call, since the commit and run may change without the files
 $(1)/views/MANIFEST.txt: $(addprefix $(1)/views/,$(view_names)) FORCE
-	scripts/write_manifest $$(@D) $$(RUN)
+	scripts/write_manifest $$(@D) $$(RUN) $(2)
 endef
 
 # release 1.0's set; `make views` writes release 1.1's, from the ECO's database
 views-1.0: $(addprefix $(BUILD)/views/,$(view_names)) $(BUILD)/views/MANIFEST.txt
 
 $(eval $(call inputs,views,$(BUILD)/final.inputs flow/common.tcl flow/views_constraints.tcl flow/views_timing.tcl constraints/mdd_shift.sdc))
-$(eval $(call view-rules,$(BUILD)))
+$(eval $(call view-rules,$(BUILD),1.0))
 
 # each view read where it will be used: the abstract and the SS model at a top level against flat
 # timing, both constraint files on the routed netlist, and the GDS against the DEF. `make read-views`
@@ -384,7 +384,7 @@ $(ECO_BUILD)/gray_buses.txt: $(ECO_BUILD)/final.odb scripts/check_gray_buses scr
 views: $(addprefix $(ECO_BUILD)/views/,$(view_names)) $(ECO_BUILD)/views/MANIFEST.txt
 
 $(eval $(call eco_inputs,views,$(ECO_BUILD)/final.inputs flow/common.tcl flow/views_constraints.tcl flow/views_timing.tcl constraints/mdd_shift.sdc))
-$(eval $(call view-rules,$(ECO_BUILD)))
+$(eval $(call view-rules,$(ECO_BUILD),1.1))
 
 read-views: views
 	scripts/read_views $(ECO_BUILD)
