@@ -15,3 +15,19 @@ mdd,setup_slack_ns,0.023529
 mdd,synth_cells,82247
 mdd,timed_endpoints,79209
 mdd,wire_length_um,701681
+mdd_eco,bench_cycles,18115
+mdd_eco,bench_latency_max,20
+mdd_eco,bench_window_rate,1
+mdd_eco,cell_area_um2,14667.8
+mdd_eco,core_area_um2,38642.6
+mdd_eco,die_area_um2,40370.3
+mdd_eco,excepted_endpoints,8890
+mdd_eco,exceptions,17
+mdd_eco,hold_slack_ns,0.007803
+mdd_eco,max_delays_ns,0.8
+mdd_eco,period_ns,0.88889
+mdd_eco,power_mw,85.1788
+mdd_eco,setup_slack_ns,0.023563
+mdd_eco,synth_cells,79893
+mdd_eco,timed_endpoints,79209
+mdd_eco,wire_length_um,712935
