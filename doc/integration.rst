@@ -8,11 +8,20 @@ ports, formats and reset behaviour are specified in Mouhoun-MDD ports and
 registers, and its floorplan, clocking and budgets in the Mouhoun-MDD
 specification.
 
+Release 1.1 differs from release 1.0 only in its register map: the ID reads
+0x4D440002, and COMMAND bit 2 clears the ten counters. It was made as a
+functional ECO on release 1.0's routed database (run r15), which added 516
+cells, removed 29 and moved none. Its outline, pins, supply grid, clock trees
+and scan chains are release 1.0's, so the tables below hold for both
+releases. Their figures are release 1.0's, from run r13, except where a
+table names release 1.1.
+
 Hand-off views
 --------------
 
-``make views`` builds these views from the routed database into
-``build/mdd/views/``.
+``make views`` builds these views for release 1.1 from the ECO's routed
+database into ``build/mdd_eco/views/``, and ``make views-1.0`` builds release
+1.0's into ``build/mdd/views/``. Both sets have the same files and pins.
 
 .. list-table::
    :header-rows: 1
