@@ -395,8 +395,9 @@ read-views: views
 
 ECO_BENCH_LOGS ?= build/signoff/mdd_eco/bench
 
+# the ECO adds no flop, so its chains must be release 1.0's, in release 1.0's stitching record
 eco-scan-shift:
-	scripts/scan_shift_sim $(ECO_BUILD)
+	scripts/scan_shift_sim $(ECO_BUILD) $(BUILD)
 
 eco-xprop: $(ECO_BUILD)/rtl.done
 	scripts/xprop_sim $(ECO_SRC)/rtl
