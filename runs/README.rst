@@ -5,29 +5,36 @@ One row for each run that decided something. WNS and TNS are setup on
 core_clk at SS with 5% OCV; hold is at FF. A record of each run stands beside
 this table.
 
-=====  ========  ==================  =========  ==========  =========  ========  =====  ================  ==========================================
-run    commit    stage reached       WNS (ps)   TNS (ps)    hold (ps)  overflow  DRC    cell area (um2)   decided
-=====  ========  ==================  =========  ==========  =========  ========  =====  ================  ==========================================
-r00    ac4279d   equivalence         n/a        n/a         n/a        n/a       n/a    18,513            paired proof on a word-level reference
-r01    before    detailed placement  +37.8      0           +40.7      n/a       n/a    19,048            NUM_FIELDS 6; size corrected in the plan
-r02    1105769   detailed placement  +18.3      0           +39.2      n/a       n/a    18,513            CI steps; mutant survivors need tests
-r03    52b1d56   routed, GDS         -10.4      -110.6      +9.7       0         0      18,513            reset pins bounded as asynchronous inputs
-r04    52b1d56   whole sign-off      -4.9       -23.2       met        0         pass   18,513            crossings, slew, gatesim and 4.9 ps left open
-r05    d4f5160   detailed placement  +30.9      0           +31.9      n/a       n/a    18,551            crossings fixed; hold cut on reset pins narrowed
-r06    bd6cc8c   routed, GDS         +17.6      0           +9.6       0         0      18,551            shift hold pass dropped; core tree skew 81.8 ps
-r07    63f866e   routed, GDS         +17.7      0           +8.9       0         0      18,551            SRAM clock buffers; resets held in shift
-r08    eff5cc9   whole sign-off      +23.8      0           +7.3       0         pass   18,551            27 checks pass; lock failed on a budget key
-r09    9be8f30   whole sign-off      +23.8      0           +7.3       0         pass   18,551            SIGNOFF PASS, 28 checks; figures recorded
-r10    916ae8d   own checks          n/a        n/a         n/a        n/a       n/a    18,551            scan order and X during reset now checked
-r11    52b1d56   gate-level sim      n/a        n/a         n/a        n/a       n/a    18,513            r04 mismatch was the bench's, not the netlist's
-r12    c8d6dfd   routed, views       +17.7      0           +8.9       0         n/a    18,551            SRAM outlines in GDS; SDC with parasitics
-r13    0744093   whole sign-off      +23.5      0           +7.8       0         pass   18,597            SIGNOFF PASS with the outline goal; ring fix
-r14    73fc228   release sign-off    +23.5      0           +7.8       0         pass   18,597            release bars pass, 29 checks; release 1.0
-=====  ========  ==================  =========  ==========  =========  ========  =====  ================  ==========================================
+=====  ========  ==================  ===========  ==========  =========  ========  =====  ================  ===================================================
+run    commit    stage reached       WNS (ps)     TNS (ps)    hold (ps)  overflow  DRC    cell area (um2)   decided
+=====  ========  ==================  ===========  ==========  =========  ========  =====  ================  ===================================================
+r00    ac4279d   equivalence         n/a          n/a         n/a        n/a       n/a    18,513            paired proof on a word-level reference
+r01    before    detailed placement  +37.8        0           +40.7      n/a       n/a    19,048            NUM_FIELDS 6; size corrected in the plan
+r02    1105769   detailed placement  +18.3        0           +39.2      n/a       n/a    18,513            CI steps; mutant survivors need tests
+r03    52b1d56   routed, GDS         -10.4        -110.6      +9.7       0         0      18,513            reset pins bounded as asynchronous inputs
+r04    52b1d56   whole sign-off      -4.9         -23.2       met        0         pass   18,513            crossings, slew, gatesim and 4.9 ps left open
+r05    d4f5160   detailed placement  +30.9        0           +31.9      n/a       n/a    18,551            crossings fixed; hold cut on reset pins narrowed
+r06    bd6cc8c   routed, GDS         +17.6        0           +9.6       0         0      18,551            shift hold pass dropped; core tree skew 81.8 ps
+r07    63f866e   routed, GDS         +17.7        0           +8.9       0         0      18,551            SRAM clock buffers; resets held in shift
+r08    eff5cc9   whole sign-off      +23.8        0           +7.3       0         pass   18,551            27 checks pass; lock failed on a budget key
+r09    9be8f30   whole sign-off      +23.8        0           +7.3       0         pass   18,551            SIGNOFF PASS, 28 checks; figures recorded
+r10    916ae8d   own checks          n/a          n/a         n/a        n/a       n/a    18,551            scan order and X during reset now checked
+r11    52b1d56   gate-level sim      n/a          n/a         n/a        n/a       n/a    18,513            r04 mismatch was the bench's, not the netlist's
+r12    c8d6dfd   routed, views       +17.7        0           +8.9       0         n/a    18,551            SRAM outlines in GDS; SDC with parasitics
+r13    0744093   whole sign-off      +23.5        0           +7.8       0         pass   18,597            SIGNOFF PASS with the outline goal; ring fix
+r14    73fc228   release sign-off    +23.5        0           +7.8       0         pass   18,597            release bars pass, 29 checks; release 1.0
+r15    0390f2b   ECO, routed, GDS    +17.8        0           +8.5       0         0      18,597 (1.0)      release 1.1 as an ECO: 516 cells added, 0 moved
+r16    270086c   views read-back     n/a          n/a         n/a        n/a       n/a    18,597            read-back counts from the hand-off's registers
+r17    ea34b66   whole sign-off x 2  +23.5/+23.6  0           +7.8       0         pass   18,597 (1.0)      both releases pass from a fresh clone; 1.1 recorded
+=====  ========  ==================  ===========  ==========  =========  ========  =====  ================  ===================================================
 
-Cell area is the synthesized netlist's, before scan. r01 ran on the working
+Cell area is the synthesized netlist's, before scan; "(1.0)" marks release
+1.1's ECO layouts, which hold release 1.0's netlist with 516 cells added and
+29 removed. Where a row gives two WNS figures, they are release 1.0's and
+release 1.1's. r01 ran on the working
 tree before the RTL's first commit. Placed figures use ideal clocks. From r08
 on, WNS and hold are the sign-off's. ``runs/signoff.csv`` is written by the
-sign-off command (``make signoff SIGNOFF_FLAGS=--record``), last in r13.
+sign-off command (``make signoff SIGNOFF_FLAGS=--record``), for release 1.0
+last in r13 and for release 1.1 in r17.
 r10 and r11 ran checks on earlier layouts and netlists, whose figures are
-those of r09 and r04; r12's figures are the flow's own.
+those of r09 and r04; r12's and r15's figures are the flow's own.

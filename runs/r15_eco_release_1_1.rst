@@ -76,7 +76,11 @@ front of its D input, fed by the patched netlist's clear (the net that all
 320 new cones share and whose own cone reads none of them; it is high in
 reset, so one inverter drives the gates). ``eco/changed_registers.txt`` marks
 these registers ``gate``. The two read-data bits take their whole new cones.
-Equivalence with the patched netlist is proved by the sign-off below.
+In the sign-off of r17, the ECO's routed netlist was proved equal to the
+patched netlist (equiv: 323 of 323 outputs and 19,312 of 19,312 registers'
+next states), and the patched netlist to the patched RTL (rtl: 19,217
+registers proved, the 95 header CRC registers by 64 random runs of 20,000
+cycles, as in release 1.0).
 
 Flow
 ----
