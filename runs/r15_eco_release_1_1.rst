@@ -30,31 +30,31 @@ clear's 320 loads the estimate became 500 cells, and the goal is twice that.
 Runs
 ----
 
-==  ==================================  =========================================  =====================================
-run change                              result                                     cause
-==  ==================================  =========================================  =====================================
-1   whole cones copied, 1,350 old       setup -337.8 ps on global routes           the clear fans out from the ring's
-    gates swept                                                                    request registers to 320 counter
-                                                                                   bits behind one inverter of 302
-                                                                                   loads, within the crossing's 800 ps
-2   repair of the new cells, start      the check stopped: 14, then 21 start       the repair's own placement of its
-    cells set dont-touch                cells moved by one or two sites            buffers moves placed cells
-3   start cells held FIRM through       8,639 router violations left after 4       new cells packed around the counters:
-    placement and repair                rounds, at (112-118, 63-66) um             more nets than tracks there
-4   new cells legalized with three      routed clean; setup -13.5 ps, then         the patched netlist's incrementers
-    free sites each side, repair        -11.8 and -25.2 ps after two repair        are 17 gates deep (14 in the routed
-    rounds on the extracted wires       rounds on the routed database              1.0 database, which its repair had
-                                                                                   restructured), with the capture clock
-                                                                                   41 ps ahead of the launch
-5   counters keep their 1.0 cones,      458 cells added, 29 removed; setup         the first repair ran on placement
-    gated by the patched netlist's      +11.6 ps on global routes, +17.8 ps        estimates, which also buffered
-    clear                               routed; 606 cells, 1,175 nets              start nets of paths outside the
-                                        rerouted                                   change
-6   repair on global routes only        516 cells added, 29 removed, 0 moved;
-                                        1,026 nets rerouted; setup +11.9 ps on
-                                        global routes, +17.8 ps routed, hold
-                                        +8.5 ps
-==  ==================================  =========================================  =====================================
+===  ==================================  =========================================  =====================================
+run  change                              result                                     cause
+===  ==================================  =========================================  =====================================
+1    whole cones copied, 1,350 old       setup -337.8 ps on global routes           the clear fans out from the ring's
+     gates swept                                                                    request registers to 320 counter
+                                                                                    bits behind one inverter of 302
+                                                                                    loads, within the crossing's 800 ps
+2    repair of the new cells, start      the check stopped: 14, then 21 start       the repair's own placement of its
+     cells set dont-touch                cells moved by one or two sites            buffers moves placed cells
+3    start cells held FIRM through       8,639 router violations left after 4       new cells packed around the counters:
+     placement and repair                rounds, at (112-118, 63-66) um             more nets than tracks there
+4    new cells legalized with three      routed clean; setup -13.5 ps, then         the patched netlist's incrementers
+     free sites each side, repair        -11.8 and -25.2 ps after two repair        are 17 gates deep (14 in the routed
+     rounds on the extracted wires       rounds on the routed database              1.0 database, which its repair had
+                                                                                    restructured), with the capture clock
+                                                                                    41 ps ahead of the launch
+5    counters keep their 1.0 cones,      458 cells added, 29 removed; setup         the first repair ran on placement
+     gated by the patched netlist's      +11.6 ps on global routes, +17.8 ps        estimates, which also buffered
+     clear                               routed; 606 cells, 1,175 nets              start nets of paths outside the
+                                         rerouted                                   change
+6    repair on global routes only        516 cells added, 29 removed, 0 moved;
+                                         1,026 nets rerouted; setup +11.9 ps on
+                                         global routes, +17.8 ps routed, hold
+                                         +8.5 ps
+===  ==================================  =========================================  =====================================
 
 The lines of the first and fourth runs::
 
