@@ -21,7 +21,8 @@ Hand-off views
 
 ``make views`` builds these views for release 1.1 from the ECO's routed
 database into ``build/mdd_eco/views/``, and ``make views-1.0`` builds release
-1.0's into ``build/mdd/views/``. Both sets have the same files and pins.
+1.0's into ``build/mdd/views/``. Both sets have the same files and pins,
+and each manifest names its release, commit and run.
 
 .. list-table::
    :header-rows: 1

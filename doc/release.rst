@@ -1,12 +1,211 @@
+Releases
+========
+
+Each release names the commit whose sources it is and the runs that signed
+it off. Release 1.1 is a functional ECO on release 1.0's routed database, so
+both can be rebuilt from the same commit.
+
+Release 1.1
+-----------
+
+Release 1.1 of Mouhoun-MDD is commit 07a27ce. It adds to release 1.0 a
+clear of the ten counters in COMMAND bit 2 and the ID value 0x4D440002, as
+Mouhoun-MDD ports and registers gives them (sections Registers, Counter clear
+(release 1.1) and Concurrent requests). The change was made as a functional ECO on release
+1.0's routed database (run r15): release 1.0's RTL, testbench and flow
+scripts stay as they are, the RTL and testbench changes are the patches
+``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to a copy in the
+build folder, and the stage ``make eco-change`` takes the new logic into the
+routed database. Its sign-off configuration is ``signoff/mdd_eco.toml``,
+with release 1.0's locked limits, a frozen table whose start is release
+1.0's routed layout, and its own goals.
+
+What the ECO changed
+~~~~~~~~~~~~~~~~~~~~
+
+- 516 cells added (goal at most 1,000, twice the estimate of 500): 320 AND
+  gates in front of the counters' D inputs, the clear's cone of 72 cells and
+  its inverter, the new cones of read-data bits 0 and 1, and the repair's
+  buffers on the clear's 320 loads.
+- 29 cells removed, the old cones of read-data bits 0 and 1, each listed as
+  an exception of the frozen placement in ``eco/removed_cells.toml``.
+- 0 cells moved or resized; ports, pins, pin order, outline, placement of
+  every other cell and the clock trees unchanged (frozen check, 7 of 7); no
+  flop added, so the scan chains are release 1.0's.
+- 1,026 nets rerouted (goal at most 1,800); the router left no violation.
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 40 32
+
+   * - run
+     - commit
+     - command, from a fresh clone with an empty build folder
+     - result
+   * - r17
+     - ea34b66
+     - ``make signoff ECO_SIGNOFF_FLAGS=--record``
+     - SIGNOFF PASS for release 1.0 (29 checks, record 18 of 18) and for
+       release 1.1 (29 checks, its figures recorded); every own check and
+       the read-back of release 1.1's views passed
+   * - r18
+     - 07a27ce
+     - ``make signoff ECO_SIGNOFF_FLAGS=--release RUN=r18``
+     - SIGNOFF PASS for release 1.1 under the release bars (30 checks, record
+       18 of 18, no check unrun) and for release 1.0 (29 checks); every own
+       check, ``make pins`` and ``make read-views`` passed; every figure
+       but the RTL simulation's run time equal to r17's
+
+Both runs rebuilt release 1.0's routed DEF byte for byte as in r13 (SHA-256
+55562a4a...) and release 1.1's as in r15 (fa2dabb8...).
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - target
+     - limit
+     - release 1.1 (r18)
+     - release 1.0 (r13)
+   * - setup at SS, functional and shift modes
+     - >= 0 ps
+     - +23.6 ps and +72.6 ps
+     - +23.5 ps and +89.4 ps
+   * - hold, both modes, every corner
+     - >= 0 ps
+     - +7.8 ps (FF)
+     - +7.8 ps (FF)
+   * - clock-pin slew at TT
+     - <= 60 ps
+     - 28.5 ps
+     - 28.5 ps
+   * - insertion and skew, every tree and corner
+     - <= 350 ps and <= 80 ps
+     - 240.9 ps and 37.8 ps (``core_clk``, SS)
+     - 240.9 ps and 37.9 ps
+   * - Gray pointer bits, every corner
+     - < 800 ps, within 100 ps
+     - 138.5 ps, 17.6 ps
+     - 138.5 ps, 17.6 ps
+   * - window rate
+     - 1.0 a core cycle
+     - 1.000
+     - 1.000
+   * - latency, elastic-buffer read to output register
+     - 14 + k core cycles for the k-th window record of a block
+     - met (15 with the allowance; 21 from the read alone)
+     - met, the same figures
+   * - static IR drop
+     - 2% per rail
+     - 1.79% (estimate)
+     - 1.79% (estimate)
+   * - power on the workload
+     - reported
+     - 85.18 mW (estimate for the SRAMs)
+     - 85.17 mW
+   * - die area
+     - <= 40,400 um2
+     - 40,370 um2, release 1.0's outline
+     - 40,370 um2
+   * - SLVT share
+     - <= 32%
+     - 0.0%
+     - 0.0%
+   * - ECO goals: cells added, cells moved, nets rerouted
+     - <= 1,000, 0, <= 1,800
+     - 516, 0, 1,026
+     - n/a
+   * - frozen ports, pins, pin order, outline, placement, clock trees
+     - unchanged but for the 29 swept cells
+     - 7 of 7
+     - n/a
+   * - mutants caught
+     - 26 of 30, 14 of 20
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - coverage, lines and branches
+     - 90%
+     - 97.9%, 96.6%
+     - 96.7%, 95.2%
+   * - gate-level runs, crossings
+     - all
+     - 24 of 24, 10 of 10
+     - 24 of 24, 10 of 10
+   * - DRC, LVS, routing
+     - clean
+     - clean
+     - clean
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` writes release 1.1's set from the ECO's routed database into
+``build/mdd_eco/views/``, with a manifest that names the release, the commit
+and the run; ``make views-1.0`` writes release 1.0's into
+``build/mdd/views/``. The release run read release 1.1's set back
+(``make read-views``) and checked its pins (``make pins``):
+
+::
+
+    make pins:        pins: all met        (514 west and 56 east pins in order, on M4 and M6 by
+                                            turns, in the abstract and the DEF, 19 of 19 items)
+    make read-views:  pass  hand-off references   5 clocks, largest offset from the flat mean arrival 0.012 ps, limit 0.5
+                      pass  hand-off SDC timing   0 of 18 group slacks more than 0.5 ps from the source constraints'
+                      pass  model port timing     largest difference from flat timing 5.5 ps, limit 10
+                      read views: all met
+
+The whole lines are in the run record r18.
+
+Open
+~~~~
+
+- No run of release 1.1's bench checks a table write whose access cycle
+  begins one or two core edges before a core reset (design review, finding
+  V5): the specification leaves that write's outcome open, and the bench was
+  not given a case for it. Two lanes' events in the clear's own access cycle
+  were never placed, and CNT_OVERFLOW from several lanes in one cycle could
+  not be produced at the ports.
+- The latency rule counts one core cycle for each earlier window record of
+  the same elastic-buffer block (14 + k); the seventh of seven takes 21 core
+  cycles from the read, in both releases.
+- Hold at FF has 7.8 ps on scan shift paths, as in release 1.0. The ECO's
+  repair ran on global routes only; no repair ran on the routed database,
+  since its slacks were over their margins.
+- A top level that resolves the source constraints in its own timer can land
+  up to 0.7 ps from the hand-off SDC's port budgets, since the choice among
+  registers within 0.02 ps of the mean arrival is the timer's (r16).
+- The SRAM, DRC, LVS and equivalence-reference limits of release 1.0 below
+  hold for release 1.1 too.
+
+Rebuilding
+~~~~~~~~~~
+
+From a clone of this commit, with the ASAP7 kit, the flow scripts, the
+sign-off command and the team tools installed as ``tools/README.rst`` lists::
+
+    ln -sfn /var/cache/mdd-build build     # optional: any empty folder
+    make signoff ECO_SIGNOFF_FLAGS=--release
+
+This rebuilds release 1.0 from synthesis to GDS with its views, signs it off
+and runs its own checks; builds release 1.1 by the ECO beside that sign-off;
+then signs off release 1.1 under the release bars and runs its own checks and
+the read-back of its views. ``make ci`` runs the checks of a landing.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Mouhoun-MDD is commit 73fc228. Its sources are those of commit
 0744093, and it adds only the figures that run r13 recorded in
 ``runs/signoff.csv``.
 
 Sign-off
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +231,7 @@ handshake fix, and gave SIGNOFF PASS with 29 checks, the record check
 included (run record r14).
 
 Targets
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +288,7 @@ Targets
      - clean
 
 Open
-----
+~~~~
 
 - No latency is specified for a status-only record, and the allowance of
   one core cycle for each earlier record of the same elastic-buffer block is
@@ -101,6 +300,8 @@ Open
   constraints' (r12, limit 0.5 ps). This miss of an own check is listed in
   ``signoff/pending`` under the key ``read-views``. The row was added after
   r14, which ran with an empty list, and no release run was made with it.
+  After release 1.0 the cause was traced and fixed (run r16), and the row
+  was removed; the fixed read-back passes on release 1.0's layout.
 - The SRAMs have typical timing views only and no layout, so their timing,
   power and IR figures are estimates, and DRC and LVS read them as black
   boxes. DRC covers 88 of 437 windows with the flow's deck, and LVS extracts
@@ -109,7 +310,7 @@ Open
   compare points of the RTL check rest on random simulation.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 From a clone of this commit, with the ASAP7 kit, the flow scripts, the
 sign-off command and the team tools installed as ``tools/README.rst`` lists::

@@ -26,6 +26,7 @@ r14    73fc228   release sign-off    +23.5        0           +7.8       0      
 r15    0390f2b   ECO, routed, GDS    +17.8        0           +8.5       0         0      18,597 (1.0)      release 1.1 as an ECO: 516 cells added, 0 moved
 r16    270086c   views read-back     n/a          n/a         n/a        n/a       n/a    18,597            read-back counts from the hand-off's registers
 r17    ea34b66   whole sign-off x 2  +23.5/+23.6  0           +7.8       0         pass   18,597 (1.0)      both releases pass from a fresh clone; 1.1 recorded
+r18    07a27ce   release sign-off    +23.5/+23.6  0           +7.8       0         pass   18,597 (1.0)      release bars pass for 1.1, 30 checks; release 1.1
 =====  ========  ==================  ===========  ==========  =========  ========  =====  ================  ===================================================
 
 Cell area is the synthesized netlist's, before scan; "(1.0)" marks release

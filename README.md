@@ -1,11 +1,20 @@
 # Mouhoun-MDD
 
-**Release 1.0** is commit 73fc228, signed off by the release run r14
-(`make signoff SIGNOFF_FLAGS=--release` from a fresh clone: SIGNOFF PASS
-with 29 checks under the release bars, every own check passed) and by the
-recorded run r13 (`make signoff SIGNOFF_FLAGS=--record` on commit 0744093,
-the same sources without the recorded figures: SIGNOFF PASS, 28 checks, every
-own check passed). The release record is [doc/release.rst](doc/release.rst).
+**Release 1.1** is commit 07a27ce: release 1.0 with a counter clear in
+COMMAND bit 2 and the ID 0x4D440002, made as a functional ECO on release
+1.0's routed database (run r15). It is signed off by the release run r18
+(`make signoff ECO_SIGNOFF_FLAGS=--release` from a fresh clone with an empty
+build folder: SIGNOFF PASS for release 1.1 under the release bars and for
+release 1.0, every own check and the read-back of the hand-off views passed)
+and by the recorded run r17 (`make signoff ECO_SIGNOFF_FLAGS=--record` on
+commit ea34b66, with the same RTL, patches, flow scripts and sign-off
+configurations; the release commit adds release 1.1's recorded figures and
+names the release in the views' manifest).
+
+**Release 1.0** is commit 73fc228, signed off by the release run r14 and the
+recorded run r13. The same commit as release 1.1 rebuilds it byte for byte:
+its routed DEF in r17 and r18 equals r13's. Both releases are described in
+[doc/release.rst](doc/release.rst).
 
 Mouhoun-MDD is the SBE market-data decoder of a futures feed-handler NIC. It
 takes two live multicast feeds (A and B, 25GbE) and a TCP replay stream
@@ -16,91 +25,106 @@ SBE message block into a 256-bit normalized record on an AXI4-Stream. It is
 one flat block, `mdd`, in ASAP7 at 1.125 GHz, with about 82,000 cells, eight
 SRAM macros, three lane clocks and a ring clock crossing into the core.
 
-![Routed layout, run r13](runs/r13_routed.png)
+![Routed layout of release 1.1, run r15](runs/r15_routed.png)
 
 The specification is in [doc/](doc/index.rst), the runs that produced the
 figures below in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Each figure names the run that made it; the records are in runs/. Run r13 is
-a whole sign-off (`make signoff`) of commit 0744093 from a fresh clone with an
-empty build folder, and run r14 the release run of commit 73fc228, whose
-sources are the same.
+Each figure names the run that made it; the records are in runs/. Release
+1.1's figures come from the release run r18 (`make signoff
+ECO_SIGNOFF_FLAGS=--release` on commit 07a27ce from a fresh clone with an
+empty build folder), which also signed off release 1.0 again; the recorded
+run r17 on commit ea34b66 gave the same figures. Release 1.0's come from run
+r13 (`make signoff` on commit 0744093), whose layout r17 and r18 rebuilt
+byte for byte.
 
-| target | limit | measured | run |
+| target | limit | release 1.1 (r18) | release 1.0 (r13) |
 |---|---|---|---|
-| setup at SS, 5% OCV, functional mode | >= 0 ps | +23.5 ps | r13 |
-| setup at SS, shift mode | >= 0 ps | +89.4 ps | r13 |
-| hold, both modes, every corner | >= 0 ps | +7.8 ps (FF) | r13 |
-| slew, capacitance, fanout | Liberty and SDC limits | met | r13 |
-| clock-pin slew at TT | <= 60 ps | 28.5 ps | r13 |
-| port budgets against the mean clock arrival | limits of the specification | met in both modes | r13 |
-| window rate (testbench workload) | 1.0 a cycle | 1.000 | r13 |
-| latency, elastic-buffer read to output register | 15 core cycles | 15 (the k-th record of one block counted from its turn at the output; 21 from the read alone) | r13 |
-| latency at the ports | one lane cycle and 19 core cycles (22 whole cycles) | 21 core cycles | r13 |
-| insertion delay, every tree and corner | <= 350 ps | 240.9 ps (core_clk, SS) | r13 |
-| skew per domain, every corner | <= 80 ps | 37.9 ps (core_clk, SS) | r13 |
-| crossings | every crossing listed and built | 10 of 10 | r13 |
-| Gray pointer bits, every corner | < 800 ps, within 100 ps | 138.5 ps, 17.6 ps | r13 |
-| SLVT share | <= 32% | 0.0% (LVT 18.3%) | r13 |
-| static IR drop | 2% per rail | 1.79% (SRAM power from the limits: estimate) | r13 |
-| power, workload at 1.125 GHz | reported | 85.2 mW (SRAMs from Liberty and the limits: estimate) | r13 |
-| outline (goal) | die area <= 40,400 um2 | 180.144 x 224.100 um, 40,370 um2, 1.244:1 | r13 |
-| starting utilization | 52% | 52.1% of the fixed core | r13 |
-| pins against the neighbors' port lists | in order, on their edge and layer | 514 west and 56 east, abstract and DEF | r13 |
-| cells | about 50,000 (limit 100,000) | 82,247 synthesized, 91,805 placed | r13 |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r13 |
-| coverage | 90% lines and branches | 96.7%, 95.2% | r13 |
-| gate-level simulation | every run from every start | 24 of 24 | r13 |
-| equivalence, DRC, LVS, router | clean | passed, 0 router violations | r13 |
+| setup at SS, 5% OCV, functional mode | >= 0 ps | +23.6 ps | +23.5 ps |
+| setup at SS, shift mode | >= 0 ps | +72.6 ps | +89.4 ps |
+| hold, both modes, every corner | >= 0 ps | +7.8 ps (FF) | +7.8 ps (FF) |
+| slew, capacitance, fanout | Liberty and SDC limits | met | met |
+| clock-pin slew at TT | <= 60 ps | 28.5 ps | 28.5 ps |
+| port budgets against the mean clock arrival | limits of the specification | met in both modes | met in both modes |
+| window rate (testbench workload) | 1.0 a cycle | 1.000 | 1.000 |
+| latency, elastic-buffer read to output register | 14 + k core cycles for the k-th window record of a block | met: 15 with the allowance, 21 from the read alone (seventh of seven windows) | the same |
+| latency at the ports | one lane cycle and 18 + k core cycles (the bench's bound: 22 core cycles) | 21 core cycles, largest of 12 runs | 21 core cycles |
+| insertion delay, every tree and corner | <= 350 ps | 240.9 ps (core_clk, SS) | 240.9 ps |
+| skew per domain, every corner | <= 80 ps | 37.8 ps (core_clk, SS) | 37.9 ps |
+| crossings | every crossing listed and built | 10 of 10 | 10 of 10 |
+| Gray pointer bits, every corner | < 800 ps, within 100 ps | 138.5 ps, 17.6 ps | 138.5 ps, 17.6 ps |
+| SLVT share | <= 32% | 0.0% (LVT 18.7%) | 0.0% (LVT 18.3%) |
+| static IR drop | 2% per rail | 1.79% (estimate) | 1.79% (estimate) |
+| power, workload at 1.125 GHz | reported | 85.18 mW (estimate for the SRAMs) | 85.17 mW |
+| outline (goal) | die area <= 40,400 um2 | 180.144 x 224.100 um, 40,370 um2 (release 1.0's) | the same |
+| pins against the neighbors' port lists | in order, on their edge and layer | 514 west and 56 east, abstract and DEF | the same |
+| cells | about 50,000 (limit 100,000) | 92,292 placed (1.0's, 516 added, 29 removed) | 82,247 synthesized, 91,805 placed |
+| ECO cells added (goal) | <= 1,000 (twice the estimate of 500) | 516 | n/a |
+| ECO cells moved (goal) | 0 | 0 | n/a |
+| ECO nets rerouted (goal) | <= 1,800 | 1,026 | n/a |
+| frozen ports, pins, outline, placement, clock trees | no change but the swept cells | 7 of 7 | n/a |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| coverage | 90% lines and branches | 97.9%, 96.6% | 96.7%, 95.2% |
+| gate-level simulation | every run from every start | 24 of 24 | 24 of 24 |
+| equivalence, DRC, LVS, router | clean | passed, 0 router violations | passed, 0 router violations |
+| hand-off views read back | own check | all met, largest port difference 5.5 ps (r18) | all met (r16) |
 
-The latency probe counts the k-th window record that one elastic-buffer block
-completes k cycles late, since the output sends one record a core cycle. The
-specification's latency sentence does not state this allowance; counted from
-the read alone, the seventh of seven windows that one block completes takes
-21 core cycles.
+The latency rule of the specification (Mouhoun-MDD ports and registers,
+Output stream) counts one core cycle for each earlier window record that the
+same elastic-buffer block completes, since the output takes one record a core
+cycle: the k-th is in the output register at most 14 + k core cycles after
+the read. The probe checks that rule (15 at most with the allowance counted
+off) and reports the raw figure, 21 for the seventh of seven windows of one
+block.
 
 ## Closed and open
 
-RTL freeze was declared on the RTL of commit 94e952a. One change followed,
-with its reason in the commit and in run r13: the ring handshake's
-acknowledge follows the request toggle for two core edges more, because a
-short core reset inside a ring reset made the core repeat the last ring write
-(review finding T4, caught by a new case of the resets run). Any further RTL
-change needs a reason from a report, a review or a failing test.
+RTL freeze was declared on the RTL of commit 94e952a. One change followed
+before release 1.0, with its reason in the commit and in run r13: the ring
+handshake's acknowledge follows the request toggle for two core edges more
+(review finding T4). Release 1.1's change is the patch `eco/rtl.patch`,
+applied to a copy in the build folder, so `rtl/` stays release 1.0's.
 
-Closed: the specification and its review table; the merge protocol models;
-the full RTL; the testbench, whose twelve runs pass with the window rate at
-1.0 and catch every drawn mutant; coverage and mutants in CI; the constraints
-by mode; the flow from synthesis through placement, clock trees, routing, an
-ECO stage on the routed database and the GDS merge, with the outline fixed at
-RTL freeze; the hand-off set (views, routed DEF and database, pin order,
-Gray-bus figures, manifest), each view read back once (r12); the whole
-sign-off with the outline goal (r13) and the release run (r14); the
+Closed: the specification and its review tables, release 1.1's included
+(findings V1 to V5 in the design review); the merge protocol models; the full
+RTL; the testbench, whose twelve runs pass with the window rate at 1.0 and
+catch every drawn mutant, and release 1.1's bench (`eco/tb.patch`: the new ID in
+every run, and four tests chained into four of the runs); coverage and mutants in CI for both;
+the constraints by mode; the flow from synthesis through placement, clock
+trees, routing and the GDS merge, with the outline fixed at RTL freeze; the
+ECO stage of release 1.1, with its own sign-off configuration, frozen table
+and goals (r15); the hand-off sets of both releases (views, routed DEF and
+database, pin order, Gray-bus figures, manifest naming the release), read
+back on release 1.1's layout in the release run (r18); the whole sign-off of
+both releases from a fresh clone (r17) and the release run of 1.1 (r18); the
 project's scan-shift, X-propagation, latency, clock-tree, Gray-bus, target and
-pin checks. Each own check has been seen to fail: the scan-shift,
-X-propagation, Gray-bus, floorplan and latency checks on damaged inputs
-(r10), the pin check (r12) and the fixed outline (r13) likewise, and the
-clock-tree and target checks on real layouts (r06, r04). The
-gate-level mismatch of r04 was traced to the testbench's judgement before
-reset (r11). `signoff/pending` holds one row, the read-back miss below,
-under the project's own key `read-views`; there is no `tb/pending`.
+pin checks, on both layouts. Each own check has been seen to fail: the
+scan-shift, X-propagation, Gray-bus, floorplan and latency checks on damaged
+inputs (r10), the pin check (r12), the fixed outline (r13), the read-back's
+reference registers on an edited hand-off SDC (r16), and the clock-tree and
+target checks on real layouts (r06, r04). The read-back miss of release 1.0
+(port slacks 0.6 to 0.7 ps off, r12) was traced to the two timers' choice of
+mean-arrival register and fixed (r16); its pending row is gone, and there is
+no `signoff/pending` and no `tb/pending`.
 
 Open and known weaknesses:
 
-- The ECO stage found every slack over its margins and passed the routed
-  database unchanged; its repair branch has run once, on a copy, with forced
-  margins (r07), and that database was not signed off.
+- Release 1.1's bench has no run for a table write whose access cycle begins
+  one or two core edges before a core reset (finding V5); the specification
+  leaves that write's outcome open. Two lanes' events in the clear's own
+  access cycle were never placed, and CNT_OVERFLOW from several lanes in one
+  cycle could not be produced at the ports (testbench notes, "Not covered").
 - Hold at FF has 7.8 ps of margin, on scan shift paths between flops of
-  different clock leaves (r13); setup at SS has 23.5 ps.
-- The latency allowance above is the testbench's reading of the output rate,
-  not a sentence of the specification, and no latency is specified or checked
-  for a status-only record.
-- The hand-off SDC names one register for each clock's mean arrival, and its
-  port slacks stand 0.6 to 0.7 ps off the source constraints' in the
-  read-back (r12, limit 0.5 ps), listed in `signoff/pending`. The row was
-  added after the release run r14, which ran with an empty list.
+  different clock leaves, in both releases; setup at SS has 23.5 ps (1.0)
+  and 23.6 ps (1.1), on message-unit and merge paths 25 to 27 gates deep
+  (r15).
+- The read-back counts the source constraints' budgets from the register
+  that the hand-off SDC names, so a top level whose own timer picks another
+  register near the mean can still land up to 0.7 ps from the hand-off's
+  budgets (r16).
+- No latency is specified or checked for a status-only record.
 - Before the core reset has acted after power-up, the stream port can show a
   random record (r11); the integration notes tell the strategy engine to
   ignore it.
@@ -122,23 +146,31 @@ The test command, as CI runs it:
     make ci
 
 It runs the sign-off's function checks (lock, design, bench, coverage,
-mutants) beside the flow through placement, then the floorplan check, the
-equivalence proof and the early sign-off, and prints a count of passed and
-failed steps. It took 12 minutes on commit 0872973.
+mutants) beside the flow through placement, and beside both release 1.1's
+patches with that configuration's lock, design and bench checks, then the
+floorplan check, the equivalence proof and the early sign-off, and prints a
+count of passed and failed steps. It took 11 minutes on commit ea34b66.
 
 Other targets: `make flow-place` (synthesis to detailed placement),
 `make flow-final` (clock trees, routing, the ECO stage, GDS and the routed
-picture), `make views` (the hand-off views in `build/mdd/views/`, with a
-manifest that names the commit and the run given as `RUN=`),
-`make read-views` (each view read back at a top level, on the routed netlist
-and in KLayout), `make pins` (the pins against the neighbors' order),
-`make signoff` (every stage from a clean checkout, the views, the whole
-sign-off and the project's own checks; `SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars),
-`make bench` (the testbench as sign-off runs it), `make model` (the merge
-protocol models, outside CI), `make scan-shift`, `make xprop` and
-`make latency` (own simulations). Stages are redone when their inputs' content changes; `build/`
-holds every result and is never committed.
+picture of release 1.0), `make eco-gds` (release 1.1: the patches, the
+patched synthesis, the ECO on release 1.0's routed database, GDS and
+picture), `make views` and `make views-1.0` (the hand-off sets of release
+1.1 in `build/mdd_eco/views/` and of release 1.0 in `build/mdd/views/`, each
+with a manifest that names the release, the commit and the run given as
+`RUN=`), `make read-views` and `make read-views-1.0` (each view read back at a
+top level, on the routed netlist and in KLayout), `make pins` and
+`make pins-1.0` (the pins against the neighbors' order), `make signoff`
+(every stage of both releases from a clean checkout, the views, the whole
+sign-off of each configuration one after the other and the project's own
+checks on both layouts; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`,
+and `ECO_SIGNOFF_FLAGS` sets release 1.1's flags alone, such as `--release`),
+`make signoff-1.0` and `make signoff-1.1` (one release), `make bench` (the
+testbench as sign-off runs it), `make model` (the merge protocol models,
+outside CI), `make scan-shift`, `make xprop` and `make latency` (own
+simulations, with `eco-` in front for release 1.1). Stages are redone when
+their inputs' content changes; `build/` holds every result and is never
+committed.
 
 ## Tools
 
@@ -160,7 +192,8 @@ Rumur for the protocol models. Only the ASAP7 kit is used.
 | constraints/ | SDC by mode |
 | flow/ | one layout script a stage, and the pin order |
 | scripts/ | CI and the project's own checks |
-| signoff/ | sign-off configuration, locked limits and open items |
+| signoff/ | sign-off configurations of both releases and the locked limits |
+| eco/ | release 1.1: the RTL and bench patches, its design file list, the changed registers and the swept cells |
 | tools/ | everything that names a team tool |
 | doc/ | the specification, ports and registers, review and integration notes |
 | runs/ | the table of runs and a record of each run that decided something |
