@@ -116,6 +116,11 @@ Open and known weaknesses:
   leaves that write's outcome open. Two lanes' events in the clear's own
   access cycle were never placed, and CNT_OVERFLOW from several lanes in one
   cycle could not be produced at the ports (testbench notes, "Not covered").
+- In r17 and r18, release 1.1's scan-shift check flushed all eight chains
+  but compared them with no stitching record. The comparison with release
+  1.0's record (commit e45f1b6, `make eco-scan-shift`) passed afterwards on
+  r17's ECO layout, which r18 rebuilt byte for byte, but no whole run has
+  made it yet.
 - Hold at FF has 7.8 ps of margin, on scan shift paths between flops of
   different clock leaves, in both releases; setup at SS has 23.5 ps (1.0)
   and 23.6 ps (1.1), on message-unit and merge paths 25 to 27 gates deep
