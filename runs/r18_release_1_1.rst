@@ -48,8 +48,12 @@ Own checks of release 1.1
     targets: all met
 
 The scan-shift check of this commit flushes the chains but does not compare
-them with release 1.0's stitching record; that comparison, added in commit
-e45f1b6, passed on the same layout (r17 record).
+them with release 1.0's stitching record. That comparison was added in
+commit e45f1b6; ``make eco-own-checks`` at commit 27d2dcd, run afterwards
+on this run's build folder (nothing was rebuilt), passed every own check::
+
+    scan_shift_sim: build/mdd_eco/final.v, 25 passed, 0 failed
+    (chains 0 to 7 against scan_chains.txt and scan_order.txt: lengths, ends and whole order equal)
 
 Pins of the released layout
 ---------------------------

@@ -118,9 +118,10 @@ Open and known weaknesses:
   cycle could not be produced at the ports (testbench notes, "Not covered").
 - In r17 and r18, release 1.1's scan-shift check flushed all eight chains
   but compared them with no stitching record. The comparison with release
-  1.0's record (commit e45f1b6, `make eco-scan-shift`) passed afterwards on
-  r17's ECO layout, which r18 rebuilt byte for byte, but no whole run has
-  made it yet.
+  1.0's record (`make eco-scan-shift` since commit e45f1b6) ran afterwards:
+  `make eco-own-checks` at commit 27d2dcd on r18's build folder passed every
+  own check, the scan-shift check with 25 of 25 items. No whole run of
+  `make signoff` has made it yet.
 - Hold at FF has 7.8 ps of margin, on scan shift paths between flops of
   different clock leaves, in both releases; setup at SS has 23.5 ps (1.0)
   and 23.6 ps (1.1), on message-unit and merge paths 25 to 27 gates deep
