@@ -143,3 +143,21 @@ under a maximum delay (the ring's crossings, 800 ps), the ECO's layout has
 the clear's path from ``u_ring.req_addr_q[0]`` into ``u_regs.count_q[152]``
 fourth, with 110.3 ps of slack; that group's worst, the ring's request
 address into ``u_msg.access_valid_bit_q``, went from 89.4 to 72.6 ps.
+
+Layout
+------
+
+.. image:: r15_routed.png
+
+The routed layout of release 1.1 (``build/mdd_eco/mdd_routed.png``, reduced
+to 498 x 600 pixels): the SRAMs along the north and east edges, the signal
+pins on the west and east edges. The picture does not mark the ECO's cells.
+
+Not checked
+-----------
+
+The first four runs of the table were judged by the stage's own figures
+and did not go to sign-off. No repair ran on the routed database, so that
+branch of the stage (repair rounds after routing, when a slack falls under
+5 ps) has not run on this design. The estimate of 900 rerouted nets was
+made by reasoning about the change, not by a count from the netlist.

@@ -113,3 +113,19 @@ Read-back of release 1.1's views
     pass  hand-off SDC timing      0 of 18 group slacks more than 0.5 ps from the source constraints'
     pass  model port timing        largest difference from flat timing 5.5 ps, limit 10
     read views: all met
+
+Layout picture
+--------------
+
+Both routed DEFs equal the earlier ones byte for byte, so the layout
+picture of release 1.1 is r15's (``runs/r15_routed.png``), and release 1.0's
+is r13's (``runs/r13_routed.png``).
+
+Not checked
+-----------
+
+Release 1.0's hand-off views were written but not read back in this run
+(``make read-views-1.0`` is not part of ``make signoff``). Release 1.1's
+scan chains were not compared with release 1.0's stitching record in this
+run (above). Release 1.0 was signed off without the release bars, which
+r14 applied to the same layout.

@@ -91,3 +91,19 @@ commit 07a27ce, run r18)::
 
 The largest model differences are on the lane A inputs' setup (-5.4 ps) and
 ``m_axis_tready``'s setup (-5.5 ps), with the model the more pessimistic.
+
+Layout picture
+--------------
+
+Both routed DEFs equal the earlier ones byte for byte, so the layout
+picture of release 1.1 is r15's (``runs/r15_routed.png``), and release 1.0's
+is r13's (``runs/r13_routed.png``).
+
+Not checked
+-----------
+
+Release 1.0 ran without the release bars, as in r17; r14 applied them to
+the same layout. Release 1.0's views were not read back. Release 1.1's
+bench has no case for a table write one or two core edges before a core
+reset (design review, finding V5), for two lanes' events in the clear's own
+access cycle, or for CNT_OVERFLOW from several lanes in one cycle.
