@@ -155,8 +155,9 @@ It runs the sign-off's function checks (lock, design, bench, coverage,
 mutants) beside the flow through placement, and beside both release 1.1's
 patches with that configuration's lock, design and bench checks, then the
 floorplan check, the equivalence proof and the early sign-off, and prints a
-count of passed and failed steps. It took 11 minutes on commit ea34b66 and
-12 on commit 4ca7169, each from a fresh clone with an empty HOME.
+count of passed and failed steps. It took 11 minutes on commit ea34b66, 12 on
+commit 4ca7169 and 15 on commit 59868a1, each from a fresh clone with an
+empty HOME, with 7 of 7 steps passed.
 
 Other targets: `make flow-place` (synthesis to detailed placement),
 `make flow-final` (clock trees, routing, the ECO stage, GDS and the routed
