@@ -1,4 +1,4 @@
-include = ["signoff/mdd.limits.toml", "signoff/mdd_block.toml"]
+include = ["signoff/mdd.limits.toml", "signoff/mdd_block.toml", "signoff/mdd_modes.toml"]
 design = "design.json"
 
 # the build folder; a trial layout is judged with -D build=build/NAME

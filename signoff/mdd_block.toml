@@ -74,14 +74,6 @@ name = ["ring_out_valid", "ring_out_data*"]
 modes = ["shift"]
 output_ns = [0.0, 4.0]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/mdd_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mdd_shift.sdc"]
-
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "rxa_rst_n", "rxb_rst_n", "rxr_rst_n", "ring_rst_n"]

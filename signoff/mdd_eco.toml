@@ -1,4 +1,4 @@
-include = ["signoff/mdd.limits.toml", "signoff/mdd_block.toml", "eco/removed_cells.toml"]
+include = ["signoff/mdd.limits.toml", "signoff/mdd_block.toml", "signoff/mdd_modes.toml", "eco/removed_cells.toml"]
 design = "eco/design.json"
 
 # release 1.1: the patched RTL and bench, and the ECO's layout on release 1.0's routed database
