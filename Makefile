@@ -1,7 +1,12 @@
 BUILD ?= build/mdd
 RTL ?= $(if $(wildcard rtl/files.f),$(shell cat rtl/files.f),$(sort $(wildcard rtl/*.sv)))
 PLACED_DEF = $(BUILD)/dplace.def
-export BUILD
+
+# the speed grade's functional constraints and the threshold flavors that layout repair may use;
+# the defaults are the 1.125 GHz grade's
+FUNC_SDC ?= constraints/mdd_func.sdc
+CELL_VTS ?= RVT LVT
+export BUILD FUNC_SDC CELL_VTS
 
 include tools/tools.mk
 
@@ -31,11 +36,11 @@ endef
 $(BUILD):
 	mkdir -p $@
 
-func_constraints = constraints/mdd_func.sdc constraints/mdd_common.sdc
+func_constraints = $(FUNC_SDC) constraints/mdd_common.sdc
 
 $(eval $(call inputs,synth,$(RTL) tools/synth.tcl $(func_constraints)))
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
-	$(call run-synthesis,$(BUILD),constraints/mdd_func.sdc,$(RTL))
+	$(call run-synthesis,$(BUILD),$(FUNC_SDC),$(RTL))
 	cat $(BUILD)/synth_counts.txt
 
 layout_common = flow/common.tcl $(func_constraints)
@@ -139,9 +144,10 @@ $(BUILD)/final.odb: $(BUILD)/final.inputs $(BUILD)/eco.odb
 # GDS: the routed DEF merged with the kit's cell layouts. The SRAMs have no layout in the kit and
 # stay empty cells, each with its LEF outline on the cell-boundary layer.
 kit = $(FLOW_HOME)/platforms/asap7
-kit_lefs = $(kit)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L,$(kit)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+cell_flavors = $(patsubst %VT,%,$(CELL_VTS))
+kit_lefs = $(kit)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(cell_flavors),$(kit)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_64x28,$(kit)/lef/$(macro).lef)
-kit_gds = $(foreach vt,R L,$(kit)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+kit_gds = $(foreach vt,$(cell_flavors),$(kit)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 define write-gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(kit)/KLayout/asap7.lyt \
@@ -329,20 +335,20 @@ $(ECO_BUILD)/$(1).inputs: $(2) FORCE | $(ECO_BUILD)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# $(1) folder, rtl or tb
-define eco-apply
-rm -rf $(ECO_SRC)/$(1) && mkdir -p $(ECO_SRC) && cp -r $(1) $(ECO_SRC)/
-patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < eco/$(1).patch
-touch $(ECO_BUILD)/$(1).done
+# $(1) folder, rtl or tb; $(2) build folder, whose src/ takes the patched copy
+define apply-patch
+rm -rf $(2)/src/$(1) && mkdir -p $(2)/src && cp -r $(1) $(2)/src/
+patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(2)/src < eco/$(1).patch
+touch $(2)/$(1).done
 endef
 
 $(eval $(call eco_inputs,rtl,$(RTL) rtl/files.f eco/rtl.patch))
 $(ECO_BUILD)/rtl.done: $(ECO_BUILD)/rtl.inputs
-	$(call eco-apply,rtl)
+	$(call apply-patch,rtl,$(ECO_BUILD))
 
 $(eval $(call eco_inputs,tb,$(sort $(wildcard tb/*.sv tb/models/*.v)) eco/tb.patch))
 $(ECO_BUILD)/tb.done: $(ECO_BUILD)/tb.inputs
-	$(call eco-apply,tb)
+	$(call apply-patch,tb,$(ECO_BUILD))
 
 $(eval $(call eco_inputs,synth,$(ECO_BUILD)/rtl.inputs tools/synth.tcl $(func_constraints)))
 $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.inputs $(ECO_BUILD)/rtl.done
@@ -433,3 +439,39 @@ $(ECO_BUILD)/removed_cells.toml: $(ECO_BUILD)/eco.odb
 .PHONY: eco-removed
 eco-removed: $(ECO_BUILD)/removed_cells.toml
 	cmp -s $< eco/removed_cells.toml || { echo "eco/removed_cells.toml differs from $<: copy it after checking the sweep"; exit 1; }
+
+# release 1.2, the 1.25 GHz grade: release 1.1's patched RTL and bench, implemented from synthesis on
+# by the stage rules above in a build folder of its own, with the grade's constraints and SLVT cells
+# free for repair
+
+GRADE_BUILD = build/mdd_1250
+GRADE_SRC = $(GRADE_BUILD)/src
+GRADE = BUILD=$(GRADE_BUILD) FUNC_SDC=constraints/mdd_1250_func.sdc CELL_VTS="RVT LVT SLVT" \
+	RTL="$(addprefix $(GRADE_SRC)/,$(RTL))"
+
+.PHONY: grade-src grade-place grade-flow
+
+$(GRADE_BUILD):
+	mkdir -p $@
+
+define grade_inputs
+$(GRADE_BUILD)/$(1).inputs: $(2) FORCE | $(GRADE_BUILD)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call grade_inputs,rtl,$(RTL) rtl/files.f eco/rtl.patch))
+$(GRADE_BUILD)/rtl.done: $(GRADE_BUILD)/rtl.inputs
+	$(call apply-patch,rtl,$(GRADE_BUILD))
+
+$(eval $(call grade_inputs,tb,$(sort $(wildcard tb/*.sv tb/models/*.v)) eco/tb.patch))
+$(GRADE_BUILD)/tb.done: $(GRADE_BUILD)/tb.inputs
+	$(call apply-patch,tb,$(GRADE_BUILD))
+
+grade-src: $(GRADE_BUILD)/rtl.done $(GRADE_BUILD)/tb.done
+
+grade-place: grade-src
+	$(MAKE) $(GRADE) flow-place
+
+grade-flow: grade-src
+	$(MAKE) $(GRADE) flow-final

@@ -11,7 +11,7 @@ rename read_liberty_for_corner read_liberty
 # fast corner, for hold; the SRAMs have one view for both
 # the kit holds two fast views of the RVT SIMPLE group; the older one is of the slow view's release.
 set kit_lib $platform/lib/NLDM
-foreach vt {RVT LVT} {
+foreach vt $cell_vts {
     read_liberty -corner fast $kit_lib/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
     foreach group {AO INVBUF OA SIMPLE} {
         read_liberty -corner fast [lindex [lsort [glob $kit_lib/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib.gz]] 0]

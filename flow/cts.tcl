@@ -1,7 +1,7 @@
 source flow/corners.tcl
 
 read_db $build/dplace.odb
-read_constraints constraints/mdd_func.sdc
+read_constraints $func_sdc
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 
@@ -139,7 +139,7 @@ report_clock_trees $build/cts_tree.rpt
 
 # port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1
-read_constraints constraints/mdd_func.sdc
+read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement

@@ -3,7 +3,7 @@ source flow/corners.tcl
 read_db $build/route.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_constraints constraints/mdd_func.sdc
+read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
@@ -24,7 +24,7 @@ proc worst_slack {side} {
 }
 
 proc read_mode {mode} {
-    read_constraints constraints/mdd_$mode.sdc
+    read_constraints [expr {$mode eq "func" ? $::func_sdc : "constraints/mdd_$mode.sdc"}]
     set_propagated_clock [all_clocks]
     if {$mode eq "func"} {
         unset_case_analysis [get_ports scan_en]

@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 source $build/eco_cones.tcl
 
 set ::clock_tree_built 1
-read_constraints constraints/mdd_func.sdc
+read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl

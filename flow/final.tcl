@@ -2,7 +2,7 @@ source flow/corners.tcl
 
 read_db $build/eco.odb
 set ::clock_tree_built 1
-read_constraints constraints/mdd_func.sdc
+read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 
 # extraction drops the router's patches, so the layout is written first

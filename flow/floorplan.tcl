@@ -2,7 +2,7 @@ source flow/common.tcl
 
 read_verilog $build/synth.v
 link_design mdd
-read_constraints constraints/mdd_func.sdc
+read_constraints $func_sdc
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

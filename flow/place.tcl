@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 read_db $build/scan.odb
-read_constraints constraints/mdd_func.sdc
+read_constraints $func_sdc
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -2,7 +2,7 @@ source flow/corners.tcl
 
 read_db $build/cts.odb
 set ::clock_tree_built 1
-read_constraints constraints/mdd_func.sdc
+read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl

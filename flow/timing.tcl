@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 read_db $build/dplace.odb
-read_constraints constraints/mdd_func.sdc
+read_constraints $func_sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

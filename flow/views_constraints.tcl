@@ -9,7 +9,7 @@ read_spef $build/final.spef
 
 # constraints of one mode as the timer reads them with the tree built, port budgets resolved
 set ::clock_tree_built 1
-read_constraints constraints/mdd_$mode.sdc
+read_constraints [expr {$mode eq "func" ? $func_sdc : "constraints/mdd_$mode.sdc"}]
 set_propagated_clock [all_clocks]
 file mkdir $build/views
 write_sdc -digits 3 $build/views/mdd_$mode.sdc

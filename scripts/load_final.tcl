@@ -32,7 +32,7 @@ foreach corner {ss tt ff} {
 # routed netlist and its parasitics
 read_verilog $build/final.v
 link_design mdd
-read_sdc constraints/mdd_func.sdc
+read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/mdd_func.sdc"}]
 set_propagated_clock [all_clocks]
 foreach corner {ss tt ff} {
     read_spef -corner $corner $build/final.spef
