@@ -2,7 +2,7 @@
 # tool means changing this file, the synthesis script and the README beside them.
 
 kit_lib := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-slow_libs := $(foreach vt,RVT LVT,$(kit_lib)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+slow_libs := $(foreach vt,$(CELL_VTS),$(kit_lib)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
 	$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(kit_lib)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz))) \
 	$(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_64x28,$(kit_lib)/$(macro).lib)
 
