@@ -289,3 +289,84 @@ bench, chained into release 1.0's runs (``badcopy,clear``,
        may not have written.
      - none: seen in a development run of the testbench, and no run checks
        it
+
+1.25 GHz grade
+--------------
+
+The plan of the 1.25 GHz grade (release 1.2) and the grade's limits were
+reviewed against the requirements and the budgets of the Mouhoun-MDD
+specification, by recomputing each budget at 800 ps and working cases
+through the limits and the sign-off configuration. Findings G1 to G5 come
+from that review. G1, G2 and G4 were adopted, and the specification carries
+their fixes. G3 and G5 were not adopted, for the reasons in the table. The
+grade's clock periods and uncertainties, the shift mode's clocks, the lane
+budgets against the pin, the 800 ps crossing bound against both clocks of
+each Gray bus, the lane rates and stall tolerance at the faster core, the
+scaled SRAM powers and the closing figure of 838 ps against 776 ps were
+recomputed and found consistent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - G1
+     - The limits proposed for the grade cut the stream's budgets outside
+       the block to 360 ps (45% of the period), which hid the work on
+       ``m_axis_tready``. With the 400 ps of the requirements, 376 ps is
+       left inside, and release 1.1's path from the pin to the enables of
+       the output register and the record buffer takes 414 to 420 ps. A
+       registered ready cannot close it, because the 306 output-register
+       enables must follow the current cycle's ready.
+     - high
+     - The budgets stay 400 ps in the grade's limits. ``m_axis_tready`` is
+       closed with a buffer tree or a clock gate of the output-register
+       bank, and a skid buffer is not relied on.
+     - the grade's sign-off port budgets, with the ready path's slack in
+       the record of the trial run r19
+   * - G2
+     - Nothing held the grade to its slot. A die of 200 by 200 um
+       (40,000 um2), release 1.1's outline turned to 224.1 um wide, or the
+       same pin order at other positions on the west edge would all pass
+       the die-area goal and the pin-order check.
+     - high
+     - The grade's sign-off holds release 1.0's ports, pins, pin order and
+       outline as frozen on release 1.0's routed database, and the pin
+       check compares the grade's pin coordinates and layers with release
+       1.0's.
+     - the frozen check of the grade's sign-off, and the pin check on the
+       grade's layout
+   * - G3
+     - The size check allows 1.5 times the ceiling of 100,000 cells, three
+       times the 50,000 cells of the requirements, so a grade that grew to
+       140,000 cells at 800 ps would pass.
+     - low
+     - Not adopted. The ceiling stays at 100,000 cells, as in the 1.125 GHz
+       grade, because synthesis settings alone move the count by half. The
+       grade's run record compares its synthesized count with release
+       1.0's and explains any growth.
+     - the size check of the grade's sign-off, and the count of the trial
+       synthesis in run r19
+   * - G4
+     - Resynthesis at 800 ps, sizing, and hold and ready buffers add area
+       inside the fixed die of 40,370 um2, so the plan's 52% starting
+       utilization could not be both a target and a result.
+     - medium
+     - The slot fixes the outline, and the grade's utilization is a derived
+       figure, taken from a trial synthesis at 800 ps before the floorplan
+       and reported with the placed density map.
+     - the trial synthesis of run r19 and the density map in its record
+   * - G5
+     - Skew and insertion are not in the grade's limits, so a core tree
+       with 420 ps of insertion and positive slack would pass the
+       sign-off.
+     - medium
+     - Not adopted in the limits. The sign-off's skew and insertion figures
+       cover one level's registers and its bounding box, so the project's
+       clock-tree check measures both against 80 ps and 350 ps on every
+       tree and corner, as for releases 1.0 and 1.1.
+     - the clock-tree check on the grade's layout

@@ -16,6 +16,11 @@ and scan chains are release 1.0's, so the tables below hold for both
 releases. Their figures are release 1.0's, from run r13, except where a
 table names release 1.1.
 
+Release 1.2 is a second speed grade, ``mdd_1250``, with ``core_clk`` at
+1.25 GHz. It has release 1.1's function and the same slot, but it is
+synthesized, placed and routed anew, so the figures of the tables below are
+not its own. Section The 1.25 GHz grade gives what differs at the hand-off.
+
 Hand-off views
 --------------
 
@@ -402,6 +407,54 @@ workload's power, with every M9 pin shape taken as an ideal source. The drop
 of the chip grid up to the block's pins comes on top and must be held within
 the chip's own limit less the block's 2%. On the workload run at 1.125 GHz
 the routed block takes 85.2 mW, of which 46.8 mW is in the SRAMs.
+
+The 1.25 GHz grade
+------------------
+
+The grade drops into the slot of releases 1.0 and 1.1 without a change at
+the top. Its outline, its pin coordinates and layers and its pin order are
+release 1.0's. The grade's sign-off holds its ports, pins, pin order and
+outline to release 1.0's routed database, and the pin check compares the
+coordinates and layer of every pin with release 1.0's.
+
+``make views``, run for the grade, writes the same set of files as in section
+Hand-off views from the grade's routed database into
+``build/mdd_1250/views/``, and its manifest names release 1.2 and the grade.
+The set is the grade's own. Its functional constraints come from the grade's
+file (``constraints/mdd_1250_func.sdc``), with ``core_clk`` at 800 ps and
+24 ps of setup uncertainty, and its shift constraints are those of releases
+1.0 and 1.1. Its timing models, LEF, GDS, netlist and SPEF come from the
+grade's own cells, trees and parasitics, so they must not be mixed with
+release 1.1's.
+
+The top must run ``core_clk`` at 800 ps for this grade. Every port budget of
+section Port budgets stays as it is, the output stream's 400 ps included, as
+do the lane clocks, the ring clock and the shift mode. The block's share of
+the IR drop stays 2% of 0.70 V on each rail. The grade's static drop is
+expected near 2.0%, because its current grows with the clock, and the SRAM
+powers that the drop is computed with are scaled in the same way (Mouhoun-MDD
+specification, section The 1.25 GHz grade).
+
+The figures below are the grade's own, and its run records give them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - given by
+   * - clock insertion, mean arrival and skew of each tree, which the chip
+       clock plan balances against
+     - the clock-tree check of the grade's routed design, against 350 ps and
+       80 ps
+   * - slowest bit and spread of each Gray pointer bus
+     - ``gray_buses.txt`` in the grade's set
+   * - scan chain lengths and polarities
+     - ``scan_order.txt`` in the grade's build folder and its scan-shift check
+   * - port slacks, ``m_axis_tready`` included
+     - the grade's sign-off port budgets
+   * - static IR drop of each rail and power on the workload
+     - the grade's sign-off, at 1.25 GHz
 
 What rests on the SRAMs' typical views
 --------------------------------------

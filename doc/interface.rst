@@ -8,9 +8,13 @@ loads the schema tables, sets the filters and reads the status and counters
 over a 16-bit register ring. The structure and the budgets behind what is
 seen here are in the Mouhoun-MDD specification.
 
-This document describes releases 1.0 and 1.1. They differ only in the
-register map: release 1.1 reads a new ID and adds a counter clear to COMMAND.
-Every other statement holds for both.
+This document describes releases 1.0, 1.1 and 1.2. Releases 1.0 and 1.1
+differ only in the register map: release 1.1 reads a new ID and adds a counter
+clear to COMMAND. Release 1.2 is release 1.1 in a second speed grade, with
+``core_clk`` at 1.25 GHz instead of 1.125 GHz. Its ports, registers, ID and
+every count of core cycles are those of release 1.1, so no register tells the
+two grades apart. What is said of release 1.1 holds for release 1.2, and every
+other statement holds for all three releases.
 
 Ports
 -----
@@ -92,7 +96,7 @@ The table gives every port in the port order of ``mdd``.
      - in
      - 1
      -
-     - core clock, 1.125 GHz
+     - core clock, 1.125 GHz, or 1.25 GHz in release 1.2
    * - ``core_rst_n``
      - in
      - 1
@@ -477,7 +481,9 @@ by one block is thus bounded by 21 core cycles after the read.
      - 14 + k core cycles
 
 For the first window of a block on A and B the bound is 2.482 + 19 x 0.889 =
-19.37 ns, and each later window of the same block adds one core cycle. Replay packets are
+19.37 ns, or 2.482 + 19 x 0.8 = 17.68 ns in release 1.2, and each later window
+of the same block adds one core cycle. The first window's 15 core cycles from
+the read are 13.3 ns at 1.125 GHz and 12.0 ns at 1.25 GHz. Replay packets are
 passed only after they are staged whole, and no latency is specified for
 them.
 
@@ -625,8 +631,8 @@ answers its requests with status 1 without any access.
 Registers
 ---------
 
-Registers are 32 bits wide, at word addresses, on the core clock. Where the
-two releases differ, the table gives both.
+Registers are 32 bits wide, at word addresses, on the core clock. Where
+releases 1.0 and 1.1 differ, the table gives both.
 
 .. list-table::
    :header-rows: 1
@@ -639,7 +645,7 @@ two releases differ, the table gives both.
    * - 0x0000
      - ID
      - RO
-     - 0x4D440001 in release 1.0, 0x4D440002 in release 1.1
+     - 0x4D440001 in release 1.0, 0x4D440002 in releases 1.1 and 1.2
    * - 0x0001
      - COMMAND
      - WO

@@ -7,7 +7,8 @@ and B and the TCP replay stream from the PCS, passes the first copy of each
 packet sequence number, fills gaps from the gap buffer and the replay stream,
 and sends one normalized 256-bit record for each message block on an
 AXI4-Stream. It is built flat in ASAP7 with about 84,000 cells and eight SRAM
-macros, and its core runs at 1.125 GHz.
+macros, and its core runs at 1.125 GHz. A second speed grade runs the core at
+1.25 GHz in the same slot (section The 1.25 GHz grade).
 
 The ports, the formats and the rules seen from outside are specified in
 Mouhoun-MDD ports and registers.
@@ -860,3 +861,264 @@ reset logic, the pin reached about 2,200 registers as data, the crossing check
 failed, and shift-mode hold repair padded those paths until routed setup fell
 to -265.8 ps (runs r03 and r04). Every path from a reset pin to a register is
 bounded like a crossing and has no hold check.
+
+The 1.25 GHz grade
+------------------
+
+Release 1.2 adds a second speed grade, ``mdd_1250``, for NICs whose chip PLL
+runs the core at 1.25 GHz. It is release 1.1's RTL with ``NUM_FIELDS`` at 6,
+implemented from synthesis on in a build folder of its own
+(``build/mdd_1250``), and release 1.1's testbench runs it with the core clock
+at 800 ps. It keeps the function, the register map and the ID (0x4D440002),
+the outline, the pins with their coordinates, layers and order, the lane,
+ring and shift clocks, and every port budget, the output stream's 400 ps
+included. The targets stay those of the 1.125 GHz grade, with skew of 80 ps
+and insertion of 350 ps on every tree, Gray-bus bits under 800 ps and within
+100 ps of each other, 15 core cycles of latency, SLVT on at most 32% of the
+cells and a static drop of 2% on each rail. Clocks, modes, ports, instances
+and registers keep their names. Only the core clock and what follows from it
+differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - 1.125 GHz (releases 1.0, 1.1)
+     - 1.25 GHz (release 1.2)
+   * - ``core_clk`` period
+     - 888.89 ps
+     - 800 ps
+   * - ``core_clk`` setup uncertainty
+     - 27 ps
+     - 24 ps
+   * - hold uncertainty
+     - 8 ps
+     - 8 ps
+   * - latency of 15 core cycles
+     - 13.3 ns
+     - 12.0 ns
+   * - SRAM static power for the drop, each 256x128, 256x64 and 64x28
+     - 4, 2.5 and 1 mW
+     - 4.444, 2.778 and 1.111 mW
+   * - SRAM static power, all eight
+     - 21.5 mW
+     - 23.9 mW (34 mA)
+   * - design file
+     - ``design.json``, ``eco/design.json``
+     - ``grade_1250/design.json``
+   * - functional constraints
+     - ``constraints/mdd_func.sdc``
+     - ``constraints/mdd_1250_func.sdc``
+   * - sign-off configuration and limits
+     - ``signoff/mdd.toml``, ``signoff/mdd_eco.toml``, with
+       ``signoff/mdd.limits.toml``
+     - ``signoff/mdd_1250.toml``, with ``signoff/mdd_1250.limits.toml``
+
+The SRAM powers are the figures of section Power grid scaled by 1.25 / 1.125,
+and the workload power is expected to scale in the same way, from release
+1.1's 85.2 mW to about 94.6 mW, until the grade's workload run replaces the
+estimate. The shift constraints (``constraints/mdd_shift.sdc``) serve both
+grades, since every tree shifts at 100 MHz. ``make grade-src`` patches a copy
+of the RTL and testbench to release 1.1, ``make grade-place`` runs the flow
+to placement, and ``make grade-flow`` to the routed GDS.
+
+Core cycle
+~~~~~~~~~~
+
+At SS with 5% OCV a register-to-register path in the core has 800 - 24 =
+776 ps, against 888.9 - 27 = 862 ps at 1.125 GHz. Release 1.1's worst paths,
+in the group-chain loop and the cutover loop, take about 838 ps (862 ps less
+their slack of +23.6 ps), so they must become about 62 ps faster, some 8% of
+the cycle. Both loops stay at one cycle. The time is found by placing the
+macros and logic along the data flow, by sizing and by a lower threshold
+voltage on the cells of the failing paths. A restructure of either loop is
+RTL work and needs a placed report of the grade as its reason.
+
+Output stream
+~~~~~~~~~~~~~
+
+The strategy engine's launch, setup and wire do not shrink with the core
+clock, so the stream keeps its 400 ps outside the block and the shorter
+period comes entirely out of the block's share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 46
+
+   * - ports
+     - 1.125 GHz
+     - 1.25 GHz
+   * - ``m_axis_tdata``, ``tuser``, ``tvalid``, ``tlast``
+     - 462 ps
+     - 800 - 24 - 400 = 376 ps from the clock at the output register to the
+       pin (clock-to-output, the port's buffer and wire)
+   * - ``m_axis_tready``
+     - 462 ps
+     - 800 - 24 - 400 = 376 ps from the pin to the enables of the output
+       register and the record buffer
+
+The outputs of the routed design of run r12 had 160.7 ps of slack against
+462 ps, so they take about 301 ps and fit. ``m_axis_tready`` takes
+414 to 420 ps in release 1.1, 38 to 44 ps more than the grade allows.
+
+A registered ready (a skid buffer) does not remove that path. AXI4-Stream
+holds the output register while ``m_axis_tvalid`` is high and
+``m_axis_tready`` low, so the enables of its 306 flops must follow the ready
+of the current cycle. A skid buffer only takes the record buffer's 14 or so
+loads off the net. The path is closed in one of two ways:
+
+* a buffer tree on ``m_axis_tready``, placed with the output registers in
+  the strip along the west edge
+* a clock gate on the output-register bank, enabled by the register's load
+  condition (``m_axis_tready`` high or no record held), so that the pin
+  drives a few gate enables instead of 306 flop enables
+
+Note that the clock gate is a node of the core tree above the bank's leaf
+buffers, so its enable is timed against an earlier clock arrival than the
+flops'. The budgets outside the block are not cut to make room.
+
+Crossings and Gray buses
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's constraints bound every crossing at 800 ps from register to
+register, as at 1.125 GHz (``set_max_delay 800``, without a hold check). At
+this grade that is exactly one core period. The bound stands against both
+clocks of each crossing as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 52
+
+   * - clock
+     - period
+     - 800 ps is
+     - consequence
+   * - ``core_clk``
+     - 800 ps
+     - one period
+     - a change launched at a core edge arrives before the next core edge.
+       A change arriving in the core reaches the first synchronizer stage
+       within one core cycle, so the one cycle for a late sample in the
+       latency still covers it.
+   * - ``rxa_clk``, ``rxb_clk``
+     - 2,482 ps
+     - 0.32 of a period
+     - the read pointer reaches the lane's synchronizer within one lane
+       cycle of its change
+   * - ``rxr_clk``
+     - 6,206 ps
+     - 0.13 of a period
+     - as for lanes A and B
+   * - ``ring_clk``
+     - 10,000 ps
+     - 0.08 of a period
+     - the held request and response fields settle long before their
+       toggle is sampled
+
+The Gray-bus target is unchanged, with every bit under 800 ps and the bits of
+a bus within 100 ps of each other. A pointer on the core side steps at most
+once a core cycle, so its successive codes are at least 800 ps apart, eight
+times the allowed spread, and every edge of the lane clock samples a valid
+code. A write pointer steps at most once a lane cycle (2,482 or 6,206 ps). In
+release 1.0 the slowest bit took 138.5 ps and the widest spread was 17.6 ps
+at SS (Integration notes, section Gray pointer buses). Both are wire and
+cell delays inside the lane clusters and do not depend on the core period.
+
+Rates, buffers and stall
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every unit counts its work in core cycles, so with the same lanes a faster
+core leaves each rate budget more room. The figures below are recomputed
+with the method of sections Throughput and SRAM bandwidth and Tolerated
+output stall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - 1.125 GHz
+     - 1.25 GHz
+   * - words of lane A or B a core cycle
+     - 402.83 / 1,125 = 0.358
+     - 402.83 / 1,250 = 0.322
+   * - words of the replay lane a core cycle
+     - 161.13 / 1,125 = 0.143
+     - 161.13 / 1,250 = 0.129
+   * - gap-buffer cycles taken by parking
+     - 0.358 / 4 = 0.09
+     - 0.322 / 4 = 0.081
+   * - staged replay read, at least
+     - 0.857 words a cycle
+     - 1 - 0.129 = 0.871 words a cycle
+   * - core cycles in one ring frame (40 ns)
+     - 45
+     - 50
+   * - eight elastic-buffer entries during a stall
+     - 8 / 0.358 = 22.3 cycles
+     - 8 / 0.322 = 24.8 cycles
+   * - lane words brought by a stall of 32 cycles
+     - 32 x 0.358 = 11.5
+     - 32 x 0.322 = 10.3
+   * - stall held by the buffer and four words beyond it (12 words, 29.8 ns)
+     - 12 / 0.358 = 33.5 cycles
+     - 12 / 0.322 = 37.2 cycles
+   * - margin over the 32 cycles of stall
+     - 1.5 cycles
+     - 5.2 cycles
+
+The window rate stays at one window a core cycle. Every stage from the
+header stage to the output register, and both one-cycle loops, work in core
+cycles, and the drained input that the workload run measures with
+``window_rate`` comes from the gap buffer at 32 bytes a core cycle, whatever
+the lane clocks. The elastic buffers keep eight entries. In flow the core
+reads up to one word a cycle, 3.1 times the rate of lane A or B, and a word
+waits at most four core cycles for its read (two for the synchronizer, one
+for a late sample and the read), 3.2 ns against 3.6 ns. During a stall of 32
+cycles only 2.3 of the four words held beyond the elastic buffer are needed.
+The 12 words last 29.8 ns at either grade, so the margin over the stated
+stall grows from 1.5 to 5.2 core cycles.
+
+Area
+~~~~
+
+The slot fixes the outline at release 1.0's die and core (section Area and
+outline), so the grade's utilization is a derived figure and not a choice.
+The trial synthesis of run r19 at 800 ps gave 80,670 cells (18,576 um2 of
+cells, 13,715 um2 with every flop counted as its scan version), against
+release 1.0's 82,255 cells at its first synthesis (run r13). With the
+6,408 um2 of macros in the core of 175.82 by 219.78 um (38,642 um2) this is
+a starting utilization of (13,715 + 6,408) / 38,642 = 52.1%, under the
+floorplan step's stop at 53%. Sizing, hold repair and the ready tree add
+cells in the layout, and the placed density is reported with its map in the
+record of run r19.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis maps to RVT and LVT cells. The grade sets the flow variable
+``CELL_VTS`` to RVT LVT SLVT, so repair in the layout may swap a cell to
+SLVT where a path needs it, and SLVT stands nowhere else. The targets check
+measures the SLVT share of the routed netlist's cells against the
+specification's 32%.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The static drop rises with the current, by about 1.25 / 1.125. Release 1.1
+reads 1.79%, so the grade is expected at about 2.0%, at the limit. The grid
+of section Power grid is kept as it is for the first layout. If the grade's
+drop passes 2% on either rail, the grid gets more metal within the same
+outline, first a finer strap pitch over the south-east corner and under the
+north SRAM row, where the drop is worst.
+
+Hold at FF
+~~~~~~~~~~
+
+Faster cells and a faster tree make hold at FF worse. Release 1.1 has 7.8 ps
+of hold margin, on scan-shift paths in which a flop's output drives the scan
+input of a chain neighbor on another clock leaf through a bare wire. Hold is
+fixed at its cause: chains are stitched so that neighbors share a leaf, and
+a lockup element is placed where a chain must cross from one leaf to
+another. Delay cells pad only the paths that remain.
