@@ -451,8 +451,10 @@ GRADE = BUILD=$(GRADE_BUILD) FUNC_SDC=constraints/mdd_1250_func.sdc CELL_VTS="RV
 
 .PHONY: grade-src grade-place grade-flow
 
+ifneq ($(BUILD),$(GRADE_BUILD))
 $(GRADE_BUILD):
 	mkdir -p $@
+endif
 
 define grade_inputs
 $(GRADE_BUILD)/$(1).inputs: $(2) FORCE | $(GRADE_BUILD)

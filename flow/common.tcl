@@ -5,6 +5,10 @@ set macros {fakeram_256x64 fakeram_256x128 fakeram7_64x28}
 # the speed grade: its functional constraints and the threshold flavors that repair may use
 set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/mdd_func.sdc"}]
 set cell_vts [expr {[info exists ::env(CELL_VTS)] ? $::env(CELL_VTS) : "RVT LVT"}]
+set fillers {}
+foreach vt $cell_vts {
+    lappend fillers FILLER_ASAP7_75t_[string range $vt 0 end-2] FILLERxp5_ASAP7_75t_[string range $vt 0 end-2]
+}
 
 set_thread_count 8
 

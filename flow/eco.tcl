@@ -104,7 +104,7 @@ if {$antennas > 0} {
     utl::error FLW 61 "$antennas nets break the antenna rules"
 }
 detailed_route -output_drc $build/eco_drc.rpt -verbose 1
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 check_power_grid -net VDD

@@ -7,8 +7,7 @@ set_propagated_clock [all_clocks]
 
 # extraction drops the router's patches, so the layout is written first
 write_stage final
-write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-    TAPCELL_ASAP7_75t_R} $build/final.v
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $build/final.v
 
 # extraction
 # the kit has one set of rules, read for each corner apart so that the fast corner's hold is

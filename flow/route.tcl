@@ -42,7 +42,7 @@ if {$antennas > 0} {
 detailed_route -output_drc $build/route_drc.rpt -verbose 1
 
 # fill
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement $fillers
 check_placement -verbose
 
 # supplies
