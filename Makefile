@@ -2,11 +2,13 @@ BUILD ?= build/mdd
 RTL ?= $(if $(wildcard rtl/files.f),$(shell cat rtl/files.f),$(sort $(wildcard rtl/*.sv)))
 PLACED_DEF = $(BUILD)/dplace.def
 
-# the speed grade's functional constraints and the threshold flavors that layout repair may use;
+# the speed grade's functional constraints, the threshold flavors that layout repair may use and the
+# scan order (by location at stitching, or by clock leaf once the tree is built);
 # the defaults are the 1.125 GHz grade's
 FUNC_SDC ?= constraints/mdd_func.sdc
 CELL_VTS ?= RVT LVT
-export BUILD FUNC_SDC CELL_VTS
+SCAN_ORDER ?= location
+export BUILD FUNC_SDC CELL_VTS SCAN_ORDER
 
 include tools/tools.mk
 
@@ -121,7 +123,7 @@ flow-final: gds $(BUILD)/mdd_routed.png
 
 layout_corners = $(layout_common) flow/corners.tcl
 
-$(eval $(call inputs,cts,$(BUILD)/dplace.inputs $(layout_corners) flow/cts.tcl))
+$(eval $(call inputs,cts,$(BUILD)/dplace.inputs $(layout_corners) flow/cts.tcl flow/scan_leaves.tcl))
 $(BUILD)/cts.odb: $(BUILD)/cts.inputs $(BUILD)/dplace.odb
 	$(call run-layout,flow/cts.tcl,$(BUILD)/cts.log)
 
@@ -215,14 +217,18 @@ $(1)/views/gray_buses.txt: $(1)/gray_buses.txt
 
 # rewritten at every call, since the commit and run may change without the files
 $(1)/views/MANIFEST.txt: $(addprefix $(1)/views/,$(view_names)) FORCE
-	scripts/write_manifest $$(@D) $$(RUN) $(2)
+	scripts/write_manifest $$(@D) $$(RUN) "$(2)"
 endef
 
-# release 1.0's set; `make views` writes release 1.1's, from the ECO's database
-views-1.0: $(addprefix $(BUILD)/views/,$(view_names)) $(BUILD)/views/MANIFEST.txt
+# release 1.0's set, or the set of the layout in BUILD as RELEASE names it; `make views` writes
+# release 1.1's, from the ECO's database
+RELEASE ?= 1.0
+.PHONY: build-views
+build-views: $(addprefix $(BUILD)/views/,$(view_names)) $(BUILD)/views/MANIFEST.txt
+views-1.0: build-views
 
 $(eval $(call inputs,views,$(BUILD)/final.inputs flow/common.tcl flow/views_constraints.tcl flow/views_timing.tcl constraints/mdd_shift.sdc))
-$(eval $(call view-rules,$(BUILD),1.0))
+$(eval $(call view-rules,$(BUILD),$(RELEASE)))
 
 # each view read where it will be used: the abstract and the SS model at a top level against flat
 # timing, both constraint files on the routed netlist, and the GDS against the DEF. `make read-views`
@@ -285,20 +291,24 @@ pins-1.0:
 
 own-checks: scan-shift xprop latency clock-trees gray-buses targets pins-1.0
 
-# both releases: release 1.0's database and the ECO on it, each signed off and given the own
-# checks, and for 1.1 the read-back of its hand-off views. The ECO's layout stages run beside
-# release 1.0's sign-off (they read only its routed database); the two sign-off runs follow one
-# another. SIGNOFF_FLAGS=--record renews runs/signoff.csv; ECO_SIGNOFF_FLAGS applies to release 1.1
-# alone (--release for its release run).
+# every release: release 1.0's database, the ECO on it and the 1.25 GHz grade, each signed off and
+# given the own checks, and for 1.1 and 1.2 the read-back of their hand-off views. The layouts of the
+# ECO and of the grade are built one after the other beside release 1.0's sign-off (the ECO reads
+# only its routed database); the three sign-off runs follow one another. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv; ECO_SIGNOFF_FLAGS and GRADE_SIGNOFF_FLAGS apply to release 1.1 or 1.2
+# alone (--release for a release run).
 .PHONY: signoff-1.0 signoff-1.1 eco-layout
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 signoff:
-	$(MAKE) flow-final views-1.0 eco-src
-	mkdir -p $(ECO_BUILD); $(MAKE) eco-layout > $(ECO_BUILD)/layout.log 2>&1 & eco=$$!; \
+	$(MAKE) flow-final views-1.0 eco-src grade-src
+	mkdir -p $(ECO_BUILD) $(GRADE_BUILD); \
+	{ $(MAKE) eco-layout > $(ECO_BUILD)/layout.log 2>&1; eco=$$?; \
+		$(MAKE) grade-flow grade-views > $(GRADE_BUILD)/layout.log 2>&1 && exit $$eco; } & layouts=$$!; \
 		$(MAKE) signoff-1.0; status=$$?; \
-		wait $$eco || { tail -30 $(ECO_BUILD)/layout.log; status=1; }; \
-		$(MAKE) signoff-1.1 || status=1; exit $$status
+		wait $$layouts || { tail -30 $(ECO_BUILD)/layout.log $(GRADE_BUILD)/layout.log; status=1; }; \
+		$(MAKE) signoff-1.1 || status=1; \
+		$(MAKE) signoff-1.2 || status=1; exit $$status
 
 eco-layout: eco-src eco-gds views eco-removed
 
@@ -446,7 +456,7 @@ eco-removed: $(ECO_BUILD)/removed_cells.toml
 
 GRADE_BUILD = build/mdd_1250
 GRADE_SRC = $(GRADE_BUILD)/src
-GRADE = BUILD=$(GRADE_BUILD) FUNC_SDC=constraints/mdd_1250_func.sdc CELL_VTS="RVT LVT SLVT" \
+GRADE = BUILD=$(GRADE_BUILD) FUNC_SDC=constraints/mdd_1250_func.sdc CELL_VTS="RVT LVT SLVT" SCAN_ORDER=leaves \
 	RTL="$(addprefix $(GRADE_SRC)/,$(RTL))"
 
 .PHONY: grade-src grade-place grade-flow
@@ -477,3 +487,61 @@ grade-place: grade-src
 
 grade-flow: grade-src
 	$(MAKE) $(GRADE) flow-final
+
+# the grade's hand-off set, with a manifest that names the release and the grade
+grade-views: grade-src
+	$(MAKE) $(GRADE) RELEASE="1.2 (mdd_1250, the 1.25 GHz grade: core_clk 800 ps)" build-views
+
+grade-read-views: grade-views
+	FUNC_SDC=constraints/mdd_1250_func.sdc CELL_VTS="RVT LVT SLVT" scripts/read_views $(GRADE_BUILD)
+
+# own checks of the grade's layout, which has chains of its own, with its bench's runs at 800 ps; the
+# pins must also keep release 1.0's slot
+.PHONY: grade-own-checks grade-scan-shift grade-xprop grade-latency grade-clock-trees grade-gray-buses \
+	grade-targets grade-pins signoff-1.2
+
+GRADE_BENCH_LOGS ?= build/signoff/mdd_1250/bench
+GRADE_TIMING = FUNC_SDC=constraints/mdd_1250_func.sdc CELL_VTS="RVT LVT SLVT"
+
+grade-scan-shift:
+	scripts/scan_shift_sim $(GRADE_BUILD)
+
+grade-xprop: $(GRADE_BUILD)/rtl.done
+	scripts/xprop_sim $(GRADE_SRC)/rtl
+
+grade-latency: grade-src
+	scripts/latency_sim 15 grade_1250/design.json
+
+grade-clock-trees:
+	$(GRADE_TIMING) scripts/check_clock_trees $(GRADE_BUILD) > $(GRADE_BUILD)/clock_trees.log 2>&1; status=$$?; \
+		$(call own_check_lines,$(GRADE_BUILD)/clock_trees.log); exit $$status
+
+grade-gray-buses:
+	$(MAKE) $(GRADE) gray-buses
+
+grade-targets:
+	scripts/check_targets $(GRADE_BUILD) $(GRADE_BENCH_LOGS)
+
+grade-pins: grade-views
+	scripts/check_pins $(GRADE_BUILD) --reference $(BUILD)/final.def
+
+grade-own-checks: grade-scan-shift grade-xprop grade-latency grade-clock-trees grade-gray-buses grade-targets grade-pins
+
+# the grade alone: its layout, sign-off, own checks and the read-back of its views. Release 1.0's
+# routed layout must stand in BUILD, since the slot is compared with it.
+GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+signoff-1.2: grade-flow
+	test -s $(BUILD)/final.def || { echo "release 1.0's routed layout is missing: make flow-final first"; exit 1; }
+	signoff run signoff/mdd_1250.toml $(GRADE_SIGNOFF_FLAGS) --out build/signoff/mdd_1250; status=$$?; \
+		$(MAKE) -k grade-own-checks grade-read-views || status=1; exit $$status
+
+# worst paths by class, placed and routed, and the placed density map
+.PHONY: path-classes grade-path-classes
+path-classes: $(BUILD)/final.odb
+	CLASS_STAGE=dplace $(call run-layout,flow/path_classes.tcl,$(BUILD)/path_classes_dplace.log)
+	CLASS_STAGE=final $(call run-layout,flow/path_classes.tcl,$(BUILD)/path_classes_final.log)
+	scripts/density_map $(BUILD)/dplace.def $(BUILD)/density_dplace.png > $(BUILD)/density_dplace.txt
+	tail -1 $(BUILD)/density_dplace.txt
+
+grade-path-classes: grade-src
+	$(MAKE) $(GRADE) path-classes

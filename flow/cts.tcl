@@ -134,6 +134,11 @@ foreach clock $clocks {
 }
 puts "trunk nets with the double rule: $trunk"
 
+# scan order by leaf, where the grade asks for it
+if {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "leaves"} {
+    source flow/scan_leaves.tcl
+}
+
 estimate_parasitics -placement
 report_clock_trees $build/cts_tree.rpt
 
