@@ -34,6 +34,13 @@ function_job=$!
 ) &
 eco_job=$!
 
+# release 1.2: the same patches on the grade's copy, and the bench at the grade's 800 ps core period
+(
+    make grade-src > build/ci/grade-patches.out 2>&1 || exit 3
+    signoff run signoff/mdd_1250.toml --only lock,design,bench --out build/signoff/ci_grade > build/ci/grade-function.out 2>&1
+) &
+grade_job=$!
+
 step flow make flow-place
 step floorplan make check-floorplan
 step equivalence make equiv
@@ -71,6 +78,27 @@ else
 fi
 tail -25 build/ci/eco-patches.out
 [ -f build/ci/eco-function.out ] && tail -25 build/ci/eco-function.out
+
+echo "== grade: make grade-src, then signoff run signoff/mdd_1250.toml --only lock,design,bench"
+wait $grade_job
+grade_status=$?
+if [ $grade_status -eq 0 ]; then
+    passed=$((passed + 2))
+    echo "== grade-patches: pass"
+    echo "== grade-function: pass"
+elif [ $grade_status -eq 3 ]; then
+    failed=$((failed + 2))
+    names+=("grade-patches" "grade-function")
+    echo "== grade-patches: FAIL (no patched sources, so the grade's bench did not run)"
+else
+    passed=$((passed + 1))
+    failed=$((failed + 1))
+    names+=("grade-function")
+    echo "== grade-patches: pass"
+    echo "== grade-function: FAIL"
+fi
+tail -25 build/ci/grade-patches.out
+[ -f build/ci/grade-function.out ] && tail -25 build/ci/grade-function.out
 
 [ $failed -eq 0 ] || echo "failed: ${names[*]}"
 echo "ci: $passed passed, $failed failed"
