@@ -74,12 +74,26 @@ proc describe {path_end} {
         }
         set previous_arrival $arrival
     }
+    set xs {}
+    set ys {}
+    foreach point $points {
+        set pin [get_property $point pin]
+        if {[llength [get_ports -quiet [get_full_name $pin]]]} {
+            set location [[[ord::get_db_block] findBTerm [get_full_name $pin]] getFirstPinLocation]
+        } else {
+            set location [[[ord::get_db_block] findInst [cell_of $pin]] getLocation]
+        }
+        lappend xs [expr {[lindex $location end-1] / 1000.0}]
+        lappend ys [expr {[lindex $location end] / 1000.0}]
+    }
+    set box [format "(%.0f, %.0f)-(%.0f, %.0f) um" [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
     set total [expr {[get_property [lindex $points end] arrival] - $first}]
     set share [expr {$total > 0 ? 100.0 * $wire / $total : 0.0}]
-    return [format "%7.1f ps  depth %2d  R %2d L %2d SL %2d  wire %4.1f%%  %s -> %s" \
+    return [format "%7.1f ps  depth %2d  R %2d L %2d SL %2d  wire %4.1f%%  %s -> %s  in %s" \
         [get_property $path_end slack] [expr {$depth - 1}] [dict get $flavors R] [dict get $flavors L] \
         [dict get $flavors SL] $share [get_full_name [get_property [lindex $points 0] pin]] \
-        [get_full_name [get_property [lindex $points end] pin]]]
+        [get_full_name [get_property [lindex $points end] pin]] $box]
 }
 
 set report [open $build/path_classes_$stage.rpt w]
@@ -120,6 +134,8 @@ foreach path_end [lrange $ends 0 4] {
 if {$stage eq "final"} {
     puts $report "\nfive worst hold endpoints (final, fast corner)"
     set ends [find_timing_paths -path_delay min {*}$hold_scene -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+    set ends [lrange [lsort -real -command {apply {{a b} {
+        expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $ends] 0 4]
     foreach path_end $ends {
         puts $report [format "%-21s %s" [class_of $path_end] [describe $path_end]]
     }
