@@ -1119,6 +1119,11 @@ Hold at FF
 Faster cells and a faster tree make hold at FF worse. Release 1.1 has 7.8 ps
 of hold margin, on scan-shift paths in which a flop's output drives the scan
 input of a chain neighbor on another clock leaf through a bare wire. Hold is
-fixed at its cause: chains are stitched so that neighbors share a leaf, and
-a lockup element is placed where a chain must cross from one leaf to
-another. Delay cells pad only the paths that remain.
+fixed at its cause. Chains stitched by location before the tree exists cross
+from one leaf to another at most of their links, so the grade's chains are
+reordered once the tree is built. Each chain keeps its flops, takes its
+leaves one after another, nearest first, and walks each leaf's flops by
+nearness, so that only one link a leaf crosses to another. Hold repair pads
+what then remains under its margin. Every link joins flops of one
+clock, so no lockup element is needed. The releases at 1.125 GHz keep their
+chains as stitched.
