@@ -39,6 +39,7 @@ proc class_of {path_end} {
     set start [get_full_name [get_property [lindex $points 0] pin]]
     set end [get_full_name [get_property [lindex $points end] pin]]
     if {$start eq "m_axis_tready"} { return tready }
+    if {[string match */SI $end]} { return scan_link }
     if {[string match *meta_q* $end] || [string match u_lane_*.mem_q* $start]} { return crossing }
     if {[string match u_msg.walk_* $end] || [string match u_msg.ahead_* $end]} { return group_chain }
     if {[string match u_merge.* $end] && [string match u_merge.* $start]} { return cutover }
@@ -138,6 +139,17 @@ if {$stage eq "final"} {
         expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $ends] 0 4]
     foreach path_end $ends {
         puts $report [format "%-21s %s" [class_of $path_end] [describe $path_end]]
+        set points [get_property $path_end points]
+        set leaves {}
+        foreach point [list [lindex $points 0] [lindex $points end]] {
+            set inst [[ord::get_db_block] findInst [cell_of [get_property $point pin]]]
+            if {$inst ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
+                lappend leaves [[[$inst findITerm CLK] getNet] getName]
+            }
+        }
+        if {[llength $leaves] == 2} {
+            puts $report [format "%-21s launch on %s, capture on %s" "" {*}$leaves]
+        }
     }
 }
 close $report
