@@ -102,6 +102,31 @@ crosses it, except the reset-held ``m_axis_tvalid`` path with 57 ps of slack.
 It is the room that the placer's density target of 0.6 leaves where the
 free core averages 0.457.
 
+The empty core in release 1.1's picture
+---------------------------------------
+
+The routed picture of release 1.1 (r15) shows the cells in clusters with
+empty core between them, below the north SRAM row and west of the east
+SRAMs. The density map of release 1.1's routed DEF reads that area as empty
+rows with no blockage, halo or keep-out over it. The DEF holds one blockage,
+the 40% strip along the west edge, and the 1.08 um halos cut no whole bin::
+
+    free core: 31179.8 um2 of rows, cell density 0.470
+    free-core bins by density: 0-0.05 171, 0.05-0.3 80, 0.3-0.5 117, 0.5-0.7 716, 0.7-0.9 35, 0.9 and up 2
+    empty region 5: 5 bins, 145.8 um2, (83.16, 56.16)-(93.96, 72.36) um, covered by no blockage
+    empty region 6: 5 bins, 145.8 um2, (83.16, 131.76)-(93.96, 147.96) um, covered by no blockage
+
+.. image:: r19_density_release_1_1.png
+
+The empty pockets are the channel at x 83 to 99 um, under the gap between
+the first two gap-buffer SRAMs, and a pocket of 364 um2 at (164, 137)-(178,
+180) um east of the merge unit; the area between the north row and the
+descriptor tables is otherwise filled at 0.515. The cells take 0.470 of the
+free core, and the placer packs each cluster to its target of 0.6, so about
+a fifth of the free core stays empty by design, where no connection pulls a
+cell. The grade's placement has the same pockets, slightly smaller (free
+core at 0.457 placed, 0.468 routed).
+
 First routing
 -------------
 
