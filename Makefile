@@ -510,7 +510,7 @@ grade-xprop: $(GRADE_BUILD)/rtl.done
 	scripts/xprop_sim $(GRADE_SRC)/rtl
 
 grade-latency: grade-src
-	scripts/latency_sim 15 grade_1250/design.json
+	scripts/latency_sim 15 grade_1250/design.json --open test=gap_noise,clear_sweep
 
 grade-clock-trees:
 	$(GRADE_TIMING) scripts/check_clock_trees $(GRADE_BUILD) > $(GRADE_BUILD)/clock_trees.log 2>&1; status=$$?; \
