@@ -27,9 +27,13 @@ r15    0390f2b   ECO, routed, GDS    +17.8        0           +8.5       0      
 r16    270086c   views read-back     n/a          n/a         n/a        n/a       n/a    18,597            read-back counts from the hand-off's registers
 r17    ea34b66   whole sign-off x 2  +23.5/+23.6  0           +7.8       0         pass   18,597 (1.0)      both releases pass from a fresh clone; 1.1 recorded
 r18    07a27ce   release sign-off    +23.5/+23.6  0           +7.8       0         pass   18,597 (1.0)      release bars pass for 1.1, 30 checks; release 1.1
+r19    44ff21a   whole sign-off      +28.4        0           +10.4      0         pass   18,576            1.25 GHz grade's trial: 52.1% start, all classes met
+r20    4a58d52   whole sign-off      +27.7        0           +11.2      0         pass   18,576            grade: chains by leaf, port buffer; OPEN, recorded
 =====  ========  ==================  ===========  ==========  =========  ========  =====  ================  ===================================================
 
-Cell area is the synthesized netlist's, before scan; "(1.0)" marks release
+Cell area is the synthesized netlist's, before scan; r19 and r20 are the
+1.25 GHz grade (``signoff/mdd_1250.toml``, WNS at its 800 ps), whose sign-off
+is open on the frozen bench's clear-sweep run. "(1.0)" marks release
 1.1's ECO layouts, which hold release 1.0's netlist with 516 cells added and
 29 removed. Where a row gives two WNS figures, they are release 1.0's and
 release 1.1's. r01 ran on the working
