@@ -417,7 +417,7 @@ release 1.0's. The grade's sign-off holds its ports, pins, pin order and
 outline to release 1.0's routed database, and the pin check compares the
 coordinates and layer of every pin with release 1.0's.
 
-``make views``, run for the grade, writes the same set of files as in section
+``make grade-views`` writes the same set of files as in section
 Hand-off views from the grade's routed database into
 ``build/mdd_1250/views/``, and its manifest names release 1.2 and the grade.
 The set is the grade's own. Its functional constraints come from the grade's
@@ -435,26 +435,30 @@ expected near 2.0%, because its current grows with the clock, and the SRAM
 powers that the drop is computed with are scaled in the same way (Mouhoun-MDD
 specification, section The 1.25 GHz grade).
 
-The figures below are the grade's own, and its run records give them.
+The figures below are the grade's own, from its sign-off and own checks in
+run r20.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - figure
-     - given by
-   * - clock insertion, mean arrival and skew of each tree, which the chip
-       clock plan balances against
-     - the clock-tree check of the grade's routed design, against 350 ps and
-       80 ps
-   * - slowest bit and spread of each Gray pointer bus
-     - ``gray_buses.txt`` in the grade's set
-   * - scan chain lengths and polarities
-     - ``scan_order.txt`` in the grade's build folder and its scan-shift check
-   * - port slacks, ``m_axis_tready`` included
-     - the grade's sign-off port budgets
-   * - static IR drop of each rail and power on the workload
-     - the grade's sign-off, at 1.25 GHz
+     - release 1.2 (r20)
+   * - ``core_clk`` insertion and skew at SS, TT and FF
+     - 250.5, 193.3 and 161.2 ps; 36.4, 31.4 and 28.4 ps
+   * - lane and ring clock insertion at SS
+     - ``rxa_clk`` 168.2 ps, ``rxb_clk`` 221.5 ps, ``rxr_clk`` 176.9 ps,
+       ``ring_clk`` 90.1 ps
+   * - slowest Gray pointer bit and widest spread at SS
+     - 136.4 ps and 13.1 ps (``gray_buses.txt`` in the set)
+   * - scan chains
+     - four of 4,311 to 4,314 flops on ``core_clk``, 628 on each lane clock
+       and 159 on ``ring_clk``, ordered by clock leaf (``scan_order.txt`` in
+       the build folder)
+   * - port slacks at SS
+     - ``m_axis_tready`` +27.7 ps, the stream's outputs +91.0 ps
+   * - static IR drop and power on the workload
+     - 1.989% on VDD and 1.880% on VSS; 94.2 mW at 1.25 GHz (estimates)
 
 What rests on the SRAMs' typical views
 --------------------------------------
