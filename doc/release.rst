@@ -2,8 +2,167 @@ Releases
 ========
 
 Each release names the commit whose sources it is and the runs that signed
-it off. Release 1.1 is a functional ECO on release 1.0's routed database, so
-both can be rebuilt from the same commit.
+it off. Release 1.1 is a functional ECO on release 1.0's routed database, and
+release 1.2 is a second speed grade of release 1.1, laid out anew in the same
+slot, so all three can be rebuilt from the same commit.
+
+Release 1.2
+-----------
+
+Release 1.2 of Mouhoun-MDD is the 1.25 GHz grade, ``mdd_1250``, at commit
+383c765. It is release 1.1's function, register map and ID
+(0x4D440002) with ``core_clk`` at 800 ps, so the latency of 15 core cycles
+is 12.0 ns. It is implemented from synthesis on (release 1.1's patched RTL
+at NUM_FIELDS 6), not as an ECO, in release 1.0's slot: the same outline,
+pin shapes, layers and order, which the frozen table of
+``signoff/mdd_1250.toml`` and the pin check hold. Its constraints are
+``constraints/mdd_1250_func.sdc`` for the functional mode and the shift
+constraints of the other releases. The 1.125 GHz grade stays release 1.1's
+layout.
+
+Release 1.2 is not signed off. Its sign-off gives SIGNOFF OPEN: every
+layout, timing, power and physical check passes, and the frozen testbench's
+clear-sweep run cannot pass at 800 ps, so that run, and coverage, mutants and
+the gate-level runs, which need every run to pass, are open in
+``tb/pending`` (runs r19 and r20).
+
+What differs from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``core_clk`` at 800 ps with 24 ps of setup uncertainty, and the SRAM powers
+  for the drop scaled with the clock (4.444, 2.778 and 1.111 mW).
+- Synthesis at 800 ps: 80,670 cells against 79,901 for the same RTL at
+  888.89 ps; the starting utilization in the fixed core is 52.1% (r19).
+- Layout repair may use SLVT cells: 3.9% of the cells are SLVT and 10.9% LVT.
+- The scan chains are reordered by clock leaf once the tree is built: 543
+  links cross from one leaf to another, against 6,121 when stitched by
+  location, and hold repair adds 1,882 buffers instead of 2,202 (r19).
+- The macros, power grid, placement density and pins are release 1.0's.
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 40 32
+
+   * - run
+     - commit
+     - command
+     - result
+   * - r20
+     - 4a58d52
+     - ``make signoff-1.2 GRADE_SIGNOFF_FLAGS=--record``
+     - SIGNOFF OPEN, 25 checks passed; bench, coverage, mutants and gatesim
+       open; figures recorded; every own check passed (the latency check
+       stopped on the open run, and passed once it took that run as open)
+   * - r21
+     - 383c765
+     - ``make signoff GRADE_SIGNOFF_FLAGS=--release RUN=r21``, fresh clone,
+       empty build folder
+     - the grade under the release bars: SIGNOFF FAIL, 26 checks passed
+       (record 18 of 18), bench, coverage, mutants and gatesim failed on the
+       open clear-sweep run alone; every own check, ``make grade-pins`` and
+       ``make grade-read-views`` passed; releases 1.0 and 1.1 signed off
+       again (SIGNOFF PASS) with routed DEFs equal to r13's and r15's
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - target
+     - limit
+     - release 1.2 (r20)
+   * - setup at SS, functional and shift modes
+     - >= 0 ps
+     - +27.7 ps (``m_axis_tready``) and +74.0 ps
+   * - hold, both modes, every corner
+     - >= 0 ps
+     - +11.2 ps (FF, a scan link)
+   * - output stream budgets (400 ps outside)
+     - met
+     - ``m_axis_tready`` +27.7 ps, outputs +91.0 ps (SS)
+   * - clock-pin slew at TT
+     - <= 60 ps
+     - 28.5 ps
+   * - insertion and skew, every tree and corner
+     - <= 350 ps and <= 80 ps
+     - 250.5 ps and 36.4 ps (``core_clk``, SS)
+   * - Gray pointer bits, every corner
+     - < 800 ps, within 100 ps
+     - 136.4 ps, 13.1 ps
+   * - window rate
+     - 1.0 a core cycle
+     - 1.000
+   * - latency, elastic-buffer read to output register
+     - 15 core cycles (12.0 ns)
+     - met in 12 runs, one of them open
+   * - static IR drop
+     - 2% per rail
+     - 1.989% VDD, 1.880% VSS (estimate)
+   * - power on the workload
+     - reported
+     - 94.2 mW (estimate for the SRAMs)
+   * - die area, outline and pins
+     - release 1.0's slot
+     - 40,370 um2; outline, 570 pin shapes and order equal to release 1.0's
+   * - SLVT share
+     - <= 32%
+     - 3.9%
+   * - cells
+     - limit 100,000
+     - 80,662 synthesized, 90,067 routed
+   * - gate-level runs, crossings
+     - all
+     - 22 of 24 (the two open), 10 of 10
+   * - mutants, coverage
+     - as release 1.1
+     - not measured at 800 ps (open)
+   * - DRC, LVS, routing, equivalence
+     - clean
+     - clean
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make grade-views`` writes release 1.2's set from the grade's routed
+database into ``build/mdd_1250/views/``, with a manifest that names release
+1.2, the grade and its clock, the commit and the run. ``make grade-read-views``
+reads it back as the other sets are read, and ``make grade-pins`` checks its
+pins against the neighbors' order and against release 1.0's routed layout.
+
+Open
+~~~~
+
+- The clear-sweep run of the frozen testbench places the clear's last flit
+  at 18 phases up to 870 ps after a core edge, as written for 888.89 ps; at
+  800 ps two phases do not exist and the run ends at its watchdog. Coverage
+  and mutants are therefore not measured at this grade, and two gate-level
+  runs fail the same way. The RTL and bench are release 1.1's.
+- The static drop is 1.989% against the 2% limit; the margin rests on the
+  SRAMs' estimated powers.
+- Hold at FF is +11.2 ps, on scan links: at the 543 leaf crossings hold
+  repair padded to its margin, and within a leaf the margin is the flop's
+  clock-to-output against its hold time, the uncertainty and the leaf's
+  spread.
+- The limits of release 1.0 on the SRAM models, DRC, LVS and the
+  equivalence reference hold for this release too.
+
+Rebuilding
+~~~~~~~~~~
+
+From a clone of this commit::
+
+    make signoff GRADE_SIGNOFF_FLAGS=--release
+
+rebuilds and signs off releases 1.0 and 1.1 as below, builds the grade
+beside release 1.0's sign-off, then signs off the grade under the release
+bars and runs its own checks and the read-back of its views.
+``make signoff-1.2`` does the grade alone, once release 1.0's routed layout
+stands in ``build/mdd``.
 
 Release 1.1
 -----------

@@ -29,11 +29,14 @@ r17    ea34b66   whole sign-off x 2  +23.5/+23.6  0           +7.8       0      
 r18    07a27ce   release sign-off    +23.5/+23.6  0           +7.8       0         pass   18,597 (1.0)      release bars pass for 1.1, 30 checks; release 1.1
 r19    44ff21a   whole sign-off      +28.4        0           +10.4      0         pass   18,576            1.25 GHz grade's trial: 52.1% start, all classes met
 r20    4a58d52   whole sign-off      +27.7        0           +11.2      0         pass   18,576            grade: chains by leaf, port buffer; OPEN, recorded
+r21    383c765   whole sign-off x 3  see note     0           see note   0         pass   see note          1.0, 1.1 PASS, DEFs equal; 1.2 fails only open rows
 =====  ========  ==================  ===========  ==========  =========  ========  =====  ================  ===================================================
 
 Cell area is the synthesized netlist's, before scan; r19 and r20 are the
 1.25 GHz grade (``signoff/mdd_1250.toml``, WNS at its 800 ps), whose sign-off
-is open on the frozen bench's clear-sweep run. "(1.0)" marks release
+is open on the frozen bench's clear-sweep run. r21 built and signed off all
+three releases from a fresh clone; its figures are r17's and r18's for releases 1.0 and 1.1 and r20's for release 1.2
+(WNS +23.5, +23.6 and +27.7 ps, hold +7.8, +7.8 and +11.2 ps). "(1.0)" marks release
 1.1's ECO layouts, which hold release 1.0's netlist with 516 cells added and
 29 removed. Where a row gives two WNS figures, they are release 1.0's and
 release 1.1's. r01 ran on the working

@@ -1,5 +1,14 @@
 # Mouhoun-MDD
 
+**Release 1.2**, the 1.25 GHz grade `mdd_1250`, is commit 383c765: release
+1.1's function, registers and ID with `core_clk` at 800 ps, laid out anew in
+release 1.0's slot (same outline, pin shapes and order). It is **not signed
+off**: its sign-off gives SIGNOFF OPEN (run r20), and its release run r21 fails
+the release bars on the open items alone. Every layout, timing, power and physical check passes, and the
+frozen testbench's clear-sweep run, which steps to 870 ps after a core edge,
+cannot pass at 800 ps; with it coverage, mutants and two gate-level runs are
+open in `tb/pending`.
+
 **Release 1.1** is commit 07a27ce: release 1.0 with a counter clear in
 COMMAND bit 2 and the ID 0x4D440002, made as a functional ECO on release
 1.0's routed database (run r15). It is signed off by the release run r18
@@ -12,8 +21,9 @@ configurations; the release commit adds release 1.1's recorded figures and
 names the release in the views' manifest).
 
 **Release 1.0** is commit 73fc228, signed off by the release run r14 and the
-recorded run r13. The same commit as release 1.1 rebuilds it byte for byte:
-its routed DEF in r17 and r18 equals r13's. Both releases are described in
+recorded run r13. The commits of releases 1.1 and 1.2 rebuild it byte for
+byte: its routed DEF in r17, r18 and r21 equals r13's, and release 1.1's in
+r21 equals r15's. The releases are described in
 [doc/release.rst](doc/release.rst).
 
 Mouhoun-MDD is the SBE market-data decoder of a futures feed-handler NIC. It
@@ -22,8 +32,9 @@ takes two live multicast feeds (A and B, 25GbE) and a TCP replay stream
 Ethernet, IPv4 and UDP or TCP, passes the first copy of each packet sequence
 number, fills gaps from a gap buffer and the replay stream, and decodes each
 SBE message block into a 256-bit normalized record on an AXI4-Stream. It is
-one flat block, `mdd`, in ASAP7 at 1.125 GHz, with about 82,000 cells, eight
-SRAM macros, three lane clocks and a ring clock crossing into the core.
+one flat block, `mdd`, in ASAP7 at 1.125 GHz (releases 1.0 and 1.1) or
+1.25 GHz (release 1.2), with about 82,000 cells, eight SRAM macros, three
+lane clocks and a ring clock crossing into the core.
 
 ![Routed layout of release 1.1, run r15](runs/r15_routed.png)
 
@@ -33,6 +44,10 @@ figures below in [runs/](runs/README.rst).
 ## Targets and results
 
 Each figure names the run that made it; the records are in runs/. Release
+1.2's figures come from run r20 (`make signoff-1.2
+GRADE_SIGNOFF_FLAGS=--record` on commit 4a58d52), whose layout the release
+run r21 on commit 383c765 rebuilt byte for byte with every figure equal (26
+checks passed there, the four open ones failed under the release bars). Release
 1.1's figures come from the release run r18 (`make signoff
 ECO_SIGNOFF_FLAGS=--release` on commit 07a27ce from a fresh clone with an
 empty build folder), which also signed off release 1.0 again; the recorded
@@ -40,36 +55,36 @@ run r17 on commit ea34b66 gave the same figures. Release 1.0's come from run
 r13 (`make signoff` on commit 0744093), whose layout r17 and r18 rebuilt
 byte for byte.
 
-| target | limit | release 1.1 (r18) | release 1.0 (r13) |
-|---|---|---|---|
-| setup at SS, 5% OCV, functional mode | >= 0 ps | +23.6 ps | +23.5 ps |
-| setup at SS, shift mode | >= 0 ps | +72.6 ps | +89.4 ps |
-| hold, both modes, every corner | >= 0 ps | +7.8 ps (FF) | +7.8 ps (FF) |
-| slew, capacitance, fanout | Liberty and SDC limits | met | met |
-| clock-pin slew at TT | <= 60 ps | 28.5 ps | 28.5 ps |
-| port budgets against the mean clock arrival | limits of the specification | met in both modes | met in both modes |
-| window rate (testbench workload) | 1.0 a cycle | 1.000 | 1.000 |
-| latency, elastic-buffer read to output register | 14 + k core cycles for the k-th window record of a block | met: 15 with the allowance, 21 from the read alone (seventh of seven windows) | the same |
-| latency at the ports | one lane cycle and 18 + k core cycles (the bench's bound: 22 core cycles) | 21 core cycles, largest of 12 runs | 21 core cycles |
-| insertion delay, every tree and corner | <= 350 ps | 240.9 ps (core_clk, SS) | 240.9 ps |
-| skew per domain, every corner | <= 80 ps | 37.8 ps (core_clk, SS) | 37.9 ps |
-| crossings | every crossing listed and built | 10 of 10 | 10 of 10 |
-| Gray pointer bits, every corner | < 800 ps, within 100 ps | 138.5 ps, 17.6 ps | 138.5 ps, 17.6 ps |
-| SLVT share | <= 32% | 0.0% (LVT 18.7%) | 0.0% (LVT 18.3%) |
-| static IR drop | 2% per rail | 1.79% (estimate) | 1.79% (estimate) |
-| power, workload at 1.125 GHz | reported | 85.18 mW (estimate for the SRAMs) | 85.17 mW |
-| outline (goal) | die area <= 40,400 um2 | 180.144 x 224.100 um, 40,370 um2 (release 1.0's) | the same |
-| pins against the neighbors' port lists | in order, on their edge and layer | 514 west and 56 east, abstract and DEF | the same |
-| cells | about 50,000 (limit 100,000) | 92,292 placed (1.0's, 516 added, 29 removed) | 82,247 synthesized, 91,805 placed |
-| ECO cells added (goal) | <= 1,000 (twice the estimate of 500) | 516 | n/a |
-| ECO cells moved (goal) | 0 | 0 | n/a |
-| ECO nets rerouted (goal) | <= 1,800 | 1,026 | n/a |
-| frozen ports, pins, outline, placement, clock trees | no change but the swept cells | 7 of 7 | n/a |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| coverage | 90% lines and branches | 97.9%, 96.6% | 96.7%, 95.2% |
-| gate-level simulation | every run from every start | 24 of 24 | 24 of 24 |
-| equivalence, DRC, LVS, router | clean | passed, 0 router violations | passed, 0 router violations |
-| hand-off views read back | own check | all met, largest port difference 5.5 ps (r18) | all met (r16) |
+| target | limit | release 1.2, 1.25 GHz (r20) | release 1.1 (r18) | release 1.0 (r13) |
+| --- | --- | --- | --- | --- |
+| setup at SS, 5% OCV, functional mode | >= 0 ps | +27.7 ps | +23.6 ps | +23.5 ps |
+| setup at SS, shift mode | >= 0 ps | +74.0 ps | +72.6 ps | +89.4 ps |
+| hold, both modes, every corner | >= 0 ps | +11.2 ps (FF) | +7.8 ps (FF) | +7.8 ps (FF) |
+| slew, capacitance, fanout | Liberty and SDC limits | met | met | met |
+| clock-pin slew at TT | <= 60 ps | 28.5 ps | 28.5 ps | 28.5 ps |
+| port budgets against the mean clock arrival | limits of the specification | met in both modes (`m_axis_tready` +27.7 ps) | met in both modes | met in both modes |
+| window rate (testbench workload) | 1.0 a cycle | 1.000 | 1.000 | 1.000 |
+| latency, elastic-buffer read to output register | 14 + k core cycles for the k-th window record of a block (15 core cycles: 13.3 ns at 1.125 GHz, 12.0 ns at 1.25 GHz) | met in 12 runs (one open): 15 with the allowance (12.0 ns) | met: 15 with the allowance, 21 from the read alone (seventh of seven windows) | the same |
+| latency at the ports | one lane cycle and 18 + k core cycles (the bench's bound: 22 core cycles) | 21 core cycles, largest of 12 runs | 21 core cycles, largest of 12 runs | 21 core cycles |
+| insertion delay, every tree and corner | <= 350 ps | 250.5 ps (core_clk, SS) | 240.9 ps (core_clk, SS) | 240.9 ps |
+| skew per domain, every corner | <= 80 ps | 36.4 ps (core_clk, SS) | 37.8 ps (core_clk, SS) | 37.9 ps |
+| crossings | every crossing listed and built | 10 of 10 | 10 of 10 | 10 of 10 |
+| Gray pointer bits, every corner | < 800 ps, within 100 ps | 136.4 ps, 13.1 ps | 138.5 ps, 17.6 ps | 138.5 ps, 17.6 ps |
+| SLVT share | <= 32% | 3.9% (LVT 10.9%) | 0.0% (LVT 18.7%) | 0.0% (LVT 18.3%) |
+| static IR drop | 2% per rail | 1.989% (estimate) | 1.79% (estimate) | 1.79% (estimate) |
+| power at the workload | reported | 94.2 mW at 1.25 GHz (estimate for the SRAMs) | 85.18 mW (estimate for the SRAMs) | 85.17 mW |
+| outline (goal) | die area <= 40,400 um2 | release 1.0's, held by the frozen table | 180.144 x 224.100 um, 40,370 um2 (release 1.0's) | the same |
+| pins against the neighbors' port lists | in order, on their edge and layer | the same, and equal to release 1.0's shapes | 514 west and 56 east, abstract and DEF | the same |
+| cells | about 50,000 (limit 100,000) | 80,662 synthesized, 90,067 routed | 92,292 placed (1.0's, 516 added, 29 removed) | 82,247 synthesized, 91,805 placed |
+| ECO cells added (goal) | <= 1,000 (twice the estimate of 500) | n/a | 516 | n/a |
+| ECO cells moved (goal) | 0 | n/a | 0 | n/a |
+| ECO nets rerouted (goal) | <= 1,800 | n/a | 1,026 | n/a |
+| frozen ports, pins, outline, placement, clock trees | no change but the swept cells | ports, pins, order, outline: 4 of 4 | 7 of 7 | n/a |
+| mutants caught | 26 of 30, 14 of 20 | not measured (open) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| coverage | 90% lines and branches | not measured (open) | 97.9%, 96.6% | 96.7%, 95.2% |
+| gate-level simulation | every run from every start | 22 of 24 (2 open) | 24 of 24 | 24 of 24 |
+| equivalence, DRC, LVS, router | clean | passed, 0 router violations | passed, 0 router violations | passed, 0 router violations |
+| hand-off views read back | own check | all met, largest port difference 7.7 ps (r20) | all met, largest port difference 5.5 ps (r18) | all met (r16) |
 
 The latency rule of the specification (Mouhoun-MDD ports and registers,
 Output stream) counts one core cycle for each earlier window record that the
@@ -107,9 +122,31 @@ reference registers on an edited hand-off SDC (r16), and the clock-tree and
 target checks on real layouts (r06, r04). The read-back miss of release 1.0
 (port slacks 0.6 to 0.7 ps off, r12) was traced to the two timers' choice of
 mean-arrival register and fixed (r16); its pending row is gone, and there is
-no `signoff/pending` and no `tb/pending`.
+no `signoff/pending`. `tb/pending` holds only the 1.25 GHz grade's four rows.
+
+For release 1.2, closed: the grade in the specification with its derived
+budgets and its review (findings G1 to G5); its constraints, design file,
+sign-off configuration and build folder; its layout from synthesis on in
+release 1.0's slot, where every timing class met at placement (r19) and the
+routed layout met every layout, timing, power and physical check of the
+sign-off (r20); its scan chains reordered by clock leaf; its hand-off set,
+read back (r20); its own checks, with the pin check now also comparing every
+pin's layer and rectangle with release 1.0's (seen failing on a pin moved by
+48 nm) and the latency check taking the listed open run (seen stopping on a
+passing run named as open); the explanation of the empty core in release
+1.1's picture from the density map (r19).
 
 Open and known weaknesses:
+
+- Release 1.2 (the 1.25 GHz grade) is not signed off. The frozen testbench's
+  clear-sweep run steps the clear's last flit to 870 ps after a core edge,
+  two steps beyond the 800 ps period, and ends at its watchdog; that run is
+  open in `tb/pending`, and with it coverage and mutants, which are taken
+  only when every run passes, and the same run on both netlists. The other
+  18 runs pass at 800 ps. The grade's latency check judges that run's
+  records but lists the run as open.
+- The grade's static drop is 1.989% against the 2% limit, on the SRAMs'
+  estimated powers; the grid was left as it is.
 
 - Release 1.1's bench has no run for a table write whose access cycle begins
   one or two core edges before a core reset (finding V5); the specification
@@ -122,10 +159,18 @@ Open and known weaknesses:
   `make eco-own-checks` at commit 27d2dcd on r18's build folder passed every
   own check, the scan-shift check with 25 of 25 items. No whole run of
   `make signoff` has made it yet.
-- Hold at FF has 7.8 ps of margin, on scan shift paths between flops of
-  different clock leaves, in both releases; setup at SS has 23.5 ps (1.0)
-  and 23.6 ps (1.1), on message-unit and merge paths 25 to 27 gates deep
-  (r15).
+- Hold at FF has 7.8 ps of margin in both 1.125 GHz releases. What limits
+  it is the scan links: a flop's QN drives the next flop's SI with no cell
+  between, and where the two flops hang on different leaf buffers of the core
+  tree the capture clock can arrive later than the launch (at release 1.0's
+  worst link, from `clknet_leaf_85` to `clknet_leaf_82`, 21 ps later at FF,
+  of which clock reconvergence takes back 15 ps).
+  Hold repair pads such links only to its margin of 5 ps in the flow's timer,
+  which reads 8.5 ps where sign-off reads 7.8 ps. Those releases keep their
+  chains as stitched by location, before the tree exists; the 1.25 GHz grade
+  reorders its chains by leaf after the tree is built and has 11.2 ps (r19,
+  r20). Setup at SS has 23.5 ps (1.0) and 23.6 ps (1.1), on message-unit and
+  merge paths 25 to 27 gates deep (r15).
 - The read-back counts the source constraints' budgets from the register
   that the hand-off SDC names, so a top level whose own timer picks another
   register near the mean can still land up to 0.7 ps from the hand-off's
@@ -153,11 +198,13 @@ The test command, as CI runs it:
 
 It runs the sign-off's function checks (lock, design, bench, coverage,
 mutants) beside the flow through placement, and beside both release 1.1's
-patches with that configuration's lock, design and bench checks, then the
-floorplan check, the equivalence proof and the early sign-off, and prints a
-count of passed and failed steps. It took 11 minutes on commit ea34b66, 12 on
-commit 4ca7169 and 15 on commit 59868a1, each from a fresh clone with an
-empty HOME, with 7 of 7 steps passed.
+patches with that configuration's lock, design and bench checks and the 1.25
+GHz grade's patched copy with its lock, design and bench checks at 800 ps
+(the clear-sweep run open, as `tb/pending` lists it), then the floorplan
+check, the equivalence proof and the early sign-off, and prints a count of
+passed and failed steps. It took 14 minutes on commit 4a58d52 from a fresh
+clone with an empty HOME, with 9 of 9 steps passed (11 to 15 minutes and 7
+steps before the grade was added).
 
 Other targets: `make flow-place` (synthesis to detailed placement),
 `make flow-final` (clock trees, routing, the ECO stage, GDS and the routed
@@ -169,11 +216,15 @@ with a manifest that names the release, the commit and the run given as
 `RUN=`), `make read-views` and `make read-views-1.0` (each view read back at a
 top level, on the routed netlist and in KLayout), `make pins` and
 `make pins-1.0` (the pins against the neighbors' order), `make signoff`
-(every stage of both releases from a clean checkout, the views, the whole
-sign-off of each configuration one after the other and the project's own
-checks on both layouts; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`,
+(every stage of the three releases from a clean checkout, the views, the
+whole sign-off of each configuration one after the other and the project's
+own checks on each layout; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`,
 and `ECO_SIGNOFF_FLAGS` sets release 1.1's flags alone, such as `--release`),
-`make signoff-1.0` and `make signoff-1.1` (one release), `make bench` (the
+`make signoff-1.0` and `make signoff-1.1` (one release), `make grade-flow`,
+`make grade-views`, `make grade-own-checks`, `make grade-read-views` and
+`make signoff-1.2` (the 1.25 GHz grade in `build/mdd_1250/`; its sign-off
+flags are `GRADE_SIGNOFF_FLAGS`), `make grade-path-classes` (the worst paths by
+class, placed and routed, and the placed density map), `make bench` (the
 testbench as sign-off runs it), `make model` (the merge protocol models,
 outside CI), `make scan-shift`, `make xprop` and `make latency` (own
 simulations, with `eco-` in front for release 1.1). Stages are redone when
@@ -200,8 +251,9 @@ Rumur for the protocol models. Only the ASAP7 kit is used.
 | constraints/ | SDC by mode |
 | flow/ | one layout script a stage, and the pin order |
 | scripts/ | CI and the project's own checks |
-| signoff/ | sign-off configurations of both releases and the locked limits |
+| signoff/ | sign-off configurations of the three releases and the locked limits of both grades |
 | eco/ | release 1.1: the RTL and bench patches, its design file list, the changed registers and the swept cells |
+| grade_1250/ | release 1.2, the 1.25 GHz grade: its design file (release 1.1's patched sources, `core_clk` at 0.8 ns) |
 | tools/ | everything that names a team tool |
 | doc/ | the specification, ports and registers, review and integration notes |
 | runs/ | the table of runs and a record of each run that decided something |
