@@ -153,12 +153,9 @@ Open and known weaknesses:
   leaves that write's outcome open. Two lanes' events in the clear's own
   access cycle were never placed, and CNT_OVERFLOW from several lanes in one
   cycle could not be produced at the ports (testbench notes, "Not covered").
-- In r17 and r18, release 1.1's scan-shift check flushed all eight chains
-  but compared them with no stitching record. The comparison with release
-  1.0's record (`make eco-scan-shift` since commit e45f1b6) ran afterwards:
-  `make eco-own-checks` at commit 27d2dcd on r18's build folder passed every
-  own check, the scan-shift check with 25 of 25 items. No whole run of
-  `make signoff` has made it yet.
+- The release run r18 of release 1.1 flushed its chains but compared them
+  with no stitching record; the whole run r21 on commit 383c765 made that
+  comparison with release 1.0's record (25 of 25 items), on the same layout.
 - Hold at FF has 7.8 ps of margin in both 1.125 GHz releases. What limits
   it is the scan links: a flop's QN drives the next flop's SI with no cell
   between, and where the two flops hang on different leaf buffers of the core
