@@ -113,9 +113,9 @@ ECO stage of release 1.1, with its own sign-off configuration, frozen table
 and goals (r15); the hand-off sets of both releases (views, routed DEF and
 database, pin order, Gray-bus figures, manifest naming the release), read
 back on release 1.1's layout in the release run (r18); the whole sign-off of
-both releases from a fresh clone (r17) and the release run of 1.1 (r18); the
-project's scan-shift, X-propagation, latency, clock-tree, Gray-bus, target and
-pin checks, on both layouts. Each own check has been seen to fail: the
+both releases from a fresh clone (r17, and again with the grade in r21) and
+the release run of 1.1 (r18); the project's scan-shift, X-propagation,
+latency, clock-tree, Gray-bus, target and pin checks, on every layout. Each own check has been seen to fail: the
 scan-shift, X-propagation, Gray-bus, floorplan and latency checks on damaged
 inputs (r10), the pin check (r12), the fixed outline (r13), the read-back's
 reference registers on an edited hand-off SDC (r16), and the clock-tree and
@@ -147,7 +147,10 @@ Open and known weaknesses:
   records but lists the run as open.
 - The grade's static drop is 1.989% against the 2% limit, on the SRAMs'
   estimated powers; the grid was left as it is.
-
+- The grade's worst hold links (11.2 ps) are scan links padded by hold
+  repair where a chain moves from one clock leaf to the next, and links within
+  a leaf, where the margin is the flop's clock-to-output against its hold
+  time, the uncertainty and the leaf's spread (r20).
 - Release 1.1's bench has no run for a table write whose access cycle begins
   one or two core edges before a core reset (finding V5); the specification
   leaves that write's outcome open. Two lanes' events in the clear's own
