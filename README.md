@@ -202,9 +202,9 @@ patches with that configuration's lock, design and bench checks and the 1.25
 GHz grade's patched copy with its lock, design and bench checks at 800 ps
 (the clear-sweep run open, as `tb/pending` lists it), then the floorplan
 check, the equivalence proof and the early sign-off, and prints a count of
-passed and failed steps. It took 14 minutes on commit 4a58d52 from a fresh
-clone with an empty HOME, with 9 of 9 steps passed (11 to 15 minutes and 7
-steps before the grade was added).
+passed and failed steps. It took 14 minutes on commit 4a58d52, 15 on
+74810b9 and 10 on b118d1e, each from a fresh clone with an empty HOME, with 9
+of 9 steps passed (11 to 15 minutes and 7 steps before the grade was added).
 
 Other targets: `make flow-place` (synthesis to detailed placement),
 `make flow-final` (clock trees, routing, the ECO stage, GDS and the routed
