@@ -157,3 +157,9 @@ rebuilt)::
 The command ended with status 1, from the latency check alone.
 
 .. image:: r20_routed.png
+
+Not checked in this run: coverage and mutants at 800 ps (open, above), the
+gate-level clear-sweep runs, the release bars (r21 applies them), and the
+latency check with the open run taken as listed, which ran afterwards on the
+same RTL and bench and again in r21. DRC covered 88 of the die's 437
+windows, and LVS extracted no devices, as for the other releases.

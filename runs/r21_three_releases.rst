@@ -96,4 +96,8 @@ Own checks of the grade and the read-back of its views, all met::
     read views: all met
 
 Not run: a sign-off of releases 1.0 and 1.1 under the release bars, which
-r14 and r18 made on their own commits.
+r14 and r18 made on their own commits. Not measured: the grade's coverage and
+mutants, for the reason above. The layout pictures of r13, r15 and r20 stand
+for this run's layouts, whose DEFs equal theirs.
+
+.. image:: r20_routed.png
