@@ -407,7 +407,7 @@ read-views: views
 
 # own checks of release 1.1: the patched RTL and bench, and the ECO's layout. The floorplan figures
 # are release 1.0's, which the ECO keeps.
-.PHONY: eco-own-checks eco-scan-shift eco-xprop eco-latency eco-clock-trees eco-gray-buses eco-targets pins
+.PHONY: eco-own-checks eco-scan-shift eco-xprop eco-regs-clear eco-latency eco-clock-trees eco-gray-buses eco-targets pins
 
 ECO_BENCH_LOGS ?= build/signoff/mdd_eco/bench
 
@@ -417,6 +417,10 @@ eco-scan-shift:
 
 eco-xprop: $(ECO_BUILD)/rtl.done
 	scripts/xprop_sim $(ECO_SRC)/rtl
+
+# the counter clear at the registers' ports, with events placed in every cycle around it
+eco-regs-clear: $(ECO_BUILD)/rtl.done
+	scripts/regs_clear_sim $(ECO_SRC)/rtl
 
 eco-latency: eco-src
 	scripts/latency_sim 15 eco/design.json
@@ -435,7 +439,7 @@ eco-targets:
 pins:
 	scripts/check_pins $(ECO_BUILD)
 
-eco-own-checks: eco-scan-shift eco-xprop eco-latency eco-clock-trees eco-gray-buses eco-targets pins
+eco-own-checks: eco-scan-shift eco-xprop eco-regs-clear eco-latency eco-clock-trees eco-gray-buses eco-targets pins
 
 # the cells that the ECO swept, as the frozen check's exceptions. The committed copy in eco/ must
 # equal the one that the ECO stage writes; a differing sweep stops the sign-off of release 1.1.
@@ -497,7 +501,7 @@ grade-read-views: grade-views
 
 # own checks of the grade's layout, which has chains of its own, with its bench's runs at 800 ps; the
 # pins must also keep release 1.0's slot
-.PHONY: grade-own-checks grade-scan-shift grade-xprop grade-latency grade-clock-trees grade-gray-buses \
+.PHONY: grade-own-checks grade-scan-shift grade-xprop grade-regs-clear grade-latency grade-clock-trees grade-gray-buses \
 	grade-targets grade-pins signoff-1.2
 
 GRADE_BENCH_LOGS ?= build/signoff/mdd_1250/bench
@@ -508,6 +512,9 @@ grade-scan-shift:
 
 grade-xprop: $(GRADE_BUILD)/rtl.done
 	scripts/xprop_sim $(GRADE_SRC)/rtl
+
+grade-regs-clear: $(GRADE_BUILD)/rtl.done
+	scripts/regs_clear_sim $(GRADE_SRC)/rtl
 
 grade-latency: grade-src
 	scripts/latency_sim 15 grade_1250/design.json --open test=gap_noise,clear_sweep
@@ -525,7 +532,7 @@ grade-targets:
 grade-pins: grade-views
 	scripts/check_pins $(GRADE_BUILD) --reference $(BUILD)/final.def
 
-grade-own-checks: grade-scan-shift grade-xprop grade-latency grade-clock-trees grade-gray-buses grade-targets grade-pins
+grade-own-checks: grade-scan-shift grade-xprop grade-regs-clear grade-latency grade-clock-trees grade-gray-buses grade-targets grade-pins
 
 # the grade alone: its layout, sign-off, own checks and the read-back of its views. Release 1.0's
 # routed layout must stand in BUILD, since the slot is compared with it.

@@ -79,6 +79,9 @@ fi
 tail -25 build/ci/eco-patches.out
 [ -f build/ci/eco-function.out ] && tail -25 build/ci/eco-function.out
 
+# release 1.1's counter clear at the registers' ports, on the sources that the ECO job patched
+step regs-clear make eco-regs-clear
+
 echo "== grade: make grade-src, then signoff run signoff/mdd_1250.toml --only lock,design,bench"
 wait $grade_job
 grade_status=$?
