@@ -269,7 +269,8 @@ bench, chained into release 1.0's runs (``badcopy,clear``,
      - The count after the clear starts from the number of lanes that raised
        it in C.
      - badcopy,clear, in part: three lanes count together after a clear,
-       but two lanes were never placed in C itself
+       but two lanes were never placed in C itself at the block's ports;
+       two and three lanes in C at the registers' ports (r22)
    * - V4
      - The concurrent-requests table let a read in the cycle a counter counts
        return the value before or after, while the clear section and the

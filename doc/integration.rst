@@ -408,6 +408,13 @@ of the chip grid up to the block's pins comes on top and must be held within
 the chip's own limit less the block's 2%. On the workload run at 1.125 GHz
 the routed block takes 85.2 mW, of which 46.8 mW is in the SRAMs.
 
+The worst point on both rails is the supply node of the template directory
+SRAM (``u_msg.u_dir_ram``), the smallest macro, whose 1 mW enters the grid
+through the M4 bars of a 14.6 by 6.0 um outline. The worst standard cell
+drops 1.09% on VDD and 1.25% on VSS, the VDD cells beside that SRAM and the
+VSS cells beside the staging SRAM at the north edge (drop maps of run r21,
+which rebuilt r13's layout).
+
 The 1.25 GHz grade
 ------------------
 
@@ -458,7 +465,9 @@ run r20.
    * - port slacks at SS
      - ``m_axis_tready`` +27.7 ps, the stream's outputs +91.0 ps
    * - static IR drop and power on the workload
-     - 1.989% on VDD and 1.880% on VSS; 94.2 mW at 1.25 GHz (estimates)
+     - 1.989% on VDD and 1.880% on VSS at the template directory SRAM's
+       supply node, 1.21% and 1.39% at the worst standard cell (drop maps of
+       run r21, which rebuilt r20's layout); 94.2 mW at 1.25 GHz (estimates)
 
 What rests on the SRAMs' typical views
 --------------------------------------

@@ -329,7 +329,8 @@ Open
   V5): the specification leaves that write's outcome open, and the bench was
   not given a case for it. Two lanes' events in the clear's own access cycle
   were never placed, and CNT_OVERFLOW from several lanes in one cycle could
-  not be produced at the ports.
+  not be produced at the block's ports. Both are checked at the registers'
+  own ports by the counter-clear test (run r22), not at the block's.
 - The latency rule counts one core cycle for each earlier window record of
   the same elastic-buffer block (14 + k); the seventh of seven takes 21 core
   cycles from the read, in both releases.

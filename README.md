@@ -115,11 +115,14 @@ database, pin order, Gray-bus figures, manifest naming the release), read
 back on release 1.1's layout in the release run (r18); the whole sign-off of
 both releases from a fresh clone (r17, and again with the grade in r21) and
 the release run of 1.1 (r18); the project's scan-shift, X-propagation,
-latency, clock-tree, Gray-bus, target and pin checks, on every layout. Each own check has been seen to fail: the
-scan-shift, X-propagation, Gray-bus, floorplan and latency checks on damaged
-inputs (r10), the pin check (r12), the fixed outline (r13), the read-back's
-reference registers on an edited hand-off SDC (r16), and the clock-tree and
-target checks on real layouts (r06, r04). The read-back miss of release 1.0
+latency, clock-tree, Gray-bus, target and pin checks, on every layout, and
+the counter-clear test of release 1.1's registers. Each own check has been
+seen to fail: the scan-shift, X-propagation, Gray-bus, floorplan and latency
+checks on damaged inputs (r10), the pin check (r12), the fixed outline
+(r13), the read-back's reference registers on an edited hand-off SDC (r16),
+the clock-tree and target checks on real layouts (r06, r04), and the
+counter-clear test on release 1.0's registers and on three mutants of
+release 1.1's (r22). The read-back miss of release 1.0
 (port slacks 0.6 to 0.7 ps off, r12) was traced to the two timers' choice of
 mean-arrival register and fixed (r16); its pending row is gone, and there is
 no `signoff/pending`. `tb/pending` holds only the 1.25 GHz grade's four rows.
@@ -146,7 +149,9 @@ Open and known weaknesses:
   18 runs pass at 800 ps. The grade's latency check judges that run's
   records but lists the run as open.
 - The grade's static drop is 1.989% against the 2% limit, on the SRAMs'
-  estimated powers; the grid was left as it is.
+  estimated powers, so the grid was left as it is. That point is the
+  supply node of the template directory SRAM, the smallest macro. The worst
+  standard cell drops 1.21% on VDD and 1.39% on VSS (r21's drop maps).
 - The grade's worst hold links (11.2 ps) are scan links padded by hold
   repair where a chain moves from one clock leaf to the next, and links within
   a leaf, where the margin is the flop's clock-to-output against its hold
@@ -155,7 +160,11 @@ Open and known weaknesses:
   one or two core edges before a core reset (finding V5); the specification
   leaves that write's outcome open. Two lanes' events in the clear's own
   access cycle were never placed, and CNT_OVERFLOW from several lanes in one
-  cycle could not be produced at the ports (testbench notes, "Not covered").
+  cycle could not be produced at the block's ports (testbench notes, "Not
+  covered"). Both are now checked at the registers' own ports by the
+  counter-clear test (`make eco-regs-clear`, r22), with every row of the
+  clear's rule on all ten counters; at the block's ports they stay
+  unplaced. That test does not reach the counters' 32-bit wrap.
 - The release run r18 of release 1.1 flushed its chains but compared them
   with no stitching record; the whole run r21 on commit 383c765 made that
   comparison with release 1.0's record (25 of 25 items), on the same layout.
@@ -201,8 +210,8 @@ mutants) beside the flow through placement, and beside both release 1.1's
 patches with that configuration's lock, design and bench checks and the 1.25
 GHz grade's patched copy with its lock, design and bench checks at 800 ps
 (the clear-sweep run open, as `tb/pending` lists it), then the floorplan
-check, the equivalence proof and the early sign-off, and prints a count of
-passed and failed steps. It took 14 minutes on commit 4a58d52, 15 on
+check, the equivalence proof, the early sign-off and the counter-clear test
+of release 1.1's registers, and prints a count of passed and failed steps. It took 14 minutes on commit 4a58d52, 15 on
 74810b9 and 10 on b118d1e, each from a fresh clone with an empty HOME, with 9
 of 9 steps passed (11 to 15 minutes and 7 steps before the grade was added).
 
@@ -227,7 +236,8 @@ flags are `GRADE_SIGNOFF_FLAGS`), `make grade-path-classes` (the worst paths by
 class, placed and routed, and the placed density map), `make bench` (the
 testbench as sign-off runs it), `make model` (the merge protocol models,
 outside CI), `make scan-shift`, `make xprop` and `make latency` (own
-simulations, with `eco-` in front for release 1.1). Stages are redone when
+simulations, with `eco-` in front for release 1.1), `make eco-regs-clear`
+(release 1.1's counter clear at the registers' ports). Stages are redone when
 their inputs' content changes; `build/` holds every result and is never
 committed.
 
