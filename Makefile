@@ -230,9 +230,9 @@ views-1.0: build-views
 $(eval $(call inputs,views,$(BUILD)/final.inputs flow/common.tcl flow/views_constraints.tcl flow/views_timing.tcl constraints/mdd_shift.sdc))
 $(eval $(call view-rules,$(BUILD),$(RELEASE)))
 
-# each view read where it will be used: the abstract and the SS model at a top level against flat
-# timing, both constraint files on the routed netlist, and the GDS against the DEF. `make read-views`
-# reads release 1.1's set and read-views-1.0 release 1.0's.
+# each view read where it will be used: the abstract and each corner's model at a top level against
+# flat timing at that corner, both constraint files on the routed netlist, and the GDS against the
+# DEF. `make read-views` reads release 1.1's set and read-views-1.0 release 1.0's.
 .PHONY: read-views read-views-1.0
 read-views-1.0: views-1.0
 	scripts/read_views $(BUILD)

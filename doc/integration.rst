@@ -87,10 +87,13 @@ setup, the early one for hold). The lane inputs count from their clock pins,
 as in the block.
 
 ``make read-views`` reads the views back where they will be used. The
-abstract and the SS model are timed in a top level that holds the block as a
-black box with the functional constraints at its ports, and each port group's
-worst setup and hold slack must lie within 10 ps of flat timing of the routed
-netlist with its parasitics. Both constraint files are read on the routed
+abstract and each corner's model (SS, TT and FF) are timed in a top level
+that holds the block as a black box with the functional constraints at its
+ports, and each port group's worst setup and hold slack must lie within 10 ps
+of flat timing of the routed netlist with its parasitics at the same corner.
+Each model is written in a session that has only its own corner's libraries
+loaded, since a fast model written beside the slow libraries takes the slow
+clock-to-output and shows the top more hold margin than the block has. Both constraint files are read on the routed
 netlist, where no object may be unmatched, and the functional one must give
 the port slacks of the source constraints within 0.5 ps. The GDS must have the
 top cell ``mdd`` with the die as its outline, the routing, pin and die layers,
