@@ -31,6 +31,7 @@ r19    44ff21a   whole sign-off      +28.4        0           +10.4      0      
 r20    4a58d52   whole sign-off      +27.7        0           +11.2      0         pass   18,576            grade: chains by leaf, port buffer; OPEN, recorded
 r21    383c765   whole sign-off x 3  see note     0           see note   0         pass   see note          1.0, 1.1 PASS, DEFs equal; 1.2 fails only open rows
 r22    933e41b   unit test           n/a          n/a         n/a        n/a       n/a    n/a               counter clear checked at the registers' ports
+r23    3bb3e95   views read-back     n/a          n/a         n/a        n/a       n/a    n/a               TT and FF models agree with flat timing, 3 sets
 =====  ========  ==================  ===========  ==========  =========  ========  =====  ================  ===================================================
 
 Cell area is the synthesized netlist's, before scan; r19 and r20 are the

@@ -112,7 +112,8 @@ trees, routing and the GDS merge, with the outline fixed at RTL freeze; the
 ECO stage of release 1.1, with its own sign-off configuration, frozen table
 and goals (r15); the hand-off sets of both releases (views, routed DEF and
 database, pin order, Gray-bus figures, manifest naming the release), read
-back on release 1.1's layout in the release run (r18); the whole sign-off of
+back on release 1.1's layout in the release run (r18), with the TT and FF
+timing models read back at their own corners on all three layouts (r23); the whole sign-off of
 both releases from a fresh clone (r17, and again with the grade in r21) and
 the release run of 1.1 (r18); the project's scan-shift, X-propagation,
 latency, clock-tree, Gray-bus, target and pin checks, on every layout, and
