@@ -123,7 +123,8 @@ checks on damaged inputs (r10), the pin check (r12), the fixed outline
 (r13), the read-back's reference registers on an edited hand-off SDC (r16),
 the clock-tree and target checks on real layouts (r06, r04), and the
 counter-clear test on release 1.0's registers and on three mutants of
-release 1.1's (r22). The read-back miss of release 1.0
+release 1.1's (r22), and the read-back on a fast model taken from the slow
+one (r23). The read-back miss of release 1.0
 (port slacks 0.6 to 0.7 ps off, r12) was traced to the two timers' choice of
 mean-arrival register and fixed (r16); its pending row is gone, and there is
 no `signoff/pending`. `tb/pending` holds only the 1.25 GHz grade's four rows.
