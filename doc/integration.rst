@@ -93,7 +93,11 @@ ports, and each port group's worst setup and hold slack must lie within 10 ps
 of flat timing of the routed netlist with its parasitics at the same corner.
 Each model is written in a session that has only its own corner's libraries
 loaded, since a fast model written beside the slow libraries takes the slow
-clock-to-output and shows the top more hold margin than the block has. Both constraint files are read on the routed
+clock-to-output and shows the top more hold margin than the block has.
+At FF the models read up to 4.4 ps more hold margin at the ports than flat
+timing (the replay inputs of releases 1.0 and 1.1) and up to 2.2 ps in the
+1.25 GHz grade (run r23), so a top that times the block by its model should
+keep that much hold margin at the block's ports. Both constraint files are read on the routed
 netlist, where no object may be unmatched, and the functional one must give
 the port slacks of the source constraints within 0.5 ps. The GDS must have the
 top cell ``mdd`` with the die as its outline, the routing, pin and die layers,
