@@ -138,8 +138,10 @@ Open
 ~~~~
 
 - The clear-sweep run of the frozen testbench places the clear's last flit
-  at 18 phases up to 870 ps after a core edge, as written for 888.89 ps; at
-  800 ps two phases do not exist and the run ends at its watchdog. Coverage
+  at 18 phases up to 870 ps after a core edge, as written for 888.89 ps. At
+  800 ps the 10 ns ring clock meets the core clock at only two phases (170
+  and 570 ps), so only two steps can be placed and the run ends at its
+  watchdog (run r25). Coverage
   and mutants are therefore not measured at this grade, and two gate-level
   runs fail the same way. The RTL and bench are release 1.1's.
 - The static drop is 1.989% against the 2% limit; the margin rests on the

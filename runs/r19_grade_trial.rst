@@ -190,7 +190,9 @@ The failures had two causes:
 - The clear-sweep run of the bench steps the clear's last flit to 20, 70,
   ... 870 ps after a core edge, which the bench took from the 888.89 ps
   period. At 800 ps the steps at 810 and 860 ps do not exist, so the run
-  waits for them until its 200 us watchdog. The bench is frozen, so the run
+  waits for them until its 200 us watchdog. (Corrected by r25: at 800 ps
+  the ring clock's edges fall only 170 and 570 ps after a core edge, so
+  the run waits for 16 steps, not two.) The bench is frozen, so the run
   stays failing and is listed in ``tb/pending``. Because coverage is taken
   and mutants are drawn only when every run passes, neither can be measured
   at this grade, and the gate-level runs of the same test fail the same way;

@@ -5,9 +5,10 @@
 release 1.0's slot (same outline, pin shapes and order). It is **not signed
 off**: its sign-off gives SIGNOFF OPEN (run r20), and its release run r21 fails
 the release bars on the open items alone. Every layout, timing, power and physical check passes, and the
-frozen testbench's clear-sweep run, which steps to 870 ps after a core edge,
-cannot pass at 800 ps; with it coverage, mutants and two gate-level runs are
-open in `tb/pending`.
+frozen testbench's clear-sweep run cannot pass at 800 ps: its 10 ns ring
+clock then meets the core clock at only two phases, and it needs 18 phases
+up to 870 ps after a core edge. With that run, coverage, mutants and two
+gate-level runs are open in `tb/pending`.
 
 **Release 1.1** is commit 07a27ce: release 1.0 with a counter clear in
 COMMAND bit 2 and the ID 0x4D440002, made as a functional ECO on release
@@ -144,10 +145,15 @@ passing run named as open); the explanation of the empty core in release
 Open and known weaknesses:
 
 - Release 1.2 (the 1.25 GHz grade) is not signed off. The frozen testbench's
-  clear-sweep run steps the clear's last flit to 870 ps after a core edge,
-  two steps beyond the 800 ps period, and ends at its watchdog; that run is
-  open in `tb/pending`, and with it coverage and mutants, which are taken
-  only when every run passes, and the same run on both netlists. The other
+  clear-sweep run places the clear's last flit at 18 steps, 20 to 870 ps
+  after a core edge. At 888.89 ps the ring clock's edges walk through every
+  phase of the core clock, but at 800 ps its 10 ns period is exactly 12.5
+  core periods, so its edges fall only 170 and 570 ps after a core edge.
+  Only steps 3 and 11 can be placed, and the run ends at its watchdog (r25).
+  A bench that passes at 800 ps must take its steps from the period and
+  also move the ring clock's phase against the core clock. The run is open
+  in `tb/pending`, and with it coverage and mutants, which are taken only
+  when every run passes, and the same run on both netlists. The other
   18 runs pass at 800 ps. The grade's latency check judges that run's
   records but lists the run as open.
 - The grade's static drop is 1.989% against the 2% limit, on the SRAMs'
