@@ -37,6 +37,12 @@ The first block is at 800 ps (the probe's watchdog, at 100 us, is the
 bench's in this simulator), the second at 888.89 ps. At 800 ps no ERROR
 other than the watchdog was raised, and no clear was placed again.
 
+The same holds for every run of the bench at 800 ps: ring requests are taken
+at those two phases alone, so no run of the grade places a ring edge close
+to a core edge, where the crossing's first stage would take a request one
+core edge late. The other runs pass at 800 ps, but they test the ring
+crossing at two phases only.
+
 A bench that passes at 800 ps must therefore take its steps from the period
 and also move the ring clock's phase against the core clock (a ring period
 whose remainder against the core period walks through every phase, or a

@@ -153,7 +153,10 @@ Open and known weaknesses:
   A bench that passes at 800 ps must take its steps from the period and
   also move the ring clock's phase against the core clock. The run is open
   in `tb/pending`, and with it coverage and mutants, which are taken only
-  when every run passes, and the same run on both netlists. The other
+  when every run passes, and the same run on both netlists. For the same
+  reason every run of the bench at 800 ps takes ring requests at those two
+  phases alone, so no run of the grade places a ring edge close to a core
+  edge. The other
   18 runs pass at 800 ps. The grade's latency check judges that run's
   records but lists the run as open.
 - The grade's static drop is 1.989% against the 2% limit, on the SRAMs'
