@@ -39,8 +39,7 @@ other than the watchdog was raised, and no clear was placed again.
 
 The same holds for every run of the bench at 800 ps: ring requests are taken
 at those two phases alone, so no run of the grade places a ring edge close
-to a core edge, where the crossing's first stage would take a request one
-core edge late. The other runs pass at 800 ps, but they test the ring
+to a core edge. The other runs pass at 800 ps, but they take the ring
 crossing at two phases only.
 
 A bench that passes at 800 ps must therefore take its steps from the period
