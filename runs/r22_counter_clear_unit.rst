@@ -100,4 +100,9 @@ VSS, worst standard cell   1.253%              1.393%
 =========================  ==================  ==================
 
 The VDD cells drop most beside the template directory SRAM and the VSS
-cells beside the staging SRAM at the north edge. The grid was not changed.
+cells beside the staging SRAM at the north edge. The cells just north of
+that SRAM (1.21%) hang on the same M5 straps as its bars, a few microns
+away, so the step of 0.78 points to the SRAM's node lies between those
+straps and the node: its 56 vias, its M4 bars and the point where its
+current is applied. A denser upper grid would not change that step, so the
+grid was not changed.
