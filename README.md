@@ -85,7 +85,7 @@ byte for byte.
 | coverage | 90% lines and branches | not measured (open) | 97.9%, 96.6% | 96.7%, 95.2% |
 | gate-level simulation | every run from every start | 22 of 24 (2 open) | 24 of 24 | 24 of 24 |
 | equivalence, DRC, LVS, router | clean | passed, 0 router violations | passed, 0 router violations | passed, 0 router violations |
-| hand-off views read back | own check | all met, largest port difference 7.7 ps (r20) | all met, largest port difference 5.5 ps (r18) | all met (r16) |
+| hand-off views read back | own check | all met, largest port difference 7.7 ps (r20); SS, TT and FF models within 7.7, 6.1 and 7.0 ps (r23) | all met, largest port difference 5.5 ps (r18); SS, TT and FF models within 5.5, 8.3 and 6.3 ps (r23) | all met (r16); SS, TT and FF models within 5.8, 8.3 and 7.8 ps (r23) |
 
 The latency rule of the specification (Mouhoun-MDD ports and registers,
 Output stream) counts one core cycle for each earlier window record that the
