@@ -32,6 +32,7 @@ r20    4a58d52   whole sign-off      +27.7        0           +11.2      0      
 r21    383c765   whole sign-off x 3  see note     0           see note   0         pass   see note          1.0, 1.1 PASS, DEFs equal; 1.2 fails only open rows
 r22    933e41b   unit test           n/a          n/a         n/a        n/a       n/a    n/a               counter clear checked at the registers' ports
 r23    3bb3e95   views read-back     n/a          n/a         n/a        n/a       n/a    n/a               TT and FF models agree with flat timing, 3 sets
+r24    49a3488   whole sign-off x 3  see note     0           see note   0         pass   see note          as r21, with the counter-clear test and every corner's read-back
 r25    49a3488   bench probe         n/a          n/a         n/a        n/a       n/a    n/a               at 800 ps the ring meets the core at 2 phases
 =====  ========  ==================  ===========  ==========  =========  ========  =====  ================  ===================================================
 

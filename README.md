@@ -3,8 +3,8 @@
 **Release 1.2**, the 1.25 GHz grade `mdd_1250`, is commit 383c765: release
 1.1's function, registers and ID with `core_clk` at 800 ps, laid out anew in
 release 1.0's slot (same outline, pin shapes and order). It is **not signed
-off**: its sign-off gives SIGNOFF OPEN (run r20), and its release run r21 fails
-the release bars on the open items alone. Every layout, timing, power and physical check passes, and the
+off**: its sign-off gives SIGNOFF OPEN (run r20), and its release runs r21
+and r24 fail the release bars on the open items alone. Every layout, timing, power and physical check passes, and the
 frozen testbench's clear-sweep run cannot pass at 800 ps: its 10 ns ring
 clock then meets the core clock at only two phases, and it needs 18 phases
 up to 870 ps after a core edge. With that run, coverage, mutants and two
@@ -23,8 +23,8 @@ names the release in the views' manifest).
 
 **Release 1.0** is commit 73fc228, signed off by the release run r14 and the
 recorded run r13. The commits of releases 1.1 and 1.2 rebuild it byte for
-byte: its routed DEF in r17, r18 and r21 equals r13's, and release 1.1's in
-r21 equals r15's. The releases are described in
+byte: its routed DEF in r17, r18, r21 and r24 equals r13's, and release
+1.1's in r21 and r24 equals r15's. The releases are described in
 [doc/release.rst](doc/release.rst).
 
 Mouhoun-MDD is the SBE market-data decoder of a futures feed-handler NIC. It
@@ -47,8 +47,9 @@ figures below in [runs/](runs/README.rst).
 Each figure names the run that made it; the records are in runs/. Release
 1.2's figures come from run r20 (`make signoff-1.2
 GRADE_SIGNOFF_FLAGS=--record` on commit 4a58d52), whose layout the release
-run r21 on commit 383c765 rebuilt byte for byte with every figure equal (26
-checks passed there, the four open ones failed under the release bars). Release
+runs r21 on commit 383c765 and r24 on commit 49a3488 rebuilt byte for byte
+with every figure equal (26 checks passed there, the four open ones failed
+under the release bars). Release
 1.1's figures come from the release run r18 (`make signoff
 ECO_SIGNOFF_FLAGS=--release` on commit 07a27ce from a fresh clone with an
 empty build folder), which also signed off release 1.0 again; the recorded
@@ -115,7 +116,9 @@ and goals (r15); the hand-off sets of both releases (views, routed DEF and
 database, pin order, Gray-bus figures, manifest naming the release), read
 back on release 1.1's layout in the release run (r18), with the TT and FF
 timing models read back at their own corners on all three layouts (r23); the whole sign-off of
-both releases from a fresh clone (r17, and again with the grade in r21) and
+both releases from a fresh clone (r17, and again with the grade in r21 and
+in r24 on commit 49a3488, which also ran the counter-clear test and read
+back every corner's model) and
 the release run of 1.1 (r18); the project's scan-shift, X-propagation,
 latency, clock-tree, Gray-bus, target and pin checks, on every layout, and
 the counter-clear test of release 1.1's registers. Each own check has been
@@ -202,7 +205,7 @@ Open and known weaknesses:
 - The cell count is 1.6 times the first plan; the plan was corrected.
 - The equivalence reference is synthesis's own word-level reading of the RTL,
   so no independent reader checks that step, and 95 of 58,949 compare points
-  of the sign-off's RTL check rest on random simulation (the header stages'
+  (96 in the grade, r24) of the sign-off's RTL check rest on random simulation (the header stages'
   CRC registers).
 - Timing, power and IR figures that pass through the SRAMs rest on their
   typical-only views and the power limits, and are estimates. The SRAMs have
