@@ -65,6 +65,13 @@ Sign-off
        open clear-sweep run alone; every own check, ``make grade-pins`` and
        ``make grade-read-views`` passed; releases 1.0 and 1.1 signed off
        again (SIGNOFF PASS) with routed DEFs equal to r13's and r15's
+   * - r24
+     - 49a3488
+     - ``make signoff GRADE_SIGNOFF_FLAGS=--release RUN=r24``, fresh clone,
+       empty build folder
+     - the same as r21, the layout equal to r20's, with the counter-clear
+       test and the read-back of every corner's model among the own checks,
+       all passed
 
 Targets
 ~~~~~~~
