@@ -225,9 +225,10 @@ patches with that configuration's lock, design and bench checks and the 1.25
 GHz grade's patched copy with its lock, design and bench checks at 800 ps
 (the clear-sweep run open, as `tb/pending` lists it), then the floorplan
 check, the equivalence proof, the early sign-off and the counter-clear test
-of release 1.1's registers, and prints a count of passed and failed steps. It took 14 minutes on commit 4a58d52, 15 on
-74810b9 and 10 on b118d1e, each from a fresh clone with an empty HOME, with 9
-of 9 steps passed (11 to 15 minutes and 7 steps before the grade was added).
+of release 1.1's registers, and prints a count of passed and failed steps. It took 9 minutes on commit a6f6066 from a fresh
+clone with an empty HOME, with 10 of 10 steps passed (10 to 15 minutes and 9
+steps before the counter-clear test was added, 11 to 15 minutes and 7 steps
+before the grade was added).
 
 Other targets: `make flow-place` (synthesis to detailed placement),
 `make flow-final` (clock trees, routing, the ECO stage, GDS and the routed
