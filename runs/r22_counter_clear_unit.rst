@@ -104,5 +104,5 @@ cells beside the staging SRAM at the north edge. The cells just north of
 that SRAM (1.21%) hang on the same M5 straps as its bars, a few microns
 away, so the step of 0.78 points to the SRAM's node lies between those
 straps and the node: its 56 vias, its M4 bars and the point where its
-current is applied. A denser upper grid would not change that step, so the
-grid was not changed.
+current is applied. A denser upper grid is not expected to change that step
+(no such layout was tried), so the grid was not changed.
