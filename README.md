@@ -4,10 +4,11 @@
 1.1's function, registers and ID with `core_clk` at 800 ps, laid out anew in
 release 1.0's slot (same outline, pin shapes and order). It is **not signed
 off**: its sign-off gives SIGNOFF OPEN (run r20), and its release runs r21
-and r24 fail the release bars on the open items alone. Every layout, timing, power and physical check passes, and the
-frozen testbench's clear-sweep run cannot pass at 800 ps: its 10 ns ring
-clock then meets the core clock at only two phases, and it needs 18 phases
-up to 870 ps after a core edge. With that run, coverage, mutants and two
+and r24 fail the release bars on the open items alone. Every layout,
+timing, power and physical check passes. The frozen testbench's clear-sweep
+run cannot pass at 800 ps, because its 10 ns ring clock then meets the core
+clock at only two phases and the run needs 18 phases up to 870 ps after a
+core edge (r25). With that run, coverage, mutants and two
 gate-level runs are open in `tb/pending`.
 
 **Release 1.1** is commit 07a27ce: release 1.0 with a counter clear in
@@ -159,9 +160,8 @@ Open and known weaknesses:
   when every run passes, and the same run on both netlists. For the same
   reason every run of the bench at 800 ps takes ring requests at those two
   phases alone, so no run of the grade places a ring edge close to a core
-  edge. The other
-  18 runs pass at 800 ps. The grade's latency check judges that run's
-  records but lists the run as open.
+  edge. The other 18 runs pass at 800 ps. The grade's latency check judges
+  that run's records but lists the run as open.
 - The grade's static drop is 1.989% against the 2% limit, on the SRAMs'
   estimated powers, so the grid was left as it is. That point is the
   supply node of the template directory SRAM, the smallest macro. The worst
