@@ -45,6 +45,12 @@ crossing at two phases only.
 A bench that passes at 800 ps must therefore take its steps from the period
 and also move the ring clock's phase against the core clock (a ring period
 whose remainder against the core period walks through every phase, or a
-phase that it shifts between clears). Taking the steps from the period alone would still leave
-all but two of them unplaced. ``tb/pending``, the README and the release
-notes now give this reason, and r19's record carries a correction.
+phase that it shifts between clears). Taking the steps from the period alone
+would still leave all but two of them unplaced. ``tb/pending``, the README
+and the release notes now give this reason, and r19's record carries a
+correction.
+
+Not checked: the probe ran seed 1 of the RTL alone, not the other seeds or
+the gate-level runs, which fail at the same watchdog in r24; and no bench
+with a moving ring phase was run, since the bench is frozen. No layout was
+built, so there is no picture.

@@ -55,8 +55,11 @@ under the release bars). Release
 ECO_SIGNOFF_FLAGS=--release` on commit 07a27ce from a fresh clone with an
 empty build folder), which also signed off release 1.0 again; the recorded
 run r17 on commit ea34b66 gave the same figures. Release 1.0's come from run
-r13 (`make signoff` on commit 0744093), whose layout r17 and r18 rebuilt
-byte for byte.
+r13 (`make signoff` on commit 0744093), whose layout r17, r18, r21 and r24
+rebuilt byte for byte. The read-back of every corner's model comes from
+r23 (commit 3bb3e95, on those layouts), the counter-clear test from r22
+(commit 933e41b) and the cause of the grade's open run from r25 (commit
+49a3488).
 
 | target | limit | release 1.2, 1.25 GHz (r20) | release 1.1 (r18) | release 1.0 (r13) |
 | --- | --- | --- | --- | --- |
