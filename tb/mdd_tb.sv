@@ -65,7 +65,31 @@ module mdd_tb;
   real core_period;
   real core_high;
   real core_low;
-  real lane_period[3] = '{2.482, 2.483, 6.206};
+
+  // The four asynchronous clocks run at the design file's nominal periods, each with a frequency
+  // offset and a first edge that the seed sets, so that none keeps a fixed ratio to the core clock at
+  // any core period and the edges of each walk through every phase of the core clock. Edges are
+  // placed on the 1 ps grid from their exact times, so the offset holds on average to the run's end.
+  localparam int CLOCKS = 4;
+  localparam int CLOCK_RXA = 0;
+  localparam int CLOCK_RXB = 1;
+  localparam int CLOCK_RXR = 2;
+  localparam int CLOCK_RING = 3;
+  // a run judges the phases only with this many edges of each clock after the first core edge, and
+  // fails where any gap between the phases taken exceeds the core period over this divisor
+  localparam int PHASE_EDGES = 500;
+  localparam int PHASE_GAP_DIVISOR = 16;
+  // the first core edge, ps
+  localparam int CORE_START = 137;
+
+  int unsigned clock_seed;
+  real clock_ppm[CLOCKS];
+  real clock_period[CLOCKS];
+  real clock_start[CLOCKS];
+  real lane_period[3];
+  int core_ps = 0;
+  int clock_edges[CLOCKS] = '{default: 0};
+  bit clock_phase_seen[];
 
   logic core_clk = 1'b0;
   logic rxa_clk = 1'b0;
@@ -140,17 +164,227 @@ module mdd_tb;
     .scan_out(scan_out)
   );
 
-  // the core period comes from +period_ns; the others are fixed
+  function automatic string clock_name(int i);
+    case (i)
+      CLOCK_RXA: return "rxa_clk";
+      CLOCK_RXB: return "rxb_clk";
+      CLOCK_RXR: return "rxr_clk";
+      default: return "ring_clk";
+    endcase
+  endfunction
+
+  // the design file's periods, ns
+  function automatic real nominal_period(int i);
+    case (i)
+      CLOCK_RXA: return 2.48244;
+      CLOCK_RXB: return 2.48244;
+      CLOCK_RXR: return 6.20617;
+      default: return 10.0;
+    endcase
+  endfunction
+
+  // the bench's own generator for the clocks' offsets and phases (xorshift32), so that a run gives
+  // the same clocks in every simulator and from every start state
+  int unsigned clock_state;
+
+  function automatic int unsigned clock_draw(int unsigned range);
+    clock_state ^= clock_state << 13;
+    clock_state ^= clock_state >> 17;
+    clock_state ^= clock_state << 5;
+    return clock_state % range;
+  endfunction
+
+  // +seed=N, else a hash (FNV-1a) of the run's +test list, so that each run has clocks of its own
+  function automatic int unsigned run_seed();
+    string list;
+    int unsigned seed;
+    if ($value$plusargs("seed=%d", seed))
+      return seed;
+    if (!$value$plusargs("test=%s", list))
+      list = "skew";
+    seed = 32'h811C_9DC5;
+    for (int i = 0; i < list.len(); i++)
+      seed = (seed ^ 32'(list[i])) * 32'h0100_0193;
+    return seed;
+  endfunction
+
+  // the largest gap, in ps around the core period, between the phases marked from base on, and
+  // how many were marked
+  function automatic int largest_gap(ref bit seen[], input int base, output int taken);
+    int first;
+    int last;
+    int gap;
+    taken = 0;
+    first = -1;
+    last = -1;
+    gap = 0;
+    for (int p = 0; p < core_ps; p++)
+      if (seen[base + p]) begin
+        taken++;
+        if (last >= 0 && p - last > gap)
+          gap = p - last;
+        if (first < 0)
+          first = p;
+        last = p;
+      end
+    if (taken == 0)
+      return core_ps;
+    if (first + core_ps - last > gap)
+      gap = first + core_ps - last;
+    return gap;
+  endfunction
+
+  // the largest gap that the first PHASE_EDGES rising edges of clock i would leave
+  function automatic int predicted_gap(int i);
+    bit seen[];
+    longint r;
+    longint t;
+    int n;
+    int phase;
+    int taken;
+    seen = new[core_ps];
+    r = 0;
+    n = 0;
+    while (n < PHASE_EDGES) begin
+      t = clock_edge_ps(i, 2 * r);
+      if (t >= CORE_START) begin
+        phase = int'((t - CORE_START) % core_ps);
+        seen[phase] = 1'b1;
+        n++;
+      end
+      r++;
+    end
+    return largest_gap(seen, 0, taken);
+  endfunction
+
+  // An offset in ppm for clock i: of the given sign (0 for either), low to 100 ppm. An offset whose
+  // first PHASE_EDGES edges would leave a gap over half of what the phase check allows, which happens
+  // near a ratio of small numbers (10 ns is 11.25 periods of 888.89 ps and 12.5 of 800 ps), is drawn
+  // again, up to 32 times.
+  function automatic real draw_offset(int i, int sign, real low);
+    real ppm;
+    int s;
+    ppm = 0.0;
+    for (int attempt = 0; attempt < 32; attempt++) begin
+      s = (sign != 0) ? sign : (clock_draw(2) ? 1 : -1);
+      ppm = s * (low + clock_draw(int'((100.0 - low) * 100.0) + 1) / 100.0);
+      clock_period[i] = nominal_period(i) * (1.0 + ppm * 1.0e-6);
+      if (predicted_gap(i) * 2 * PHASE_GAP_DIVISOR <= core_ps)
+        break;
+    end
+    return ppm;
+  endfunction
+
+  // Offsets in ppm. The feeds A and B take opposite signs, 80 to 100 ppm each, so that they drift
+  // against each other by 160 to 200 ppm (the mutants and skew runs wait for that drift); the replay
+  // lane and the ring take either sign, 60 to 100 ppm. Each first rising edge lies 0.1 ns plus up to
+  // one period into the run.
+  function automatic void set_clocks(int unsigned seed);
+    int sign;
+    clock_seed = seed;
+    clock_state = (seed == 0) ? 32'h2545_F491 : seed;
+    void'(clock_draw(2));
+    for (int i = 0; i < CLOCKS; i++)
+      clock_start[i] = (100 + clock_draw(int'(nominal_period(i) * 1000.0))) / 1000.0;
+    sign = clock_draw(2) ? 1 : -1;
+    clock_ppm[CLOCK_RXA] = draw_offset(CLOCK_RXA, sign, 80.0);
+    clock_ppm[CLOCK_RXB] = draw_offset(CLOCK_RXB, -sign, 80.0);
+    clock_ppm[CLOCK_RXR] = draw_offset(CLOCK_RXR, 0, 60.0);
+    clock_ppm[CLOCK_RING] = draw_offset(CLOCK_RING, 0, 60.0);
+    for (int i = 0; i < CLOCKS; i++)
+      clock_period[i] = nominal_period(i) * (1.0 + clock_ppm[i] * 1.0e-6);
+    for (int i = 0; i < 3; i++)
+      lane_period[i] = clock_period[i];
+  endfunction
+
+  // ps of half period k of clock i (rising edges at even k), rounded from the exact time
+  function automatic longint clock_edge_ps(int i, longint k);
+    return longint'((clock_start[i] + k * clock_period[i] / 2.0) * 1000.0);
+  endfunction
+
+  // time of rising edge r of clock i
+  function automatic realtime clock_rise(int i, longint r);
+    return clock_edge_ps(i, 2 * r) / 1000.0;
+  endfunction
+
+  // number of the last rising edge of clock i at or before t (-1 before the first)
+  function automatic longint clock_rise_index(int i, realtime t);
+    longint t_ps;
+    longint r;
+    t_ps = longint'(t * 1000.0);
+    r = longint'($floor((t - clock_start[i]) / clock_period[i]));
+    if (r < -1)
+      r = -1;
+    while (r >= 0 && clock_edge_ps(i, 2 * r) > t_ps)
+      r--;
+    while (clock_edge_ps(i, 2 * r + 2) <= t_ps)
+      r++;
+    return r;
+  endfunction
+
+  // time of the first rising edge of clock i after t
+  function automatic realtime clock_rise_after(int i, realtime t);
+    return clock_rise(i, clock_rise_index(i, t) + 1);
+  endfunction
+
+  // the phase of a rising edge of clock i against the last core edge at or before it
+  function automatic void take_phase(int i);
+    realtime now;
+    longint t_ps;
+    int phase;
+    // through a variable: a cast of an expression that holds $realtime reads whole ns in Verilator
+    now = $realtime;
+    t_ps = longint'(now * 1000.0);
+    if (core_ps == 0 || t_ps < CORE_START)
+      return;
+    phase = int'((t_ps - CORE_START) % core_ps);
+    clock_edges[i]++;
+    clock_phase_seen[i * core_ps + phase] = 1'b1;
+  endfunction
+
+  task automatic run_clock(int i);
+    longint k;
+    realtime now;
+    k = 0;
+    forever begin
+      now = $realtime;
+      #(clock_edge_ps(i, k) / 1000.0 - now);
+      case (i)
+        CLOCK_RXA: rxa_clk = !k[0];
+        CLOCK_RXB: rxb_clk = !k[0];
+        CLOCK_RXR: rxr_clk = !k[0];
+        default: ring_clk = !k[0];
+      endcase
+      if (!k[0])
+        take_phase(i);
+      k++;
+    end
+  endtask
+
+  // the core period comes from +period_ns; the core clock has no offset and rises first at 137 ps
   initial begin
     real period;
     int ps;
     if (!$value$plusargs("period_ns=%f", period))
       period = 0.88889;
     ps = int'(period * 1000.0);
+    core_ps = ps;
     core_period = ps / 1000.0;
     core_high = (ps / 2) / 1000.0;
     core_low = (ps - ps / 2) / 1000.0;
-    #0.137;
+    clock_phase_seen = new[CLOCKS * ps];
+    set_clocks(run_seed());
+    $display("clocks: seed %0d, core_clk %0d ps from %0d ps", clock_seed, ps, CORE_START);
+    for (int i = 0; i < CLOCKS; i++)
+      $display("clocks: %s nominal %0.5f ns, offset %0.2f ppm, period %0.8f ns, first edge %0.3f ns",
+               clock_name(i), nominal_period(i), clock_ppm[i], clock_period[i], clock_start[i]);
+    fork
+      run_clock(CLOCK_RXA);
+      run_clock(CLOCK_RXB);
+      run_clock(CLOCK_RXR);
+      run_clock(CLOCK_RING);
+    join_none
+    #(CORE_START / 1000.0);
     forever begin
       core_clk = 1'b1;
       #(core_high);
@@ -159,45 +393,24 @@ module mdd_tb;
     end
   end
 
-  initial begin
-    #0.511;
-    forever begin
-      rxa_clk = 1'b1;
-      #1.241;
-      rxa_clk = 1'b0;
-      #1.241;
+  // For each asynchronous clock: the phases that its rising edges took against the core clock, in
+  // 1 ps steps, and the largest gap between them around the period. A run fails with fewer than
+  // PHASE_EDGES edges of a clock, or a gap over a sixteenth of the core period.
+  function automatic void check_clock_phases();
+    int taken;
+    int gap;
+    for (int i = 0; i < CLOCKS; i++) begin
+      gap = largest_gap(clock_phase_seen, i * core_ps, taken);
+      $display("PHASES %s: %0d edges, %0d of %0d phases taken in 1 ps steps, largest gap %0d ps",
+               clock_name(i), clock_edges[i], taken, core_ps, gap);
+      if (clock_edges[i] < PHASE_EDGES)
+        fail($sformatf("bench: %s has %0d edges, fewer than the %0d that judge its phases", clock_name(i),
+                       clock_edges[i], PHASE_EDGES));
+      else if (gap * PHASE_GAP_DIVISOR > core_ps)
+        fail($sformatf("bench: %s kept to few phases of the core clock: a gap of %0d ps, over %0d ps",
+                       clock_name(i), gap, core_ps / PHASE_GAP_DIVISOR));
     end
-  end
-
-  initial begin
-    #1.733;
-    forever begin
-      rxb_clk = 1'b1;
-      #1.241;
-      rxb_clk = 1'b0;
-      #1.242;
-    end
-  end
-
-  initial begin
-    #2.901;
-    forever begin
-      rxr_clk = 1'b1;
-      #3.103;
-      rxr_clk = 1'b0;
-      #3.103;
-    end
-  end
-
-  initial begin
-    #4.307;
-    forever begin
-      ring_clk = 1'b1;
-      #5.0;
-      ring_clk = 1'b0;
-      #5.0;
-    end
-  end
+  endfunction
 
   // run state
   string test_name;
@@ -1272,7 +1485,7 @@ module mdd_tb;
 
   // Returns just after an edge of the leading lane from which a frame pushed on it, and one pushed
   // on the other lane behind a single idle block, are taken by the design between low and high ns
-  // apart. The two clocks drift by 1 ps a cycle, so this can wait for several microseconds.
+  // apart. The two clocks drift by 0.4 to 0.5 ps a cycle, so this can wait for ten microseconds or more.
   task automatic align_lanes(int ahead, real low, real high);
     int late;
     real lag;
@@ -1301,12 +1514,14 @@ module mdd_tb;
   // a ring reset with a core reset pulse inside it, whose pin falls early ns before the 4th ring
   // edge after the ring pin and stays low for width ns
   task automatic ring_reset_with_core(real early, real width);
+    realtime now;
     @(posedge ring_clk);
     #2.3;
     ring_rst_n = 1'b0;
     repeat (3)
       @(posedge ring_clk);
-    #(10.0 - early);
+    now = $realtime;
+    #(clock_rise_after(CLOCK_RING, now) - early - now);
     core_rst_n = 1'b0;
     #(width);
     core_rst_n = 1'b1;
@@ -1351,6 +1566,7 @@ module mdd_tb;
     end
     $display("FIGURE latency_max %0d", latency_max);
     $display("FIGURE cycles %0d", core_cycle);
+    check_clock_phases();
     if (errors == 0)
       $display("BENCH PASS");
     else
