@@ -91,6 +91,29 @@ model:
 bench:
 	signoff run signoff/mdd.toml --only lock,design,bench --out build/signoff/bench
 
+# The bench's asynchronous clocks: every run of each release's bench at clock seeds 1 to BENCH_SEEDS
+# and at its own seed, at the release's core period; the phase check seen failing on a ring clock
+# of exactly 10 ns at 800 ps; the three counter-clear mutants against the clear sweep at both periods.
+.PHONY: bench-clocks bench-seeds-1.0 bench-seeds-1.1 bench-seeds-1.2 bench-phase-probe bench-sweep-mutants
+BENCH_SEEDS ?= 20
+
+bench-clocks: bench-seeds-1.0 bench-seeds-1.1 bench-seeds-1.2 bench-phase-probe bench-sweep-mutants
+
+bench-seeds-1.0:
+	scripts/bench_clocks seeds design.json 0.88889 1 $(BENCH_SEEDS)
+
+bench-seeds-1.1: eco-src
+	scripts/bench_clocks seeds eco/design.json 0.88889 1 $(BENCH_SEEDS)
+
+bench-seeds-1.2: grade-src
+	scripts/bench_clocks seeds grade_1250/design.json 0.8 1 $(BENCH_SEEDS)
+
+bench-phase-probe: grade-src
+	scripts/bench_clocks phase-probe grade_1250/design.json
+
+bench-sweep-mutants: grade-src
+	scripts/bench_clocks sweep-mutants grade_1250/design.json
+
 # continuous integration: the sign-off's function checks, the flow through placement,
 # equivalence, the early sign-off on the placed design and the floorplan check
 ci:
@@ -517,7 +540,7 @@ grade-regs-clear: $(GRADE_BUILD)/rtl.done
 	scripts/regs_clear_sim $(GRADE_SRC)/rtl
 
 grade-latency: grade-src
-	scripts/latency_sim 15 grade_1250/design.json --open test=gap_noise,clear_sweep
+	scripts/latency_sim 15 grade_1250/design.json
 
 grade-clock-trees:
 	$(GRADE_TIMING) scripts/check_clock_trees $(GRADE_BUILD) > $(GRADE_BUILD)/clock_trees.log 2>&1; status=$$?; \

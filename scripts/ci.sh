@@ -103,6 +103,10 @@ fi
 tail -25 build/ci/grade-patches.out
 [ -f build/ci/grade-function.out ] && tail -25 build/ci/grade-function.out
 
+# the bench's asynchronous clocks: every run of the three benches at 20 clock seeds (888.89 ps for
+# releases 1.0 and 1.1, 800 ps for the grade), the phase check on a bad input, the clear mutants
+step bench-clocks make -k -j 3 bench-clocks
+
 [ $failed -eq 0 ] || echo "failed: ${names[*]}"
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]
