@@ -34,10 +34,11 @@ function_job=$!
 ) &
 eco_job=$!
 
-# release 1.2: the same patches on the grade's copy, and the bench at the grade's 800 ps core period
+# release 1.2: the same patches on the grade's copy, and the bench, coverage and mutants at the grade's
+# 800 ps core period
 (
     make grade-src > build/ci/grade-patches.out 2>&1 || exit 3
-    signoff run signoff/mdd_1250.toml --only lock,design,bench --out build/signoff/ci_grade > build/ci/grade-function.out 2>&1
+    signoff run signoff/mdd_1250.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_grade > build/ci/grade-function.out 2>&1
 ) &
 grade_job=$!
 
@@ -82,7 +83,7 @@ tail -25 build/ci/eco-patches.out
 # release 1.1's counter clear at the registers' ports, on the sources that the ECO job patched
 step regs-clear make eco-regs-clear
 
-echo "== grade: make grade-src, then signoff run signoff/mdd_1250.toml --only lock,design,bench"
+echo "== grade: make grade-src, then signoff run signoff/mdd_1250.toml --only lock,design,bench,coverage,mutants"
 wait $grade_job
 grade_status=$?
 if [ $grade_status -eq 0 ]; then
