@@ -20,11 +20,29 @@ pin shapes, layers and order, which the frozen table of
 constraints of the other releases. The 1.125 GHz grade stays release 1.1's
 layout.
 
-Release 1.2 is not signed off. Its sign-off gives SIGNOFF OPEN: every
-layout, timing, power and physical check passes, and the frozen testbench's
-clear-sweep run cannot pass at 800 ps, so that run, and coverage, mutants and
-the gate-level runs, which need every run to pass, are open in
-``tb/pending`` (runs r19 and r20).
+Release 1.2 gives SIGNOFF PASS in the recorded run r26 (commit 0da7c83,
+fresh clone, empty build folder), with the testbench of commit 9122f5f and
+the layout of r20. Its release run under the release bars is still to be
+made: it follows once the testbench is locked again with this bench. Until
+r26 its sign-off was open (SIGNOFF OPEN in r20, the release bars failed in
+r21 and r24) on the old bench's clear-sweep run alone, which could not pass
+at 800 ps (r25).
+
+The testbench change
+~~~~~~~~~~~~~~~~~~~~
+
+The bench's four asynchronous clocks ran at exact periods, so at 800 ps
+every ring edge fell 170 or 570 ps after a core edge. Commit 9122f5f gives
+each of them its nominal period with a seeded frequency offset of 60 to
+100 ppm and a seeded start phase, makes every run report the phases that
+each clock took against the core clock and fail where they keep to a few,
+and takes the clear sweep's steps from the core period (18 steps at both
+888.89 and 800 ps). It changes ``tb/mdd_tb.sv`` and ``eco/tb.patch`` alone:
+no RTL, constraint, flow or layout file, and the routed DEFs of all three
+releases are unchanged (r26). The bench's documentation describes the
+clocks, the seed and the phase check; ``make bench-clocks`` runs every run
+at 20 clock seeds, the phase check on a bad input and the clear sweep's
+three mutants (run r26).
 
 What differs from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -72,6 +90,14 @@ Sign-off
      - the same as r21, the layout equal to r20's, with the counter-clear
        test and the read-back of every corner's model among the own checks,
        all passed
+   * - r26
+     - 0da7c83
+     - ``make signoff SIGNOFF_FLAGS=--record RUN=r26``, fresh clone, empty
+       build folder, the bench of commit 9122f5f
+     - SIGNOFF PASS for all three configurations, figures recorded; the
+       grade's bench, coverage (97.9% of lines, 96.6% of branches), mutants
+       (30 of 30, 20 of 20) and gate-level runs (24 of 24) pass at 800 ps; every own check passed;
+       routed DEFs equal to r13's, r15's and r20's
 
 Targets
 ~~~~~~~
@@ -82,7 +108,7 @@ Targets
 
    * - target
      - limit
-     - release 1.2 (r20)
+     - release 1.2 (r20; bench figures r26)
    * - setup at SS, functional and shift modes
      - >= 0 ps
      - +27.7 ps (``m_axis_tready``) and +74.0 ps
@@ -106,7 +132,7 @@ Targets
      - 1.000
    * - latency, elastic-buffer read to output register
      - 15 core cycles (12.0 ns)
-     - met in 12 runs, one of them open
+     - met in 12 runs
    * - static IR drop
      - 2% per rail
      - 1.989% VDD, 1.880% VSS (estimate)
@@ -124,10 +150,10 @@ Targets
      - 80,662 synthesized, 90,067 routed
    * - gate-level runs, crossings
      - all
-     - 22 of 24 (the two open), 10 of 10
+     - 24 of 24, 10 of 10
    * - mutants, coverage
      - as release 1.1
-     - not measured at 800 ps (open)
+     - 30 of 30 and 20 of 20; 97.9% of lines, 96.6% of branches
    * - DRC, LVS, routing, equivalence
      - clean
      - clean
@@ -144,13 +170,8 @@ pins against the neighbors' order and against release 1.0's routed layout.
 Open
 ~~~~
 
-- The clear-sweep run of the frozen testbench places the clear's last flit
-  at 18 phases up to 870 ps after a core edge, as written for 888.89 ps. At
-  800 ps the 10 ns ring clock meets the core clock at only two phases (170
-  and 570 ps), so only two steps can be placed and the run ends at its
-  watchdog (run r25). Coverage
-  and mutants are therefore not measured at this grade, and two gate-level
-  runs fail the same way. The RTL and bench are release 1.1's.
+- The release run under the release bars, once the testbench is locked
+  again with the bench of commit 9122f5f.
 - The static drop is 1.989% against the 2% limit; the margin rests on the
   SRAMs' estimated powers.
 - Hold at FF is +11.2 ps, on scan links: at the 543 leaf crossings hold
@@ -163,13 +184,14 @@ Open
 Rebuilding
 ~~~~~~~~~~
 
-From a clone of this commit::
+From a clone of commit 0da7c83 or later::
 
-    make signoff GRADE_SIGNOFF_FLAGS=--release
+    make signoff SIGNOFF_FLAGS=--record
 
 rebuilds and signs off releases 1.0 and 1.1 as below, builds the grade
-beside release 1.0's sign-off, then signs off the grade under the release
-bars and runs its own checks and the read-back of its views.
+beside release 1.0's sign-off, then signs off the grade and runs its own
+checks and the read-back of its views (run r26). ``GRADE_SIGNOFF_FLAGS=--release``
+takes the grade's sign-off under the release bars, as the release run will.
 ``make signoff-1.2`` does the grade alone, once release 1.0's routed layout
 stands in ``build/mdd``.
 

@@ -34,11 +34,14 @@ r22    933e41b   unit test           n/a          n/a         n/a        n/a    
 r23    3bb3e95   views read-back     n/a          n/a         n/a        n/a       n/a    n/a               TT and FF models agree with flat timing, 3 sets
 r24    49a3488   whole sign-off x 3  see note     0           see note   0         pass   see note          as r21, with the counter-clear test and every corner's read-back
 r25    49a3488   bench probe         n/a          n/a         n/a        n/a       n/a    n/a               at 800 ps the ring meets the core at 2 phases
+r26    0da7c83   whole sign-off x 3  see note     0           see note   0         pass   see note          bench clocks walk every phase; all three SIGNOFF PASS, recorded
 =====  ========  ==================  ===========  ==========  =========  ========  =====  ================  ===================================================
 
 Cell area is the synthesized netlist's, before scan; r19 and r20 are the
 1.25 GHz grade (``signoff/mdd_1250.toml``, WNS at its 800 ps), whose sign-off
-is open on the frozen bench's clear-sweep run. r21 built and signed off all
+was open on the old bench's clear-sweep run until r26, which changed the
+bench's clocks and sweep (commit 9122f5f) and gave SIGNOFF PASS for all three
+configurations with the layouts of r13, r15 and r20. r21 built and signed off all
 three releases from a fresh clone; its figures are r17's and r18's for releases 1.0 and 1.1 and r20's for release 1.2
 (WNS +23.5, +23.6 and +27.7 ps, hold +7.8, +7.8 and +11.2 ps). "(1.0)" marks release
 1.1's ECO layouts, which hold release 1.0's netlist with 516 cells added and
@@ -46,7 +49,8 @@ three releases from a fresh clone; its figures are r17's and r18's for releases 
 release 1.1's. r01 ran on the working
 tree before the RTL's first commit. Placed figures use ideal clocks. From r08
 on, WNS and hold are the sign-off's. ``runs/signoff.csv`` is written by the
-sign-off command (``make signoff SIGNOFF_FLAGS=--record``), for release 1.0
-last in r13 and for release 1.1 in r17.
+sign-off command (``make signoff SIGNOFF_FLAGS=--record``), for all three
+configurations last in r26 (before that for release 1.0 in r13, for release
+1.1 in r17 and for the grade in r20).
 r10 and r11 ran checks on earlier layouts and netlists, whose figures are
 those of r09 and r04; r12's and r15's figures are the flow's own.

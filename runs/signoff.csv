@@ -1,5 +1,5 @@
 name,figure,value
-mdd,bench_cycles,18115
+mdd,bench_cycles,18123
 mdd,bench_latency_max,20
 mdd,bench_window_rate,1
 mdd,cell_area_um2,14624.8
@@ -10,12 +10,12 @@ mdd,exceptions,17
 mdd,hold_slack_ns,0.007803
 mdd,max_delays_ns,0.8
 mdd,period_ns,0.88889
-mdd,power_mw,85.1693
+mdd,power_mw,85.1678
 mdd,setup_slack_ns,0.023529
 mdd,synth_cells,82247
 mdd,timed_endpoints,79209
 mdd,wire_length_um,701681
-mdd_1250,bench_cycles,20056
+mdd_1250,bench_cycles,20053
 mdd_1250,bench_latency_max,20
 mdd_1250,bench_window_rate,1
 mdd_1250,cell_area_um2,14524.8
@@ -26,12 +26,12 @@ mdd_1250,exceptions,17
 mdd_1250,hold_slack_ns,0.011191
 mdd_1250,max_delays_ns,0.8
 mdd_1250,period_ns,0.8
-mdd_1250,power_mw,94.2013
+mdd_1250,power_mw,94.2025
 mdd_1250,setup_slack_ns,0.027729
 mdd_1250,synth_cells,80662
 mdd_1250,timed_endpoints,79209
 mdd_1250,wire_length_um,708061
-mdd_eco,bench_cycles,18115
+mdd_eco,bench_cycles,18123
 mdd_eco,bench_latency_max,20
 mdd_eco,bench_window_rate,1
 mdd_eco,cell_area_um2,14667.8
@@ -42,7 +42,7 @@ mdd_eco,exceptions,17
 mdd_eco,hold_slack_ns,0.007803
 mdd_eco,max_delays_ns,0.8
 mdd_eco,period_ns,0.88889
-mdd_eco,power_mw,85.1788
+mdd_eco,power_mw,85.1773
 mdd_eco,setup_slack_ns,0.023563
 mdd_eco,synth_cells,79893
 mdd_eco,timed_endpoints,79209

@@ -1,15 +1,16 @@
 # Mouhoun-MDD
 
-**Release 1.2**, the 1.25 GHz grade `mdd_1250`, is commit 383c765: release
-1.1's function, registers and ID with `core_clk` at 800 ps, laid out anew in
-release 1.0's slot (same outline, pin shapes and order). It is **not signed
-off**: its sign-off gives SIGNOFF OPEN (run r20), and its release runs r21
-and r24 fail the release bars on the open items alone. Every layout,
-timing, power and physical check passes. The frozen testbench's clear-sweep
-run cannot pass at 800 ps, because its 10 ns ring clock then meets the core
-clock at only two phases and the run needs 18 phases up to 870 ps after a
-core edge (r25). With that run, coverage, mutants and two
-gate-level runs are open in `tb/pending`.
+**Release 1.2**, the 1.25 GHz grade `mdd_1250`: release 1.1's function,
+registers and ID with `core_clk` at 800 ps, laid out anew in release 1.0's
+slot (same outline, pin shapes and order). Its layout is that of run r20
+(commit 4a58d52), rebuilt byte for byte by r21, r24 and r26. It gives
+**SIGNOFF PASS** in the recorded run r26 (`make signoff
+SIGNOFF_FLAGS=--record` on commit 0da7c83 from a fresh clone with an empty
+build folder), with the testbench of commit 9122f5f, whose asynchronous
+clocks run with seeded frequency offsets and start phases and walk through
+every phase of the core clock, and whose clear sweep takes its steps from
+the core period. Its **release run** under the release bars is **still to be
+made**; it follows once the testbench is locked again with this bench.
 
 **Release 1.1** is commit 07a27ce: release 1.0 with a counter clear in
 COMMAND bit 2 and the ID 0x4D440002, made as a functional ECO on release
@@ -20,12 +21,15 @@ release 1.0, every own check and the read-back of the hand-off views passed)
 and by the recorded run r17 (`make signoff ECO_SIGNOFF_FLAGS=--record` on
 commit ea34b66, with the same RTL, patches, flow scripts and sign-off
 configurations; the release commit adds release 1.1's recorded figures and
-names the release in the views' manifest).
+names the release in the views' manifest). Those runs used the bench as it
+was then, with its clocks at exact periods; r26 signed release 1.1 off again
+(SIGNOFF PASS, recorded) with the new bench and the same layout.
 
 **Release 1.0** is commit 73fc228, signed off by the release run r14 and the
-recorded run r13. The commits of releases 1.1 and 1.2 rebuild it byte for
-byte: its routed DEF in r17, r18, r21 and r24 equals r13's, and release
-1.1's in r21 and r24 equals r15's. The releases are described in
+recorded run r13 with the bench as it was then, and again by r26 (SIGNOFF
+PASS, recorded) with the new bench. The later commits rebuild it byte for
+byte: its routed DEF in r17, r18, r21, r24 and r26 equals r13's, and release
+1.1's in r21, r24 and r26 equals r15's. The releases are described in
 [doc/release.rst](doc/release.rst).
 
 Mouhoun-MDD is the SBE market-data decoder of a futures feed-handler NIC. It
@@ -46,20 +50,24 @@ figures below in [runs/](runs/README.rst).
 ## Targets and results
 
 Each figure names the run that made it; the records are in runs/. Release
-1.2's figures come from run r20 (`make signoff-1.2
-GRADE_SIGNOFF_FLAGS=--record` on commit 4a58d52), whose layout the release
-runs r21 on commit 383c765 and r24 on commit 49a3488 rebuilt byte for byte
-with every figure equal (26 checks passed there, the four open ones failed
-under the release bars). Release
+1.2's layout figures come from run r20 (`make signoff-1.2
+GRADE_SIGNOFF_FLAGS=--record` on commit 4a58d52), whose layout r21 (commit
+383c765), r24 (commit 49a3488) and r26 (commit 0da7c83) rebuilt byte for
+byte with every figure equal; its bench, coverage, mutant and gate-level
+figures come from r26, the first run with the bench of commit 9122f5f. The
+bench figures of releases 1.0 and 1.1 (coverage, mutants, gate-level runs,
+latency) were measured again in r26 with the new bench and are unchanged.
+Release
 1.1's figures come from the release run r18 (`make signoff
 ECO_SIGNOFF_FLAGS=--release` on commit 07a27ce from a fresh clone with an
 empty build folder), which also signed off release 1.0 again; the recorded
 run r17 on commit ea34b66 gave the same figures. Release 1.0's come from run
-r13 (`make signoff` on commit 0744093), whose layout r17, r18, r21 and r24
-rebuilt byte for byte. The read-back of every corner's model comes from
-r23 (commit 3bb3e95, on those layouts), the counter-clear test from r22
-(commit 933e41b) and the cause of the grade's open run from r25 (commit
-49a3488).
+r13 (`make signoff` on commit 0744093), whose layout r17, r18, r21, r24
+and r26 rebuilt byte for byte. The read-back of every corner's model comes
+from r23 (commit 3bb3e95, on those layouts), the counter-clear test from r22
+(commit 933e41b), the cause of the grade's former open run from r25 (commit
+49a3488) and the bench's clocks, phases, seeds and clear mutants from r26
+(commits 9122f5f and 0da7c83).
 
 | target | limit | release 1.2, 1.25 GHz (r20) | release 1.1 (r18) | release 1.0 (r13) |
 | --- | --- | --- | --- | --- |
@@ -70,7 +78,7 @@ r23 (commit 3bb3e95, on those layouts), the counter-clear test from r22
 | clock-pin slew at TT | <= 60 ps | 28.5 ps | 28.5 ps | 28.5 ps |
 | port budgets against the mean clock arrival | limits of the specification | met in both modes (`m_axis_tready` +27.7 ps) | met in both modes | met in both modes |
 | window rate (testbench workload) | 1.0 a cycle | 1.000 | 1.000 | 1.000 |
-| latency, elastic-buffer read to output register | 14 + k core cycles for the k-th window record of a block (15 core cycles: 13.3 ns at 1.125 GHz, 12.0 ns at 1.25 GHz) | met in 12 runs (one open): 15 with the allowance (12.0 ns) | met: 15 with the allowance, 21 from the read alone (seventh of seven windows) | the same |
+| latency, elastic-buffer read to output register | 14 + k core cycles for the k-th window record of a block (15 core cycles: 13.3 ns at 1.125 GHz, 12.0 ns at 1.25 GHz) | met in 12 runs: 15 with the allowance (12.0 ns, r26) | met: 15 with the allowance, 21 from the read alone (seventh of seven windows) | the same |
 | latency at the ports | one lane cycle and 18 + k core cycles (the bench's bound: 22 core cycles) | 21 core cycles, largest of 12 runs | 21 core cycles, largest of 12 runs | 21 core cycles |
 | insertion delay, every tree and corner | <= 350 ps | 250.5 ps (core_clk, SS) | 240.9 ps (core_clk, SS) | 240.9 ps |
 | skew per domain, every corner | <= 80 ps | 36.4 ps (core_clk, SS) | 37.8 ps (core_clk, SS) | 37.9 ps |
@@ -86,9 +94,9 @@ r23 (commit 3bb3e95, on those layouts), the counter-clear test from r22
 | ECO cells moved (goal) | 0 | n/a | 0 | n/a |
 | ECO nets rerouted (goal) | <= 1,800 | n/a | 1,026 | n/a |
 | frozen ports, pins, outline, placement, clock trees | no change but the swept cells | ports, pins, order, outline: 4 of 4 | 7 of 7 | n/a |
-| mutants caught | 26 of 30, 14 of 20 | not measured (open) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| coverage | 90% lines and branches | not measured (open) | 97.9%, 96.6% | 96.7%, 95.2% |
-| gate-level simulation | every run from every start | 22 of 24 (2 open) | 24 of 24 | 24 of 24 |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 at 800 ps (r26) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| coverage | 90% lines and branches | 97.9%, 96.6% at 800 ps (r26) | 97.9%, 96.6% | 96.7%, 95.2% |
+| gate-level simulation | every run from every start | 24 of 24 (r26) | 24 of 24 | 24 of 24 |
 | equivalence, DRC, LVS, router | clean | passed, 0 router violations | passed, 0 router violations | passed, 0 router violations |
 | hand-off views read back | own check | all met, largest port difference 7.7 ps (r20); SS, TT and FF models within 7.7, 6.1 and 7.0 ps (r23) | all met, largest port difference 5.5 ps (r18); SS, TT and FF models within 5.5, 8.3 and 6.3 ps (r23) | all met (r16); SS, TT and FF models within 5.8, 8.3 and 7.8 ps (r23) |
 
@@ -112,7 +120,11 @@ Closed: the specification and its review tables, release 1.1's included
 (findings V1 to V5 in the design review); the merge protocol models; the full
 RTL; the testbench, whose twelve runs pass with the window rate at 1.0 and
 catch every drawn mutant, and release 1.1's bench (`eco/tb.patch`: the new ID in
-every run, and four tests chained into four of the runs); coverage and mutants in CI for both;
+every run, and four tests chained into four of the runs); the bench's
+asynchronous clocks with seeded offsets and start phases, a phase check in
+every run and the clear sweep's steps taken from the core period, so that
+the same bench passes at 888.89 and 800 ps (r26); coverage and mutants in CI
+for release 1.0 and for the grade at 800 ps;
 the constraints by mode; the flow from synthesis through placement, clock
 trees, routing and the GDS merge, with the outline fixed at RTL freeze; the
 ECO stage of release 1.1, with its own sign-off configuration, frozen table
@@ -131,11 +143,13 @@ checks on damaged inputs (r10), the pin check (r12), the fixed outline
 (r13), the read-back's reference registers on an edited hand-off SDC (r16),
 the clock-tree and target checks on real layouts (r06, r04), and the
 counter-clear test on release 1.0's registers and on three mutants of
-release 1.1's (r22), and the read-back on a fast model taken from the slow
-one (r23). The read-back miss of release 1.0
+release 1.1's (r22), the read-back on a fast model taken from the slow
+one (r23), and the bench's phase check on a ring clock of exactly 10 ns at
+800 ps (r26, `make bench-phase-probe`). The read-back miss of release 1.0
 (port slacks 0.6 to 0.7 ps off, r12) was traced to the two timers' choice of
 mean-arrival register and fixed (r16); its pending row is gone, and there is
-no `signoff/pending`. `tb/pending` holds only the 1.25 GHz grade's four rows.
+no `signoff/pending`. The grade's four rows in `tb/pending` went once r26
+passed them, and there is no `tb/pending` either.
 
 For release 1.2, closed: the grade in the specification with its derived
 budgets and its review (findings G1 to G5); its constraints, design file,
@@ -145,26 +159,29 @@ routed layout met every layout, timing, power and physical check of the
 sign-off (r20); its scan chains reordered by clock leaf; its hand-off set,
 read back (r20); its own checks, with the pin check now also comparing every
 pin's layer and rectangle with release 1.0's (seen failing on a pin moved by
-48 nm) and the latency check taking the listed open run (seen stopping on a
-passing run named as open); the explanation of the empty core in release
-1.1's picture from the density map (r19).
+48 nm); the explanation of the empty core in release 1.1's picture from the
+density map (r19); its sign-off with SIGNOFF PASS, bench, coverage, mutants
+and gate-level runs included, at 800 ps (r26).
 
 Open and known weaknesses:
 
-- Release 1.2 (the 1.25 GHz grade) is not signed off. The frozen testbench's
-  clear-sweep run places the clear's last flit at 18 steps, 20 to 870 ps
-  after a core edge. At 888.89 ps the ring clock's edges walk through every
-  phase of the core clock, but at 800 ps its 10 ns period is exactly 12.5
-  core periods, so its edges fall only 170 and 570 ps after a core edge.
-  Only steps 3 and 11 can be placed, and the run ends at its watchdog (r25).
-  A bench that passes at 800 ps must take its steps from the period and
-  also move the ring clock's phase against the core clock. The run is open
-  in `tb/pending`, and with it coverage and mutants, which are taken only
-  when every run passes, and the same run on both netlists. For the same
-  reason every run of the bench at 800 ps takes ring requests at those two
-  phases alone, so no run of the grade places a ring edge close to a core
-  edge. The other 18 runs pass at 800 ps. The grade's latency check judges
-  that run's records but lists the run as open.
+- Release 1.2's release run under the release bars is still to be made: it
+  follows once the testbench is locked again with the bench of commit
+  9122f5f. Until then the grade is signed off by the recorded run r26 alone.
+- The bench's clocks are drawn, not chosen: a run places a crossing at a
+  given phase only where its clocks happen to reach it. Each run's phase
+  check shows that every asynchronous clock reached every phase of the core
+  clock to within a 16th of its period (in r26 the largest gap of any run
+  was 7 ps at 888.89 ps and 5 ps at 800 ps), and only the clear sweep places its
+  requests on purpose. Before r26, every run at 800 ps took the ring
+  crossing at two phases only (r25).
+- The design's RTL assertions (the merge unit's invariants and the record
+  buffer's overflow check) are evaluated from the first core edge, before
+  the internal resets have a known value: from the simulator's random
+  two-state start seeds 2, 5, 12, 13, 14 and 18 of 1 to 20 they fired in
+  the first 2 ns of every run, which otherwise passed (r26). The RTL was not
+  changed; the sign-off's runs and `make bench-clocks` start from states in
+  which they do not fire.
 - The grade's static drop is 1.989% against the 2% limit, on the SRAMs'
   estimated powers, so the grid was left as it is. That point is the
   supply node of the template directory SRAM, the smallest macro. The worst
@@ -225,13 +242,16 @@ The test command, as CI runs it:
 It runs the sign-off's function checks (lock, design, bench, coverage,
 mutants) beside the flow through placement, and beside both release 1.1's
 patches with that configuration's lock, design and bench checks and the 1.25
-GHz grade's patched copy with its lock, design and bench checks at 800 ps
-(the clear-sweep run open, as `tb/pending` lists it), then the floorplan
-check, the equivalence proof, the early sign-off and the counter-clear test
-of release 1.1's registers, and prints a count of passed and failed steps. It took 9 minutes on commit a6f6066 from a fresh
-clone with an empty HOME, with 10 of 10 steps passed (10 to 15 minutes and 9
-steps before the counter-clear test was added, 11 to 15 minutes and 7 steps
-before the grade was added).
+GHz grade's patched copy with its lock, design, bench, coverage and mutants
+checks at 800 ps, then the floorplan check, the equivalence proof, the early
+sign-off, the counter-clear test of release 1.1's registers and `make
+bench-clocks` (every run of the three benches at 20 clock seeds each, the
+phase check on a bad input and the clear sweep's three mutants), and prints
+a count of passed and failed steps. It took 14 minutes on commit 0da7c83
+from a fresh clone with an empty HOME, with 11 of 11 steps passed, beside a
+whole sign-off run on the same machine (before the grade's coverage and
+mutants were added to CI; 9 minutes and 10 steps on commit a6f6066 before
+`make bench-clocks` was added).
 
 Other targets: `make flow-place` (synthesis to detailed placement),
 `make flow-final` (clock trees, routing, the ECO stage, GDS and the routed
