@@ -171,7 +171,9 @@ Open
 ~~~~
 
 - The release run under the release bars, once the testbench is locked
-  again with the bench of commit 9122f5f.
+  again with the bench of commit 9122f5f. A trial of the release bars on
+  r26's build gave SIGNOFF PASS, 30 checks passed; it does not stand for
+  the release run, since that bench is not locked.
 - The static drop is 1.989% against the 2% limit; the margin rests on the
   SRAMs' estimated powers.
 - Hold at FF is +11.2 ps, on scan links: at the 543 leaf crossings hold

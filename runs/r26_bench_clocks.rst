@@ -210,9 +210,15 @@ at every corner (largest differences 5.5, 8.3 and 6.3 ps, and 7.7, 6.1 and
 since the recorded figures had been written into ``runs/signoff.csv`` by
 then; that file, copied into the repository, is the only change.
 
-Not run: the release bars for any of the three configurations (release
-1.2's release run follows once the testbench is locked again with this
-bench), and the read-back of release 1.0's views, which ``make signoff``
+A trial of the release bars on the grade followed, on the same build
+folder and clone (``signoff run signoff/mdd_1250.toml --release --out
+build/signoff/rel_1250_try``, 36 minutes)::
+
+    SIGNOFF PASS mdd_1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+It is not release 1.2's release run: the bench that it ran is not locked
+yet, and that run follows once it is. Not run: the release bars for
+releases 1.0 and 1.1 with this bench, and the read-back of release 1.0's views, which ``make signoff``
 leaves to ``make read-views-1.0``. The layout pictures of r13, r15 and r20
 stand for this run's layouts, whose DEFs equal theirs.
 

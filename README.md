@@ -168,6 +168,9 @@ Open and known weaknesses:
 - Release 1.2's release run under the release bars is still to be made: it
   follows once the testbench is locked again with the bench of commit
   9122f5f. Until then the grade is signed off by the recorded run r26 alone.
+  A trial of the release bars on r26's build folder gave SIGNOFF PASS (30
+  checks passed, record included); it is not the release run, since the
+  bench that it ran is not locked.
 - The bench's clocks are drawn, not chosen: a run places a crossing at a
   given phase only where its clocks happen to reach it. Each run's phase
   check shows that every asynchronous clock reached every phase of the core
