@@ -114,6 +114,17 @@ bench-phase-probe: grade-src
 bench-sweep-mutants: grade-src
 	scripts/bench_clocks sweep-mutants grade_1250/design.json
 
+# A listed miss (tb/pending), outside bench-clocks and CI: every run at clock seeds 1 to BENCH_SEEDS
+# with the design's random start state drawn from the same seed. It fails on start seeds whose
+# values fire the RTL's assertions before the internal resets act.
+.PHONY: bench-start-states
+bench-start-states: eco-src grade-src
+	status=0; \
+	scripts/bench_clocks start-states design.json 0.88889 1 $(BENCH_SEEDS) || status=1; \
+	scripts/bench_clocks start-states eco/design.json 0.88889 1 $(BENCH_SEEDS) || status=1; \
+	scripts/bench_clocks start-states grade_1250/design.json 0.8 1 $(BENCH_SEEDS) || status=1; \
+	exit $$status
+
 # continuous integration: the sign-off's function checks, the flow through placement,
 # equivalence, the early sign-off on the placed design and the floorplan check
 ci:

@@ -140,8 +140,19 @@ design's start state from each seed: with start seeds 2, 5, 12, 13, 14 and
 18 every run failed, on the RTL's own assertions (the merge unit's
 invariants and the record buffer's overflow check) in the first 2 ns,
 before the internal resets had a known value, while every run still printed
-BENCH PASS. That is listed as a weakness in the bench's documentation; the
-script now keeps the start state of seed 1 and varies the clocks alone.
+BENCH PASS. That is listed as a weakness in the bench's documentation. The
+``seeds`` mode keeps the start state of seed 1 and varies the clocks alone;
+the first version stays in as the ``start-states`` mode (``make
+bench-start-states``), a listed miss in ``tb/pending``, outside CI. Run again
+on the committed bench, it gives the same figure for each configuration::
+
+    bench_clocks start-states design.json at 0.88889 ns: 180 of 252 runs pass
+    bench_clocks start-states eco/design.json at 0.88889 ns: 180 of 252 runs pass
+    bench_clocks start-states grade_1250/design.json at 0.8 ns: 180 of 252 runs pass
+    failing start seeds in each: 2, 5, 12, 13, 14 and 18 (12 runs each)
+
+Not tried: whether the release bars take that project-own row as open. The
+clean run and the trial below ran before the row was added.
 
 The longest run is the mutants run: 64,734 core cycles at 888.89 ps (57.5
 us) and 72,397 at 800 ps (57.9 us) over the 40 seeds, within its 100 us

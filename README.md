@@ -149,7 +149,8 @@ one (r23), and the bench's phase check on a ring clock of exactly 10 ns at
 (port slacks 0.6 to 0.7 ps off, r12) was traced to the two timers' choice of
 mean-arrival register and fixed (r16); its pending row is gone, and there is
 no `signoff/pending`. The grade's four rows in `tb/pending` went once r26
-passed them, and there is no `tb/pending` either.
+passed them; `tb/pending` now holds one row, a miss of the project's own
+(`make bench-start-states`, below).
 
 For release 1.2, closed: the grade in the specification with its derived
 budgets and its review (findings G1 to G5); its constraints, design file,
@@ -184,7 +185,10 @@ Open and known weaknesses:
   two-state start seeds 2, 5, 12, 13, 14 and 18 of 1 to 20 they fired in
   the first 2 ns of every run, which otherwise passed (r26). The RTL was not
   changed; the sign-off's runs and `make bench-clocks` start from states in
-  which they do not fire.
+  which they do not fire. The test that shows it stays in as a listed miss:
+  `make bench-start-states` fails 72 of 252 runs in each configuration
+  (`tb/pending`, outside CI). Whether the release bars take that
+  project-own row as open was not tried.
 - The grade's static drop is 1.989% against the 2% limit, on the SRAMs'
   estimated powers, so the grid was left as it is. That point is the
   supply node of the template directory SRAM, the smallest macro. The worst
