@@ -254,8 +254,9 @@ checks at 800 ps, then the floorplan check, the equivalence proof, the early
 sign-off, the counter-clear test of release 1.1's registers and `make
 bench-clocks` (every run of the three benches at 20 clock seeds each, the
 phase check on a bad input and the clear sweep's three mutants), and prints
-a count of passed and failed steps. It took 12 minutes on commit 24d2803
-from a fresh clone with an empty HOME, with 11 of 11 steps passed (14
+a count of passed and failed steps. It took 12 minutes on commit 9f88727
+from a fresh clone with an empty HOME, with 11 of 11 steps passed, as on
+commit 24d2803 (14
 minutes on commit 0da7c83 beside a whole sign-off run, before the grade's
 coverage and mutants were added; 9 minutes and 10 steps on commit a6f6066
 before `make bench-clocks` was added).
