@@ -1197,12 +1197,28 @@ module mdd_merge (
 
   // invariants
 
+`ifndef SYNTHESIS
+  // simulation only, which synthesis does not read. An assertion judges state once the domain's
+  // internal reset has been asserted at least once, and from then on at every edge as before:
+  // from a random start, as the chip powers up, the reset synchronizer's plain flops can hold the
+  // internal reset released for its first edges, while no reset has yet defined the state.
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert (!(gap_read_q & stage_read_q));
       assert (!(out_push & out_valid[1] & !out_pop));
       assert (!(gap_write & drain_read));
     end
   end
+`endif
 
 endmodule

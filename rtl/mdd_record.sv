@@ -153,10 +153,26 @@ module mdd_record
   end
 
   // the message unit never has more records in flight than there are entries
+`ifndef SYNTHESIS
+  // simulation only, which synthesis does not read. An assertion judges state once the domain's
+  // internal reset has been asserted at least once, and from then on at every edge as before:
+  // from a random start, as the chip powers up, the reset synchronizer's plain flops can hold the
+  // internal reset released for its first edges, while no reset has yet defined the state.
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && push)
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen && push)
       assert ((write_ptr_q - read_ptr_q) < (DEPTH_BITS + 1)'(RECORD_CREDITS))
         else $error("record buffer overflow");
   end
+`endif
 
 endmodule

@@ -245,11 +245,27 @@ module mdd_ring (
     end
   end
 
+`ifndef SYNTHESIS
+  // simulation only, which synthesis does not read. An assertion judges state once the domain's
+  // internal reset has been asserted at least once, and from then on at every edge as before:
+  // from a random start, as the chip powers up, the reset synchronizer's plain flops can hold the
+  // internal reset released for its first edges, while no reset has yet defined the state.
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst) begin
+    if (ring_rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst && reset_seen) begin
       assert (!(buffer_push && !buffer_pop && buffer_count_q == 3'd4));
     end
   end
+`endif
 
   // output register
   logic        out_valid_q;
