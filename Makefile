@@ -93,11 +93,12 @@ bench:
 
 # The bench's asynchronous clocks: every run of each release's bench at clock seeds 1 to BENCH_SEEDS
 # and at its own seed, at the release's core period; the phase check seen failing on a ring clock
-# of exactly 10 ns at 800 ps; the three counter-clear mutants against the clear sweep at both periods.
+# of exactly 10 ns at 800 ps; the three counter-clear mutants against the clear sweep at both periods;
+# the start states (below).
 .PHONY: bench-clocks bench-seeds-1.0 bench-seeds-1.1 bench-seeds-1.2 bench-phase-probe bench-sweep-mutants
 BENCH_SEEDS ?= 20
 
-bench-clocks: bench-seeds-1.0 bench-seeds-1.1 bench-seeds-1.2 bench-phase-probe bench-sweep-mutants
+bench-clocks: bench-seeds-1.0 bench-seeds-1.1 bench-seeds-1.2 bench-phase-probe bench-sweep-mutants bench-start-states
 
 bench-seeds-1.0:
 	scripts/bench_clocks seeds design.json 0.88889 1 $(BENCH_SEEDS)
@@ -114,16 +115,19 @@ bench-phase-probe: grade-src
 bench-sweep-mutants: grade-src
 	scripts/bench_clocks sweep-mutants grade_1250/design.json
 
-# A listed miss (tb/pending), outside bench-clocks and CI: every run at clock seeds 1 to BENCH_SEEDS
-# with the design's random start state drawn from the same seed. It fails on start seeds whose
-# values fire the RTL's assertions before the internal resets act.
-.PHONY: bench-start-states
-bench-start-states: eco-src grade-src
-	status=0; \
-	scripts/bench_clocks start-states design.json 0.88889 1 $(BENCH_SEEDS) || status=1; \
-	scripts/bench_clocks start-states eco/design.json 0.88889 1 $(BENCH_SEEDS) || status=1; \
-	scripts/bench_clocks start-states grade_1250/design.json 0.8 1 $(BENCH_SEEDS) || status=1; \
-	exit $$status
+# every run at clock seeds 1 to BENCH_SEEDS with the design's random start state drawn from the
+# same seed, one target for each configuration; each is also one of its release's own checks
+.PHONY: bench-start-states bench-start-states-1.0 bench-start-states-1.1 bench-start-states-1.2
+bench-start-states: bench-start-states-1.0 bench-start-states-1.1 bench-start-states-1.2
+
+bench-start-states-1.0:
+	scripts/bench_clocks start-states design.json 0.88889 1 $(BENCH_SEEDS)
+
+bench-start-states-1.1: eco-src
+	scripts/bench_clocks start-states eco/design.json 0.88889 1 $(BENCH_SEEDS)
+
+bench-start-states-1.2: grade-src
+	scripts/bench_clocks start-states grade_1250/design.json 0.8 1 $(BENCH_SEEDS)
 
 # continuous integration: the sign-off's function checks, the flow through placement,
 # equivalence, the early sign-off on the placed design and the floorplan check
@@ -323,7 +327,7 @@ pins-1.0:
 
 .PHONY: own-checks signoff
 
-own-checks: scan-shift xprop latency clock-trees gray-buses targets pins-1.0
+own-checks: scan-shift xprop latency clock-trees gray-buses targets pins-1.0 bench-start-states-1.0
 
 # every release: release 1.0's database, the ECO on it and the 1.25 GHz grade, each signed off and
 # given the own checks, and for 1.1 and 1.2 the read-back of their hand-off views. The layouts of the
@@ -473,7 +477,8 @@ eco-targets:
 pins:
 	scripts/check_pins $(ECO_BUILD)
 
-eco-own-checks: eco-scan-shift eco-xprop eco-regs-clear eco-latency eco-clock-trees eco-gray-buses eco-targets pins
+eco-own-checks: eco-scan-shift eco-xprop eco-regs-clear eco-latency eco-clock-trees eco-gray-buses eco-targets pins \
+	bench-start-states-1.1
 
 # the cells that the ECO swept, as the frozen check's exceptions. The committed copy in eco/ must
 # equal the one that the ECO stage writes; a differing sweep stops the sign-off of release 1.1.
@@ -566,7 +571,8 @@ grade-targets:
 grade-pins: grade-views
 	scripts/check_pins $(GRADE_BUILD) --reference $(BUILD)/final.def
 
-grade-own-checks: grade-scan-shift grade-xprop grade-regs-clear grade-latency grade-clock-trees grade-gray-buses grade-targets grade-pins
+grade-own-checks: grade-scan-shift grade-xprop grade-regs-clear grade-latency grade-clock-trees grade-gray-buses grade-targets grade-pins \
+	bench-start-states-1.2
 
 # the grade alone: its layout, sign-off, own checks and the read-back of its views. Release 1.0's
 # routed layout must stand in BUILD, since the slot is compared with it.
