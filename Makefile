@@ -8,7 +8,9 @@ PLACED_DEF = $(BUILD)/dplace.def
 FUNC_SDC ?= constraints/mdd_func.sdc
 CELL_VTS ?= RVT LVT
 SCAN_ORDER ?= location
-export BUILD FUNC_SDC CELL_VTS SCAN_ORDER
+# DIR_RAM_STRAPS=1 adds supply straps around the template directory SRAM (flow/pdn.tcl)
+DIR_RAM_STRAPS ?=
+export BUILD FUNC_SDC CELL_VTS SCAN_ORDER DIR_RAM_STRAPS
 
 include tools/tools.mk
 
@@ -499,7 +501,7 @@ eco-removed: $(ECO_BUILD)/removed_cells.toml
 
 GRADE_BUILD = build/mdd_1250
 GRADE_SRC = $(GRADE_BUILD)/src
-GRADE = BUILD=$(GRADE_BUILD) FUNC_SDC=constraints/mdd_1250_func.sdc CELL_VTS="RVT LVT SLVT" SCAN_ORDER=leaves \
+GRADE = BUILD=$(GRADE_BUILD) FUNC_SDC=constraints/mdd_1250_func.sdc CELL_VTS="RVT LVT SLVT" SCAN_ORDER=leaves DIR_RAM_STRAPS=1 \
 	RTL="$(addprefix $(GRADE_SRC)/,$(RTL))"
 
 .PHONY: grade-src grade-place grade-flow

@@ -18,6 +18,38 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 5.4
+# the 1.25 GHz grade only (DIR_RAM_STRAPS=1): the template directory SRAM draws some 6.6 mA of
+# supply current through a 14.6 x 6 um outline, about twenty times the density of the cells around
+# it, into thin M4 bars that only the M5 straps every 2.16 um reach. Its supply node read the
+# grade's worst static drop (1.989%, run r26), and layers made ideal one at a time showed the M4
+# bars, the M5 straps and the M6 and M7 straps above it sharing the loss. Extra straps halve the
+# pitch of M5 across the macro, of M6 through it and of M7 beside it, each pair midway between
+# two of the grid's own, over the whole core like them.
+if {[info exists ::env(DIR_RAM_STRAPS)] && $::env(DIR_RAM_STRAPS)} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set core [[ord::get_db_block] getCoreArea]
+    set core_x [expr {[$core xMin] / double($dbu)}]
+    set core_y [expr {[$core yMin] / double($dbu)}]
+    set dir_ram [[ord::get_db_block] findInst u_msg.u_dir_ram.u_macro]
+    if {$dir_ram eq "NULL"} { utl::error FLW 7 "DIR_RAM_STRAPS: no template directory SRAM" }
+    set box [$dir_ram getBBox]
+    set x0 [expr {[$box xMin] / double($dbu)}]
+    set x1 [expr {[$box xMax] / double($dbu)}]
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    set y1 [expr {[$box yMax] / double($dbu)}]
+    # pairs midway between the grid's own: first offset and count of those inside [lo, hi]
+    proc midway {base pitch origin lo hi} {
+        set first [expr {int(ceil(($lo - $origin - $base - $pitch / 2.0) / $pitch - 1e-6))}]
+        set last [expr {int(floor(($hi - $origin - $base - $pitch / 2.0) / $pitch + 1e-6))}]
+        return [list [format %.3f [expr {$base + $pitch / 2.0 + $first * $pitch}]] [expr {$last - $first + 1}]]
+    }
+    lassign [midway 0.3 2.16 $core_x $x0 $x1] offset count
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset $offset -number_of_straps $count
+    lassign [midway 0.513 5.4 $core_y [expr {$y0 - 0.2}] $y1] offset count
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $offset -number_of_straps $count
+    lassign [midway 2.0 10.8 $core_x [expr {$x0 - 2.7}] [expr {$x1 + 2.7}]] offset count
+    add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset $offset -number_of_straps $count
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
