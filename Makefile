@@ -53,7 +53,12 @@ $(eval $(call inputs,floorplan,$(BUILD)/synth.inputs $(layout_common) flow/floor
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs $(BUILD)/synth.v
 	$(call run-layout,flow/floorplan.tcl,$(BUILD)/floorplan.log)
 
-$(eval $(call inputs,pdn,$(BUILD)/floorplan.inputs $(layout_common) flow/pdn.tcl))
+# the grid's make variables count among its inputs, like its script
+$(BUILD)/pdn.vars: FORCE | $(BUILD)
+	@echo "DIR_RAM_STRAPS=$(DIR_RAM_STRAPS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eval $(call inputs,pdn,$(BUILD)/floorplan.inputs $(layout_common) flow/pdn.tcl $(BUILD)/pdn.vars))
 $(BUILD)/pdn.odb: $(BUILD)/pdn.inputs $(BUILD)/floorplan.odb
 	$(call run-layout,flow/pdn.tcl,$(BUILD)/pdn.log)
 
