@@ -25,7 +25,11 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 5.4
 # bars, the M5 straps and the M6 and M7 straps above it sharing the loss. Extra straps halve the
 # pitch of M5 across the macro, of M6 through it and of M7 beside it, each pair midway between
 # two of the grid's own, over the whole core like them.
-if {[info exists ::env(DIR_RAM_STRAPS)] && $::env(DIR_RAM_STRAPS)} {
+set dir_ram_straps [expr {[info exists ::env(DIR_RAM_STRAPS)] ? $::env(DIR_RAM_STRAPS) : ""}]
+if {$dir_ram_straps ni {"" 0 1}} {
+    utl::error FLW 8 "DIR_RAM_STRAPS must be empty, 0 or 1, not '$dir_ram_straps'"
+}
+if {$dir_ram_straps eq "1"} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set core [[ord::get_db_block] getCoreArea]
     set core_x [expr {[$core xMin] / double($dbu)}]
