@@ -18,19 +18,19 @@ mdd,wire_length_um,701681
 mdd_1250,bench_cycles,20053
 mdd_1250,bench_latency_max,20
 mdd_1250,bench_window_rate,1
-mdd_1250,cell_area_um2,14524.8
+mdd_1250,cell_area_um2,14518.6
 mdd_1250,core_area_um2,38642.6
 mdd_1250,die_area_um2,40370.3
 mdd_1250,excepted_endpoints,8890
 mdd_1250,exceptions,17
-mdd_1250,hold_slack_ns,0.011191
+mdd_1250,hold_slack_ns,0.011373
 mdd_1250,max_delays_ns,0.8
 mdd_1250,period_ns,0.8
-mdd_1250,power_mw,94.2025
-mdd_1250,setup_slack_ns,0.027729
+mdd_1250,power_mw,94.219
+mdd_1250,setup_slack_ns,0.024143
 mdd_1250,synth_cells,80662
 mdd_1250,timed_endpoints,79209
-mdd_1250,wire_length_um,708061
+mdd_1250,wire_length_um,708367
 mdd_eco,bench_cycles,18123
 mdd_eco,bench_latency_max,20
 mdd_eco,bench_window_rate,1
