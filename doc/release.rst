@@ -9,8 +9,9 @@ slot, so all three can be rebuilt from the same commit.
 Release 1.2
 -----------
 
-Release 1.2 of Mouhoun-MDD is the 1.25 GHz grade, ``mdd_1250``, at commit
-383c765. It is release 1.1's function, register map and ID
+Release 1.2 of Mouhoun-MDD is the 1.25 GHz grade, ``mdd_1250``. It is not
+yet released: its candidate is commit 124a45a, whose release run (r29) has
+not yet passed. It is release 1.1's function, register map and ID
 (0x4D440002) with ``core_clk`` at 800 ps, so the latency of 15 core cycles
 is 12.0 ns. It is implemented from synthesis on (release 1.1's patched RTL
 at NUM_FIELDS 6), not as an ECO, in release 1.0's slot: the same outline,
@@ -20,10 +21,11 @@ pin shapes, layers and order, which the frozen table of
 constraints of the other releases. The 1.125 GHz grade stays release 1.1's
 layout.
 
-Release 1.2 gives SIGNOFF PASS in the recorded run r26 (commit 0da7c83,
-fresh clone, empty build folder), with the testbench of commit 9122f5f and
-the layout of r20. Its release run under the release bars is still to be
-made: it follows once the testbench is locked again with this bench. Until
+Release 1.2 gives SIGNOFF PASS in the recorded run r28 (commit b0386fe,
+fresh clone, empty build folder), with the locked testbench, the RTL
+assertions held until reset and the layout with the template directory
+SRAM's straps; r26 (commit 0da7c83) had signed off the layout before the
+straps (r20's). Its release run under the release bars is r29. Until
 r26 its sign-off was open (SIGNOFF OPEN in r20, the release bars failed in
 r21 and r24) on the old bench's clear-sweep run alone, which could not pass
 at 800 ps (r25).
@@ -44,6 +46,24 @@ clocks, the seed and the phase check; ``make bench-clocks`` runs every run
 at 20 clock seeds, the phase check on a bad input and the clear sweep's
 three mutants (run r26).
 
+The RTL assertions after freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 3a3c9f0 changes the RTL after freeze, in simulation-only code that
+synthesis does not read. The reason is a failing test: from random
+two-state start values (``make bench-start-states``) the reset
+synchronizer's plain flops held the internal core reset released for the
+first core edges, and the merge unit's invariants and the record buffer's
+overflow check fired on state that no reset had yet defined, in 72 of 252
+runs of each release (r26; cause traced in r28). Each RTL assertion is now
+judged only once its domain's internal reset has been asserted at least
+once, and from then on at every edge as before; none was removed or
+narrowed. The synthesized netlists of all three configurations are byte for
+byte those of r26, and the routed DEFs of releases 1.0 and 1.1 those of r13
+and r15 (r28). The start-state test passes 252 of 252 runs in each release,
+and two RTL mutants that break an invariant after reset fail the bench at
+every start seed of 1 to 20 (r28).
+
 What differs from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -51,11 +71,17 @@ What differs from release 1.1
   for the drop scaled with the clock (4.444, 2.778 and 1.111 mW).
 - Synthesis at 800 ps: 80,670 cells against 79,901 for the same RTL at
   888.89 ps; the starting utilization in the fixed core is 52.1% (r19).
-- Layout repair may use SLVT cells: 3.9% of the cells are SLVT and 10.9% LVT.
+- Layout repair may use SLVT cells: 4.5% of the cells are SLVT and 12.2% LVT (r28).
 - The scan chains are reordered by clock leaf once the tree is built: 543
   links cross from one leaf to another, against 6,121 when stitched by
   location, and hold repair adds 1,882 buffers instead of 2,202 (r19).
-- The macros, power grid, placement density and pins are release 1.0's.
+- The macros, placement density and pins are release 1.0's. The power grid
+  is release 1.0's with extra straps around the template directory SRAM
+  (``DIR_RAM_STRAPS=1`` among the grade's make variables): seven M5 pairs
+  across the macro, two M6 pairs through it and two M7 pairs beside it, each
+  midway between two of the grid's own and as long as them. The worst
+  static drop fell from 1.989% (VDD, at that SRAM) to 1.373% (VSS, at the
+  staging SRAM), and setup from +27.7 to +24.1 ps (r28).
 
 Sign-off
 ~~~~~~~~
@@ -98,6 +124,14 @@ Sign-off
        grade's bench, coverage (97.9% of lines, 96.6% of branches), mutants
        (30 of 30, 20 of 20) and gate-level runs (24 of 24) pass at 800 ps; every own check passed;
        routed DEFs equal to r13's, r15's and r20's
+   * - r28
+     - b0386fe
+     - ``make signoff-1.2 GRADE_SIGNOFF_FLAGS=--record RUN=r28``, fresh
+       clone, empty build folder, after a first attempt that signed release
+       1.0 off and was cut short (see its record)
+     - SIGNOFF PASS for the grade's new layout (29 checks), figures
+       recorded; every own check, ``bench-start-states-1.2`` among them,
+       and the read-back of its views passed
 
 Targets
 ~~~~~~~
@@ -108,25 +142,25 @@ Targets
 
    * - target
      - limit
-     - release 1.2 (r20; bench figures r26)
+     - release 1.2 (r28)
    * - setup at SS, functional and shift modes
      - >= 0 ps
-     - +27.7 ps (``m_axis_tready``) and +74.0 ps
+     - +24.1 ps (``m_axis_tready``) and +63.1 ps
    * - hold, both modes, every corner
      - >= 0 ps
-     - +11.2 ps (FF, a scan link)
+     - +11.4 ps (FF, a scan link)
    * - output stream budgets (400 ps outside)
      - met
-     - ``m_axis_tready`` +27.7 ps, outputs +91.0 ps (SS)
+     - ``m_axis_tready`` +24.1 ps, outputs +81.8 ps (SS)
    * - clock-pin slew at TT
      - <= 60 ps
-     - 28.5 ps
+     - 28.5 ps (r20)
    * - insertion and skew, every tree and corner
      - <= 350 ps and <= 80 ps
-     - 250.5 ps and 36.4 ps (``core_clk``, SS)
+     - 250.7 ps and 36.1 ps (``core_clk``, SS)
    * - Gray pointer bits, every corner
      - < 800 ps, within 100 ps
-     - 136.4 ps, 13.1 ps
+     - 136.5 ps, 12.9 ps
    * - window rate
      - 1.0 a core cycle
      - 1.000
@@ -135,19 +169,19 @@ Targets
      - met in 12 runs
    * - static IR drop
      - 2% per rail
-     - 1.989% VDD, 1.880% VSS (estimate)
+     - 1.275% VDD, 1.373% VSS (estimate)
    * - power on the workload
      - reported
-     - 94.2 mW (estimate for the SRAMs)
+     - 94.22 mW (estimate for the SRAMs)
    * - die area, outline and pins
      - release 1.0's slot
      - 40,370 um2; outline, 570 pin shapes and order equal to release 1.0's
    * - SLVT share
      - <= 32%
-     - 3.9%
+     - 4.5%
    * - cells
      - limit 100,000
-     - 80,662 synthesized, 90,067 routed
+     - 80,662 synthesized, 90,080 routed
    * - gate-level runs, crossings
      - all
      - 24 of 24, 10 of 10
@@ -170,13 +204,10 @@ pins against the neighbors' order and against release 1.0's routed layout.
 Open
 ~~~~
 
-- The release run under the release bars, once the testbench is locked
-  again with the bench of commit 9122f5f. A trial of the release bars on
-  r26's build gave SIGNOFF PASS, 30 checks passed; it does not stand for
-  the release run, since that bench is not locked.
-- The static drop is 1.989% against the 2% limit; the margin rests on the
-  SRAMs' estimated powers.
-- Hold at FF is +11.2 ps, on scan links: at the 543 leaf crossings hold
+- The release run under the release bars (r29) has not yet passed.
+- The static drop is 1.373% against the 2% limit (r28); the margin rests on
+  the SRAMs' estimated powers.
+- Hold at FF is +11.4 ps (r28), on scan links: at the 543 leaf crossings hold
   repair padded to its margin, and within a leaf the margin is the flop's
   clock-to-output against its hold time, the uncertainty and the leaf's
   spread.
@@ -186,14 +217,16 @@ Open
 Rebuilding
 ~~~~~~~~~~
 
-From a clone of commit 0da7c83 or later::
+From a clone of commit 124a45a or later::
 
-    make signoff SIGNOFF_FLAGS=--record
+    make signoff GRADE_SIGNOFF_FLAGS=--release RUN=r29
 
 rebuilds and signs off releases 1.0 and 1.1 as below, builds the grade
-beside release 1.0's sign-off, then signs off the grade and runs its own
-checks and the read-back of its views (run r26). ``GRADE_SIGNOFF_FLAGS=--release``
-takes the grade's sign-off under the release bars, as the release run will.
+beside release 1.0's sign-off, then signs off the grade under the release
+bars and runs its own checks and the read-back of its views (run r29).
+The release bars compare the figures with ``runs/signoff.csv``, so a
+recorded run (``SIGNOFF_FLAGS=--record``) is a run of its own, never
+combined with ``--release``.
 ``make signoff-1.2`` does the grade alone, once release 1.0's routed layout
 stands in ``build/mdd``.
 

@@ -35,6 +35,7 @@ r23    3bb3e95   views read-back     n/a          n/a         n/a        n/a    
 r24    49a3488   whole sign-off x 3  see note     0           see note   0         pass   see note          as r21, with the counter-clear test and every corner's read-back
 r25    49a3488   bench probe         n/a          n/a         n/a        n/a       n/a    n/a               at 800 ps the ring meets the core at 2 phases
 r26    0da7c83   whole sign-off x 3  see note     0           see note   0         pass   see note          bench clocks walk every phase; all three SIGNOFF PASS, recorded
+r28    b0386fe   whole sign-off      +24.1        0           +11.4      0         pass   18,576            assertions after reset; grade straps, drop 1.37%; PASS, recorded
 =====  ========  ==================  ===========  ==========  =========  ========  =====  ================  ===================================================
 
 Cell area is the synthesized netlist's, before scan; r19 and r20 are the
@@ -50,7 +51,10 @@ release 1.1's. r01 ran on the working
 tree before the RTL's first commit. Placed figures use ideal clocks. From r08
 on, WNS and hold are the sign-off's. ``runs/signoff.csv`` is written by the
 sign-off command (``make signoff SIGNOFF_FLAGS=--record``), for all three
-configurations last in r26 (before that for release 1.0 in r13, for release
-1.1 in r17 and for the grade in r20).
+configurations in r26 and for the grade's new layout in r28 (before that for
+release 1.0 in r13, for release 1.1 in r17 and for the grade in r20). r28's
+WNS and hold are the grade's; in the same run release 1.0 gave SIGNOFF PASS
+again with its figures unchanged. r27, a recorded run of the grade on commit
+0e7e94f, was cut off with its machine and left no record.
 r10 and r11 ran checks on earlier layouts and netlists, whose figures are
 those of r09 and r04; r12's and r15's figures are the flow's own.

@@ -2,15 +2,15 @@
 
 **Release 1.2**, the 1.25 GHz grade `mdd_1250`: release 1.1's function,
 registers and ID with `core_clk` at 800 ps, laid out anew in release 1.0's
-slot (same outline, pin shapes and order). Its layout is that of run r20
-(commit 4a58d52), rebuilt byte for byte by r21, r24 and r26. It gives
-**SIGNOFF PASS** in the recorded run r26 (`make signoff
-SIGNOFF_FLAGS=--record` on commit 0da7c83 from a fresh clone with an empty
-build folder), with the testbench of commit 9122f5f, whose asynchronous
-clocks run with seeded frequency offsets and start phases and walk through
-every phase of the core clock, and whose clear sweep takes its steps from
-the core period. Its **release run** under the release bars is **still to be
-made**; it follows once the testbench is locked again with this bench.
+slot (same outline, pin shapes and order). **Release 1.2 is not yet
+released**: its release run under the release bars (r29, from a fresh clone
+of commit 124a45a) is still to pass. Its layout is new since r26: extra
+supply straps around the template directory SRAM took the worst static drop
+from 1.989% to 1.373%. With that layout and the RTL assertions held until
+their domain's first reset (commit 3a3c9f0), the grade gives **SIGNOFF PASS**
+in the recorded run r28 (`make signoff-1.2 GRADE_SIGNOFF_FLAGS=--record` on
+commit b0386fe, in a fresh clone built from an empty build folder), with the
+locked testbench, every own check passed and its views read back.
 
 **Release 1.1** is commit 07a27ce: release 1.0 with a counter clear in
 COMMAND bit 2 and the ID 0x4D440002, made as a functional ECO on release
@@ -28,8 +28,9 @@ was then, with its clocks at exact periods; r26 signed release 1.1 off again
 **Release 1.0** is commit 73fc228, signed off by the release run r14 and the
 recorded run r13 with the bench as it was then, and again by r26 (SIGNOFF
 PASS, recorded) with the new bench. The later commits rebuild it byte for
-byte: its routed DEF in r17, r18, r21, r24 and r26 equals r13's, and release
-1.1's in r21, r24 and r26 equals r15's. The releases are described in
+byte: its routed DEF in r17, r18, r21, r24, r26 and r28 equals r13's, and
+release 1.1's in r21, r24, r26 and r28 equals r15's; r28 signed release 1.0
+off again (SIGNOFF PASS). The releases are described in
 [doc/release.rst](doc/release.rst).
 
 Mouhoun-MDD is the SBE market-data decoder of a futures feed-handler NIC. It
@@ -50,11 +51,11 @@ figures below in [runs/](runs/README.rst).
 ## Targets and results
 
 Each figure names the run that made it; the records are in runs/. Release
-1.2's layout figures come from run r20 (`make signoff-1.2
-GRADE_SIGNOFF_FLAGS=--record` on commit 4a58d52), whose layout r21 (commit
-383c765), r24 (commit 49a3488) and r26 (commit 0da7c83) rebuilt byte for
-byte with every figure equal; its bench, coverage, mutant and gate-level
-figures come from r26, the first run with the bench of commit 9122f5f. The
+1.2's figures come from run r28 (`make signoff-1.2
+GRADE_SIGNOFF_FLAGS=--record` on commit b0386fe, the layout with the
+template directory SRAM's straps), but where a cell names r20, r23 or r26:
+those were made on the layout before the straps (r20, commit 4a58d52, which
+r21, r24 and r26 rebuilt byte for byte), and were not measured again. The
 bench figures of releases 1.0 and 1.1 (coverage, mutants, gate-level runs,
 latency) were measured again in r26 with the new bench and are unchanged.
 Release
@@ -69,36 +70,36 @@ from r23 (commit 3bb3e95, on those layouts), the counter-clear test from r22
 49a3488) and the bench's clocks, phases, seeds and clear mutants from r26
 (commits 9122f5f and 0da7c83).
 
-| target | limit | release 1.2, 1.25 GHz (r20) | release 1.1 (r18) | release 1.0 (r13) |
+| target | limit | release 1.2, 1.25 GHz (r28) | release 1.1 (r18) | release 1.0 (r13) |
 | --- | --- | --- | --- | --- |
-| setup at SS, 5% OCV, functional mode | >= 0 ps | +27.7 ps | +23.6 ps | +23.5 ps |
-| setup at SS, shift mode | >= 0 ps | +74.0 ps | +72.6 ps | +89.4 ps |
-| hold, both modes, every corner | >= 0 ps | +11.2 ps (FF) | +7.8 ps (FF) | +7.8 ps (FF) |
+| setup at SS, 5% OCV, functional mode | >= 0 ps | +24.1 ps | +23.6 ps | +23.5 ps |
+| setup at SS, shift mode | >= 0 ps | +63.1 ps | +72.6 ps | +89.4 ps |
+| hold, both modes, every corner | >= 0 ps | +11.4 ps (FF) | +7.8 ps (FF) | +7.8 ps (FF) |
 | slew, capacitance, fanout | Liberty and SDC limits | met | met | met |
-| clock-pin slew at TT | <= 60 ps | 28.5 ps | 28.5 ps | 28.5 ps |
-| port budgets against the mean clock arrival | limits of the specification | met in both modes (`m_axis_tready` +27.7 ps) | met in both modes | met in both modes |
+| clock-pin slew at TT | <= 60 ps | 28.5 ps (r20) | 28.5 ps | 28.5 ps |
+| port budgets against the mean clock arrival | limits of the specification | met in both modes (`m_axis_tready` +24.1 ps) | met in both modes | met in both modes |
 | window rate (testbench workload) | 1.0 a cycle | 1.000 | 1.000 | 1.000 |
-| latency, elastic-buffer read to output register | 14 + k core cycles for the k-th window record of a block (15 core cycles: 13.3 ns at 1.125 GHz, 12.0 ns at 1.25 GHz) | met in 12 runs: 15 with the allowance (12.0 ns, r26) | met: 15 with the allowance, 21 from the read alone (seventh of seven windows) | the same |
+| latency, elastic-buffer read to output register | 14 + k core cycles for the k-th window record of a block (15 core cycles: 13.3 ns at 1.125 GHz, 12.0 ns at 1.25 GHz) | met in 12 runs: 15 with the allowance (12.0 ns) | met: 15 with the allowance, 21 from the read alone (seventh of seven windows) | the same |
 | latency at the ports | one lane cycle and 18 + k core cycles (the bench's bound: 22 core cycles) | 21 core cycles, largest of 12 runs | 21 core cycles, largest of 12 runs | 21 core cycles |
-| insertion delay, every tree and corner | <= 350 ps | 250.5 ps (core_clk, SS) | 240.9 ps (core_clk, SS) | 240.9 ps |
-| skew per domain, every corner | <= 80 ps | 36.4 ps (core_clk, SS) | 37.8 ps (core_clk, SS) | 37.9 ps |
+| insertion delay, every tree and corner | <= 350 ps | 250.7 ps (core_clk, SS) | 240.9 ps (core_clk, SS) | 240.9 ps |
+| skew per domain, every corner | <= 80 ps | 36.1 ps (core_clk, SS) | 37.8 ps (core_clk, SS) | 37.9 ps |
 | crossings | every crossing listed and built | 10 of 10 | 10 of 10 | 10 of 10 |
-| Gray pointer bits, every corner | < 800 ps, within 100 ps | 136.4 ps, 13.1 ps | 138.5 ps, 17.6 ps | 138.5 ps, 17.6 ps |
-| SLVT share | <= 32% | 3.9% (LVT 10.9%) | 0.0% (LVT 18.7%) | 0.0% (LVT 18.3%) |
-| static IR drop | 2% per rail | 1.989% (estimate) | 1.79% (estimate) | 1.79% (estimate) |
-| power at the workload | reported | 94.2 mW at 1.25 GHz (estimate for the SRAMs) | 85.18 mW (estimate for the SRAMs) | 85.17 mW |
+| Gray pointer bits, every corner | < 800 ps, within 100 ps | 136.5 ps, 12.9 ps | 138.5 ps, 17.6 ps | 138.5 ps, 17.6 ps |
+| SLVT share | <= 32% | 4.5% (LVT 12.2%) | 0.0% (LVT 18.7%) | 0.0% (LVT 18.3%) |
+| static IR drop | 2% per rail | 1.373% VSS, 1.275% VDD (estimate; 1.989% before the straps, r20) | 1.79% (estimate) | 1.79% (estimate) |
+| power at the workload | reported | 94.22 mW at 1.25 GHz (estimate for the SRAMs) | 85.18 mW (estimate for the SRAMs) | 85.17 mW |
 | outline (goal) | die area <= 40,400 um2 | release 1.0's, held by the frozen table | 180.144 x 224.100 um, 40,370 um2 (release 1.0's) | the same |
 | pins against the neighbors' port lists | in order, on their edge and layer | the same, and equal to release 1.0's shapes | 514 west and 56 east, abstract and DEF | the same |
-| cells | about 50,000 (limit 100,000) | 80,662 synthesized, 90,067 routed | 92,292 placed (1.0's, 516 added, 29 removed) | 82,247 synthesized, 91,805 placed |
+| cells | about 50,000 (limit 100,000) | 80,662 synthesized, 90,080 routed | 92,292 placed (1.0's, 516 added, 29 removed) | 82,247 synthesized, 91,805 placed |
 | ECO cells added (goal) | <= 1,000 (twice the estimate of 500) | n/a | 516 | n/a |
 | ECO cells moved (goal) | 0 | n/a | 0 | n/a |
 | ECO nets rerouted (goal) | <= 1,800 | n/a | 1,026 | n/a |
 | frozen ports, pins, outline, placement, clock trees | no change but the swept cells | ports, pins, order, outline: 4 of 4 | 7 of 7 | n/a |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 at 800 ps (r26) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| coverage | 90% lines and branches | 97.9%, 96.6% at 800 ps (r26) | 97.9%, 96.6% | 96.7%, 95.2% |
-| gate-level simulation | every run from every start | 24 of 24 (r26) | 24 of 24 | 24 of 24 |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 at 800 ps | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| coverage | 90% lines and branches | 97.9%, 96.6% at 800 ps | 97.9%, 96.6% | 96.7%, 95.2% |
+| gate-level simulation | every run from every start | 24 of 24 | 24 of 24 | 24 of 24 |
 | equivalence, DRC, LVS, router | clean | passed, 0 router violations | passed, 0 router violations | passed, 0 router violations |
-| hand-off views read back | own check | all met, largest port difference 7.7 ps (r20); SS, TT and FF models within 7.7, 6.1 and 7.0 ps (r23) | all met, largest port difference 5.5 ps (r18); SS, TT and FF models within 5.5, 8.3 and 6.3 ps (r23) | all met (r16); SS, TT and FF models within 5.8, 8.3 and 7.8 ps (r23) |
+| hand-off views read back | own check | all met; SS, TT and FF models within 7.5, 7.0 and 6.6 ps | all met, largest port difference 5.5 ps (r18); SS, TT and FF models within 5.5, 8.3 and 6.3 ps (r23) | all met (r16); SS, TT and FF models within 5.8, 8.3 and 7.8 ps (r23) |
 
 The latency rule of the specification (Mouhoun-MDD ports and registers,
 Output stream) counts one core cycle for each earlier window record that the
@@ -149,8 +150,12 @@ one (r23), and the bench's phase check on a ring clock of exactly 10 ns at
 (port slacks 0.6 to 0.7 ps off, r12) was traced to the two timers' choice of
 mean-arrival register and fixed (r16); its pending row is gone, and there is
 no `signoff/pending`. The grade's four rows in `tb/pending` went once r26
-passed them; `tb/pending` now holds one row, a miss of the project's own
-(`make bench-start-states`, below).
+passed them, and the last row, the project's own start-state test, once the
+RTL assertions waited for their domain's first reset (commit 3a3c9f0): `make
+bench-start-states` passes 252 of 252 runs in each release (r28, and CI on
+commit b0386fe), and two RTL mutants that break a merge invariant and the
+record credits after reset fail the bench at every start seed of 1 to 20
+(r28). There is no `tb/pending`.
 
 For release 1.2, closed: the grade in the specification with its derived
 budgets and its review (findings G1 to G5); its constraints, design file,
@@ -162,16 +167,21 @@ read back (r20); its own checks, with the pin check now also comparing every
 pin's layer and rectangle with release 1.0's (seen failing on a pin moved by
 48 nm); the explanation of the empty core in release 1.1's picture from the
 density map (r19); its sign-off with SIGNOFF PASS, bench, coverage, mutants
-and gate-level runs included, at 800 ps (r26).
+and gate-level runs included, at 800 ps (r26); the supply straps around the
+template directory SRAM, which took the worst static drop from 1.989% to
+1.373% (VSS, at the staging SRAM; 1.275% on VDD), on a new layout that gives
+SIGNOFF PASS with every own check (r28).
 
 Open and known weaknesses:
 
-- Release 1.2's release run under the release bars is still to be made: it
-  follows once the testbench is locked again with the bench of commit
-  9122f5f. Until then the grade is signed off by the recorded run r26 alone.
-  A trial of the release bars on r26's build folder gave SIGNOFF PASS (30
-  checks passed, record included); it is not the release run, since the
-  bench that it ran is not locked.
+- Release 1.2's release run under the release bars (r29, `make signoff
+  GRADE_SIGNOFF_FLAGS=--release` from a fresh clone of commit 124a45a) has
+  not yet passed; until it does, release 1.2 is not released, and the
+  grade is signed off by the recorded run r28 alone. A first attempt on
+  commit b0386fe signed release 1.0 off, then lost release 1.1's sign-off to
+  the kernel's out-of-memory killer while a CI run ran beside it, and the
+  grade's sign-off refused `--release` combined with `--record` (r28's
+  record).
 - The bench's clocks are drawn, not chosen: a run places a crossing at a
   given phase only where its clocks happen to reach it. Each run's phase
   check shows that every asynchronous clock reached every phase of the core
@@ -179,21 +189,16 @@ Open and known weaknesses:
   was 7 ps at 888.89 ps and 5 ps at 800 ps), and only the clear sweep places its
   requests on purpose. Before r26, every run at 800 ps took the ring
   crossing at two phases only (r25).
-- The design's RTL assertions (the merge unit's invariants and the record
-  buffer's overflow check) are evaluated from the first core edge, before
-  the internal resets have a known value: from the simulator's random
-  two-state start seeds 2, 5, 12, 13, 14 and 18 of 1 to 20 they fired in
-  the first 2 ns of every run, which otherwise passed (r26). The RTL was not
-  changed; the sign-off's runs and `make bench-clocks` start from states in
-  which they do not fire. The test that shows it stays in as a listed miss:
-  `make bench-start-states` fails 72 of 252 runs in each configuration
-  (`tb/pending`, outside CI). Whether the release bars take that
-  project-own row as open was not tried.
-- The grade's static drop is 1.989% against the 2% limit, on the SRAMs'
-  estimated powers, so the grid was left as it is. That point is the
-  supply node of the template directory SRAM, the smallest macro. The worst
-  standard cell drops 1.21% on VDD and 1.39% on VSS (r21's drop maps).
-- The grade's worst hold links (11.2 ps) are scan links padded by hold
+- The grade's static drop is 1.373% on VSS (the staging SRAM's node) and
+  1.275% on VDD (the template directory SRAM's) against 2%, on the SRAMs'
+  estimated powers; the worst standard cell drops 1.088% and 1.303% (r28).
+  The straps that brought it there are the grade's alone, so releases 1.0
+  and 1.1 keep 1.79%. Setup at SS fell from +27.7 to +24.1 ps with them, a
+  shift that was not traced to its cause.
+- The project's simulator warns that the assertion guard's flag
+  (`reset_seen`) has a second writer, its `initial` block beside its
+  `always_ff`; the warning was left as it is (r28).
+- The grade's worst hold links (11.4 ps, r28; 11.2 ps in r20) are scan links padded by hold
   repair where a chain moves from one clock leaf to the next, and links within
   a leaf, where the margin is the flop's clock-to-output against its hold
   time, the uncertainty and the leaf's spread (r20).
@@ -253,12 +258,13 @@ GHz grade's patched copy with its lock, design, bench, coverage and mutants
 checks at 800 ps, then the floorplan check, the equivalence proof, the early
 sign-off, the counter-clear test of release 1.1's registers and `make
 bench-clocks` (every run of the three benches at 20 clock seeds each, the
-phase check on a bad input and the clear sweep's three mutants), and prints
-a count of passed and failed steps. It took 12 minutes on commit 9f88727
-from a fresh clone with an empty HOME, with 11 of 11 steps passed, as on
-commit 24d2803 (14
-minutes on commit 0da7c83 beside a whole sign-off run, before the grade's
-coverage and mutants were added; 9 minutes and 10 steps on commit a6f6066
+phase check on a bad input, the clear sweep's three mutants and, since
+commit 9f3b44d, the same runs of the three benches from the start state of
+each seed, `make bench-start-states`), and prints a count of passed and
+failed steps. It took 25 minutes on commit b0386fe from a fresh clone with
+an empty HOME, with 11 of 11 steps passed, beside a whole sign-off run for
+most of that time (12 minutes on commit 9f88727 alone, before the
+start-state runs were added; 9 minutes and 10 steps on commit a6f6066
 before `make bench-clocks` was added).
 
 Other targets: `make flow-place` (synthesis to detailed placement),
