@@ -36,6 +36,7 @@ r24    49a3488   whole sign-off x 3  see note     0           see note   0      
 r25    49a3488   bench probe         n/a          n/a         n/a        n/a       n/a    n/a               at 800 ps the ring meets the core at 2 phases
 r26    0da7c83   whole sign-off x 3  see note     0           see note   0         pass   see note          bench clocks walk every phase; all three SIGNOFF PASS, recorded
 r28    b0386fe   whole sign-off      +24.1        0           +11.4      0         pass   18,576            assertions after reset; grade straps, drop 1.37%; PASS, recorded
+r29    124a45a   release sign-off    +24.1        0           +11.4      0         pass   18,576            release bars pass for 1.2, 30 checks; all three PASS; release 1.2
 =====  ========  ==================  ===========  ==========  =========  ========  =====  ================  ===================================================
 
 Cell area is the synthesized netlist's, before scan; r19 and r20 are the

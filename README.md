@@ -2,9 +2,10 @@
 
 **Release 1.2**, the 1.25 GHz grade `mdd_1250`: release 1.1's function,
 registers and ID with `core_clk` at 800 ps, laid out anew in release 1.0's
-slot (same outline, pin shapes and order). **Release 1.2 is not yet
-released**: its release run under the release bars (r29, from a fresh clone
-of commit 124a45a) is still to pass. Its layout is new since r26: extra
+slot (same outline, pin shapes and order). **Release 1.2 is commit 124a45a**,
+signed off by the release run r29 (`make signoff GRADE_SIGNOFF_FLAGS=--release`
+from a fresh clone: SIGNOFF PASS for all three configurations, the grade
+under the release bars, every own check passed) and the recorded run r28. Its layout is new since r26: extra
 supply straps around the template directory SRAM took the worst static drop
 from 1.989% to 1.373%. With that layout and the RTL assertions held until
 their domain's first reset (commit 3a3c9f0), the grade gives **SIGNOFF PASS**
@@ -174,14 +175,6 @@ SIGNOFF PASS with every own check (r28).
 
 Open and known weaknesses:
 
-- Release 1.2's release run under the release bars (r29, `make signoff
-  GRADE_SIGNOFF_FLAGS=--release` from a fresh clone of commit 124a45a) has
-  not yet passed; until it does, release 1.2 is not released, and the
-  grade is signed off by the recorded run r28 alone. A first attempt on
-  commit b0386fe signed release 1.0 off, then lost release 1.1's sign-off to
-  the kernel's out-of-memory killer while a CI run ran beside it, and the
-  grade's sign-off refused `--release` combined with `--record` (r28's
-  record).
 - The bench's clocks are drawn, not chosen: a run places a crossing at a
   given phase only where its clocks happen to reach it. Each run's phase
   check shows that every asynchronous clock reached every phase of the core
