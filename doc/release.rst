@@ -9,9 +9,9 @@ slot, so all three can be rebuilt from the same commit.
 Release 1.2
 -----------
 
-Release 1.2 of Mouhoun-MDD is the 1.25 GHz grade, ``mdd_1250``. It is not
-yet released: its candidate is commit 124a45a, whose release run (r29) has
-not yet passed. It is release 1.1's function, register map and ID
+Release 1.2 of Mouhoun-MDD is the 1.25 GHz grade, ``mdd_1250``. It is commit
+124a45a, signed off by the release run r29 (SIGNOFF PASS under the release
+bars) and the recorded run r28. It is release 1.1's function, register map and ID
 (0x4D440002) with ``core_clk`` at 800 ps, so the latency of 15 core cycles
 is 12.0 ns. It is implemented from synthesis on (release 1.1's patched RTL
 at NUM_FIELDS 6), not as an ECO, in release 1.0's slot: the same outline,
@@ -204,7 +204,6 @@ pins against the neighbors' order and against release 1.0's routed layout.
 Open
 ~~~~
 
-- The release run under the release bars (r29) has not yet passed.
 - The static drop is 1.373% against the 2% limit (r28); the margin rests on
   the SRAMs' estimated powers.
 - Hold at FF is +11.4 ps (r28), on scan links: at the 543 leaf crossings hold
