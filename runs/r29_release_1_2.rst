@@ -42,3 +42,9 @@ Own checks, the start-state runs among them::
     read views: all met
 
 Every own check of the three layouts passed (make exit status 0). Release 1.2 is signed off.
+
+The grade's layout is r28's byte for byte, so its picture is
+``r28_routed.png``. Not checked in this run: CI on this commit (CI last ran
+on commit b0386fe, 11 of 11 steps; the later commits change the recorded
+figures and documents only), and the path classes of the layout, which are
+r28's.
