@@ -599,3 +599,24 @@ path-classes: $(BUILD)/final.odb
 
 grade-path-classes: grade-src
 	$(MAKE) $(GRADE) path-classes
+
+# the grade's layout beside one built without the directory SRAM's straps (as before commit 0e7e94f):
+# where the two part, stage by stage, and the stream-ready paths of each with the sign-off's slow
+# extraction (run r30). A diagnosis: it judges nothing.
+GRADE_NO_STRAPS_BUILD = build/mdd_1250_no_straps
+.PHONY: grade-straps-trace tready-paths
+grade-straps-trace: grade-flow
+	$(MAKE) $(GRADE) BUILD=$(GRADE_NO_STRAPS_BUILD) DIR_RAM_STRAPS=0 final
+	signoff run signoff/mdd_1250.toml --only slack --out build/signoff/straps_trace_with
+	signoff run signoff/mdd_1250.toml -D build=$(GRADE_NO_STRAPS_BUILD) --only slack --out build/signoff/straps_trace_without
+	scripts/compare_layouts $(GRADE_BUILD) $(GRADE_NO_STRAPS_BUILD) | tee build/straps_trace_layouts.txt
+	$(MAKE) $(GRADE) PARASITICS=build/signoff/straps_trace_with/parasitics/SS.spef tready-paths
+	$(MAKE) $(GRADE) BUILD=$(GRADE_NO_STRAPS_BUILD) DIR_RAM_STRAPS=0 \
+		PARASITICS=build/signoff/straps_trace_without/parasitics/SS.spef tready-paths
+
+# the paths of the routed layout as it stands in BUILD, which this target does not rebuild
+tready-paths:
+	test -s $(BUILD)/final.odb || { echo "tready-paths: no routed layout in $(BUILD)"; exit 1; }
+	test -s "$(PARASITICS)" || { echo "tready-paths: no parasitics at '$(PARASITICS)'"; exit 1; }
+	PARASITICS=$(PARASITICS) REPORT=$(BUILD)/tready_paths.rpt $(call run-layout,flow/tready_paths.tcl,$(BUILD)/tready_paths.log)
+	cat $(BUILD)/tready_paths.rpt
