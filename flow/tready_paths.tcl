@@ -5,7 +5,15 @@
 # no such path.
 source flow/common.tcl
 read_db $build/final.odb
+# parasitics of another layout only warn in the timer, and give slacks that mean nothing: stop on them
+utl::teeStringBegin
 read_spef $::env(PARASITICS)
+set text [utl::teeStringEnd]
+foreach line [split $text \n] {
+    if {[regexp {WARNING} $line] && [regexp {has no (pin|node)|not found} $line]} {
+        utl::error FLW 94 "$::env(PARASITICS) does not fit $build/final.odb: $line"
+    }
+}
 set ::clock_tree_built 1
 read_constraints $func_sdc
 set_propagated_clock [all_clocks]
