@@ -37,6 +37,7 @@ r25    49a3488   bench probe         n/a          n/a         n/a        n/a    
 r26    0da7c83   whole sign-off x 3  see note     0           see note   0         pass   see note          bench clocks walk every phase; all three SIGNOFF PASS, recorded
 r28    b0386fe   whole sign-off      +24.1        0           +11.4      0         pass   18,576            assertions after reset; grade straps, drop 1.37%; PASS, recorded
 r29    124a45a   release sign-off    +24.1        0           +11.4      0         pass   18,576            release bars pass for 1.2, 30 checks; all three PASS; release 1.2
+r30    988625a   slack and clocks    +24.1/+27.7  0           +11.4      n/a       n/a    18,576            grade with and without straps: part at routing's repair
 =====  ========  ==================  ===========  ==========  =========  ========  =====  ================  ===================================================
 
 Cell area is the synthesized netlist's, before scan; r19 and r20 are the
