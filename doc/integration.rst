@@ -444,37 +444,46 @@ release 1.1's.
 The top must run ``core_clk`` at 800 ps for this grade. Every port budget of
 section Port budgets stays as it is, the output stream's 400 ps included, as
 do the lane clocks, the ring clock and the shift mode. The block's share of
-the IR drop stays 2% of 0.70 V on each rail. The grade's static drop is
+the IR drop stays 2% of 0.70 V on each rail. The grade's static drop was
 expected near 2.0%, because its current grows with the clock, and the SRAM
 powers that the drop is computed with are scaled in the same way (Mouhoun-MDD
-specification, section The 1.25 GHz grade).
+specification, section The 1.25 GHz grade); the grade's own supply straps
+around the template directory SRAM bring it to 1.373% (r28). Those straps
+lie inside the block, under its M8 and M9 pins, which keep release 1.0's
+shapes.
 
-The figures below are the grade's own, from its sign-off and own checks in
-run r20.
+The figures below are the grade's own, on its released layout (routed DEF
+10762060..., with the template directory SRAM's straps): from its sign-off in
+run r28 and, where a cell names it, from run r30, which rebuilt that layout
+byte for byte and ran the clock-tree and Gray-bus checks and the sign-off's
+slack and clock checks on it.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - figure
-     - release 1.2 (r20)
+     - release 1.2 (r28)
    * - ``core_clk`` insertion and skew at SS, TT and FF
-     - 250.5, 193.3 and 161.2 ps; 36.4, 31.4 and 28.4 ps
+     - 250.7, 193.5 and 161.3 ps; 36.1, 31.2 and 28.2 ps (r30)
    * - lane and ring clock insertion at SS
-     - ``rxa_clk`` 168.2 ps, ``rxb_clk`` 221.5 ps, ``rxr_clk`` 176.9 ps,
-       ``ring_clk`` 90.1 ps
+     - ``rxa_clk`` 168.5 ps, ``rxb_clk`` 222.1 ps, ``rxr_clk`` 176.3 ps,
+       ``ring_clk`` 90.6 ps (r30)
    * - slowest Gray pointer bit and widest spread at SS
-     - 136.4 ps and 13.1 ps (``gray_buses.txt`` in the set)
+     - 136.5 ps and 12.9 ps (``gray_buses.txt`` in the set)
    * - scan chains
      - four of 4,311 to 4,314 flops on ``core_clk``, 628 on each lane clock
        and 159 on ``ring_clk``, ordered by clock leaf (``scan_order.txt`` in
        the build folder)
    * - port slacks at SS
-     - ``m_axis_tready`` +27.7 ps, the stream's outputs +91.0 ps
+     - ``m_axis_tready`` +24.1 ps, the stream's outputs +81.8 ps
+       (``m_axis_tvalid``); +27.7 and +91.0 ps on the layout before the
+       straps (r20)
    * - static IR drop and power on the workload
-     - 1.989% on VDD and 1.880% on VSS at the template directory SRAM's
-       supply node, 1.21% and 1.39% at the worst standard cell (drop maps of
-       run r21, which rebuilt r20's layout); 94.2 mW at 1.25 GHz (estimates)
+     - 1.275% on VDD at the template directory SRAM's supply node and
+       1.373% on VSS at the staging SRAM's; 1.088% and 1.303% at the worst
+       standard cell; 94.2 mW at 1.25 GHz (estimates). Before the straps
+       (r20, r21): 1.989% and 1.880% at the template directory SRAM
 
 What rests on the SRAMs' typical views
 --------------------------------------

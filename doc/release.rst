@@ -81,7 +81,10 @@ What differs from release 1.1
   across the macro, two M6 pairs through it and two M7 pairs beside it, each
   midway between two of the grid's own and as long as them. The worst
   static drop fell from 1.989% (VDD, at that SRAM) to 1.373% (VSS, at the
-  staging SRAM), and setup from +27.7 to +24.1 ps (r28).
+  staging SRAM), and setup from +27.7 to +24.1 ps (r28). Both layouts are
+  equal cell for cell up to the clock trees; the straps change the global
+  routes a little, and the repair on them takes another course over the
+  whole block, which leaves the ``m_axis_tready`` paths 3.6 ps less (r30).
 
 Sign-off
 ~~~~~~~~
@@ -154,7 +157,7 @@ Targets
      - ``m_axis_tready`` +24.1 ps, outputs +81.8 ps (SS)
    * - clock-pin slew at TT
      - <= 60 ps
-     - 28.5 ps (r20)
+     - 28.5 ps (r30, on this layout)
    * - insertion and skew, every tree and corner
      - <= 350 ps and <= 80 ps
      - 250.7 ps and 36.1 ps (``core_clk``, SS)

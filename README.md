@@ -69,7 +69,10 @@ and r26 rebuilt byte for byte. The read-back of every corner's model comes
 from r23 (commit 3bb3e95, on those layouts), the counter-clear test from r22
 (commit 933e41b), the cause of the grade's former open run from r25 (commit
 49a3488) and the bench's clocks, phases, seeds and clear mutants from r26
-(commits 9122f5f and 0da7c83).
+(commits 9122f5f and 0da7c83). Run r30 (commit 988625a, from an empty build folder)
+rebuilt the grade's layout byte for byte, measured its clock-pin slew, clock
+trees and Gray buses again (the same figures as r28's), and traced the setup
+shift that came with the straps.
 
 | target | limit | release 1.2, 1.25 GHz (r28) | release 1.1 (r18) | release 1.0 (r13) |
 | --- | --- | --- | --- | --- |
@@ -77,7 +80,7 @@ from r23 (commit 3bb3e95, on those layouts), the counter-clear test from r22
 | setup at SS, shift mode | >= 0 ps | +63.1 ps | +72.6 ps | +89.4 ps |
 | hold, both modes, every corner | >= 0 ps | +11.4 ps (FF) | +7.8 ps (FF) | +7.8 ps (FF) |
 | slew, capacitance, fanout | Liberty and SDC limits | met | met | met |
-| clock-pin slew at TT | <= 60 ps | 28.5 ps (r20) | 28.5 ps | 28.5 ps |
+| clock-pin slew at TT | <= 60 ps | 28.5 ps (r30) | 28.5 ps | 28.5 ps |
 | port budgets against the mean clock arrival | limits of the specification | met in both modes (`m_axis_tready` +24.1 ps) | met in both modes | met in both modes |
 | window rate (testbench workload) | 1.0 a cycle | 1.000 | 1.000 | 1.000 |
 | latency, elastic-buffer read to output register | 14 + k core cycles for the k-th window record of a block (15 core cycles: 13.3 ns at 1.125 GHz, 12.0 ns at 1.25 GHz) | met in 12 runs: 15 with the allowance (12.0 ns) | met: 15 with the allowance, 21 from the read alone (seventh of seven windows) | the same |
@@ -171,7 +174,10 @@ density map (r19); its sign-off with SIGNOFF PASS, bench, coverage, mutants
 and gate-level runs included, at 800 ps (r26); the supply straps around the
 template directory SRAM, which took the worst static drop from 1.989% to
 1.373% (VSS, at the staging SRAM; 1.275% on VDD), on a new layout that gives
-SIGNOFF PASS with every own check (r28).
+SIGNOFF PASS with every own check (r28); the setup shift that came with
+them, traced to the repair on the global routes (r30, `make
+grade-straps-trace`); the grade's integration figures, measured on the
+released layout (r28, r30).
 
 Open and known weaknesses:
 
@@ -186,8 +192,14 @@ Open and known weaknesses:
   1.275% on VDD (the template directory SRAM's) against 2%, on the SRAMs'
   estimated powers; the worst standard cell drops 1.088% and 1.303% (r28).
   The straps that brought it there are the grade's alone, so releases 1.0
-  and 1.1 keep 1.79%. Setup at SS fell from +27.7 to +24.1 ps with them, a
-  shift that was not traced to its cause.
+  and 1.1 keep 1.79%. Setup at SS fell from +27.7 to +24.1 ps with them
+  (r28). Traced in r30: both layouts are equal cell for cell and place for
+  place up to the clock trees; the straps change the global routes a little
+  (flow's estimate 914,878 against 914,640 um), and the repair on the global
+  routes then takes another course over the whole block, which leaves other
+  buffers on the `m_axis_tready` paths, the worst in both layouts and
+  110 um or more from the straps. The grade's setup margin thus moves by a
+  few picoseconds with any change ahead of routing.
 - The project's simulator warns that the assertion guard's flag
   (`reset_seen`) has a second writer, its `initial` block beside its
   `always_ff`; the warning was left as it is (r28).
@@ -254,9 +266,9 @@ bench-clocks` (every run of the three benches at 20 clock seeds each, the
 phase check on a bad input, the clear sweep's three mutants and, since
 commit 9f3b44d, the same runs of the three benches from the start state of
 each seed, `make bench-start-states`), and prints a count of passed and
-failed steps. It took 25 minutes on commit b0386fe from a fresh clone with
-an empty HOME, with 11 of 11 steps passed, beside a whole sign-off run for
-most of that time (12 minutes on commit 9f88727 alone, before the
+failed steps. It took 17 minutes on commit a3fe956 from a fresh clone with
+an empty HOME, with 11 of 11 steps passed, beside a build of the grade's
+layout (25 minutes on commit b0386fe beside a whole sign-off run; 12 minutes on commit 9f88727 alone, before the
 start-state runs were added; 9 minutes and 10 steps on commit a6f6066
 before `make bench-clocks` was added).
 
@@ -278,7 +290,10 @@ and `ECO_SIGNOFF_FLAGS` sets release 1.1's flags alone, such as `--release`),
 `make grade-views`, `make grade-own-checks`, `make grade-read-views` and
 `make signoff-1.2` (the 1.25 GHz grade in `build/mdd_1250/`; its sign-off
 flags are `GRADE_SIGNOFF_FLAGS`), `make grade-path-classes` (the worst paths by
-class, placed and routed, and the placed density map), `make bench` (the
+class, placed and routed, and the placed density map), `make
+grade-straps-trace` (the grade also built without the directory SRAM's
+straps, both layouts compared stage by stage and their `m_axis_tready`
+paths reported with the sign-off's parasitics; a diagnosis, outside CI), `make bench` (the
 testbench as sign-off runs it), `make model` (the merge protocol models,
 outside CI), `make scan-shift`, `make xprop` and `make latency` (own
 simulations, with `eco-` in front for release 1.1), `make eco-regs-clear`
