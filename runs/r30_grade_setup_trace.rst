@@ -135,6 +135,7 @@ The layout picture is r28's (``r28_routed.png``), since the layout is the
 same. Not done in this run: a whole sign-off (the layouts are those of r28
 and r20, signed off in r28, r29 and r26).
 
-CI on commit a3fe956 (the last commit of release 1.2's records) from a fresh
-clone with an empty HOME: ``ci: 11 passed, 0 failed``, in 17 minutes, with
-the grade's layout building beside it.
+CI from a fresh clone with an empty HOME: ``ci: 11 passed, 0 failed`` on
+commit a3fe956 (the last commit of release 1.2's records), in 17 minutes
+with the grade's layout building beside it, and on commit fec5c7b (this
+run's scripts and records), in 14 minutes with nothing beside it.
