@@ -613,6 +613,17 @@ grade-straps-trace: grade-flow
 	$(MAKE) $(GRADE) PARASITICS=build/signoff/straps_trace_with/parasitics/SS.spef tready-paths
 	$(MAKE) $(GRADE) BUILD=$(GRADE_NO_STRAPS_BUILD) DIR_RAM_STRAPS=0 \
 		PARASITICS=build/signoff/straps_trace_without/parasitics/SS.spef tready-paths
+	$(MAKE) straps-pictures
+
+# the supply grid around the template directory SRAM in both layouts, as they stand
+.PHONY: straps-pictures
+straps-pictures:
+	for build in $(GRADE_BUILD) $(GRADE_NO_STRAPS_BUILD); do \
+		test -s $$build/final.def || { echo "straps-pictures: no routed layout in $$build"; exit 1; }; \
+		BUILD=$$build OUT=$$build/straps.png QT_QPA_PLATFORM=offscreen openroad -threads 8 -exit flow/straps_picture.tcl \
+			> $$build/straps_picture.log 2>&1 || { tail -5 $$build/straps_picture.log; exit 1; }; \
+		test -s $$build/straps.png || { echo "straps-pictures: no picture of $$build"; exit 1; }; \
+	done
 
 # the paths of the routed layout as it stands in BUILD, which this target does not rebuild
 tready-paths:
