@@ -16,6 +16,7 @@ empty at the start (the machine had been replaced since r29)::
     make grade-clock-trees grade-gray-buses
     signoff run signoff/mdd_1250.toml --only slack,clocks --out build/signoff/r30_slack
     make grade-straps-trace                # tree of commit 988625a
+    make straps-pictures                   # added after, see below
 
 ``make grade-straps-trace`` (commits 52302c0 and 988625a) builds the grade a
 second time without the straps (``DIR_RAM_STRAPS=0``, in
@@ -131,9 +132,25 @@ margin moves by a few picoseconds with any change ahead of routing; a
 change that needs the margin back would take it from the ``m_axis_tready``
 tree (an input budget of 400 ps at 800 ps).
 
-The layout picture is r28's (``r28_routed.png``), since the layout is the
-same. Not done in this run: a whole sign-off (the layouts are those of r28
-and r20, signed off in r28, r29 and r26).
+The whole layouts' pictures are r28's (``r28_routed.png``) and r20's
+(``r20_routed.png``), since the layouts are the same. The supply grid
+around the template directory SRAM in each, without signal wires and
+cells, 20 um each side of the macro (``make straps-pictures``, which
+``make grade-straps-trace`` ends with; written by
+``flow/straps_picture.tcl``), with the straps and without:
+
+.. image:: r30_straps_with.png
+
+.. image:: r30_straps_without.png
+
+The two pictures differ in the thin upright (M5) and crosswise (M6) lines
+at half pitch over the macro; the M7 pairs beside it are not told apart
+here. The ``m_axis_tready``
+paths lie 109 um or more to the west and south, outside these pictures.
+
+Not checked in this run: a whole sign-off (the layouts are those of r28
+and r20, signed off in r28, r29 and r26); the grade's own checks other than
+the clock trees and Gray buses; the views.
 
 CI from a fresh clone with an empty HOME: ``ci: 11 passed, 0 failed`` on
 commit a3fe956 (the last commit of release 1.2's records), in 17 minutes
