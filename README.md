@@ -294,7 +294,8 @@ flags are `GRADE_SIGNOFF_FLAGS`), `make grade-path-classes` (the worst paths by
 class, placed and routed, and the placed density map), `make
 grade-straps-trace` (the grade also built without the directory SRAM's
 straps, both layouts compared stage by stage and their `m_axis_tready`
-paths reported with the sign-off's parasitics; a diagnosis, outside CI), `make bench` (the
+paths reported with the sign-off's parasitics, and `make straps-pictures`,
+the supply grid around that SRAM in both; a diagnosis, outside CI), `make bench` (the
 testbench as sign-off runs it), `make model` (the merge protocol models,
 outside CI), `make scan-shift`, `make xprop` and `make latency` (own
 simulations, with `eco-` in front for release 1.1), `make eco-regs-clear`
