@@ -266,10 +266,10 @@ bench-clocks` (every run of the three benches at 20 clock seeds each, the
 phase check on a bad input, the clear sweep's three mutants and, since
 commit 9f3b44d, the same runs of the three benches from the start state of
 each seed, `make bench-start-states`), and prints a count of passed and
-failed steps. It took 14 minutes on commit fec5c7b from a fresh clone with
+failed steps. It took 15 minutes on commit 3f0df8e from a fresh clone with
 an empty HOME, with 11 of 11 steps passed and nothing else running (the
-commit after it changes only this paragraph and run r30's record), and 17
-minutes on commit a3fe956 beside a build of the grade's layout (25 minutes on commit b0386fe beside a whole sign-off run; 12 minutes on commit 9f88727 alone, before the
+commit after it changes only this paragraph), 14 and 15 minutes on commits
+fec5c7b and 1374d3a, and 17 minutes on commit a3fe956 beside a build of the grade's layout (25 minutes on commit b0386fe beside a whole sign-off run; 12 minutes on commit 9f88727 alone, before the
 start-state runs were added; 9 minutes and 10 steps on commit a6f6066
 before `make bench-clocks` was added).
 
