@@ -39,9 +39,11 @@ endef
 
 # simulation in four states: $(1) file list, $(2) top, $(3) seed, $(4) log. The caller reads the
 # log, so a failed run only returns its code. SIM_RANDOM_START names a module whose instances run
-# in two states from random values instead, as the chip starts.
+# in two states from random values instead, as the chip starts. The kit's sequential cells come
+# along for the clock gates that the RTL instantiates.
+sim_cell_models = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 define run-simulation
-poppy sim --threads 4 --build-threads 4 -f $(1) --top $(2) --seed $(3)$(if $(SIM_RANDOM_START), --two-state=random:$(3) --two-state-module $(SIM_RANDOM_START)) > $(4) 2>&1
+poppy sim --threads 4 --build-threads 4 -f $(1) $(sim_cell_models) --top $(2) --seed $(3)$(if $(SIM_RANDOM_START), --two-state=random:$(3) --two-state-module $(SIM_RANDOM_START)) > $(4) 2>&1
 endef
 
 # a netlist with the kit's cell models, without their timing paths and checks
