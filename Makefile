@@ -631,3 +631,42 @@ tready-paths:
 	test -s "$(PARASITICS)" || { echo "tready-paths: no parasitics at '$(PARASITICS)'"; exit 1; }
 	PARASITICS=$(PARASITICS) REPORT=$(BUILD)/tready_paths.rpt $(call run-layout,flow/tready_paths.tcl,$(BUILD)/tready_paths.log)
 	cat $(BUILD)/tready_paths.rpt
+
+# release 1.3, the power-recovered 1.125 GHz part: release 1.1's patched RTL with its clock gates
+# (lp/rtl.patch on top of eco/rtl.patch) and release 1.1's bench, implemented from synthesis on in
+# a build folder of its own, with the chains ordered by clock leaf after the tree
+
+LP_BUILD = build/mdd_lp
+LP_SRC = $(LP_BUILD)/src
+LP = BUILD=$(LP_BUILD) FUNC_SDC=constraints/mdd_func.sdc CELL_VTS="RVT LVT" SCAN_ORDER=leaves \
+	RTL="$(addprefix $(LP_SRC)/,$(RTL))"
+
+.PHONY: lp-src lp-place lp-flow
+
+ifneq ($(BUILD),$(LP_BUILD))
+$(LP_BUILD):
+	mkdir -p $@
+endif
+
+define lp_inputs
+$(LP_BUILD)/$(1).inputs: $(2) FORCE | $(LP_BUILD)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call lp_inputs,rtl,$(RTL) rtl/files.f eco/rtl.patch lp/rtl.patch))
+$(LP_BUILD)/rtl.done: $(LP_BUILD)/rtl.inputs
+	$(call apply-patch,rtl,$(LP_BUILD))
+	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(LP_BUILD)/src < lp/rtl.patch
+
+$(eval $(call lp_inputs,tb,$(sort $(wildcard tb/*.sv tb/models/*.v)) eco/tb.patch))
+$(LP_BUILD)/tb.done: $(LP_BUILD)/tb.inputs
+	$(call apply-patch,tb,$(LP_BUILD))
+
+lp-src: $(LP_BUILD)/rtl.done $(LP_BUILD)/tb.done
+
+lp-place: lp-src
+	$(MAKE) $(LP) flow-place
+
+lp-flow: lp-src
+	$(MAKE) $(LP) flow-final
