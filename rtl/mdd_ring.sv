@@ -250,9 +250,7 @@ module mdd_ring (
   // internal reset has been asserted at least once, and from then on at every edge as before:
   // from a random start, as the chip powers up, the reset synchronizer's plain flops can hold the
   // internal reset released for its first edges, while no reset has yet defined the state.
-  bit reset_seen;
-
-  initial reset_seen = 1'b0;
+  bit reset_seen = 1'b0;
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
