@@ -14,16 +14,18 @@ unset_case_analysis [get_ports scan_en]
 # the platform estimates clock wires at 51 ohm/um, where M5 has 19
 set_wire_rc -clock -layer M5
 
-# clock network below a net, through the buffers and inverters of the tree
-proc tree_nets {net} {
+# clock network below a net, through the buffers and inverters of the tree, and with cells the
+# pattern also through the clock gates
+proc tree_nets {net {cells {^(BUF|INV|CKINV)}}} {
     set found [list $net]
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+        if {![regexp $cells [[$inst getMaster] getName]]} continue
+        if {[regexp {^ICG} [[$inst getMaster] getName]] && [$iterm getMTerm] ne [[$inst getMaster] findMTerm CLK]} continue
         foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                lappend found {*}[tree_nets [$out getNet]]
+                lappend found {*}[tree_nets [$out getNet] $cells]
             }
         }
     }
@@ -46,16 +48,31 @@ proc drives_registers {net} {
 # register tree, so that it sits at the leaves' level. Hung on a leaf net itself (r06), three SRAM
 # pins and 90 um of wire on one leaf made the replay staging SRAM the latest core sink, 304 ps at SS
 # against 197 to 245 ps at the registers.
+# A macro behind a clock gate of its own is handled the same way through the gate: the gate's
+# clock input comes off the tree, and the gate takes the buffer's place beside the macro's pin.
 set block [ord::get_db_block]
 set srams {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set clock_pin [$inst findITerm clk]
-    if {[[$clock_pin getNet] getName] ne "core_clk"} {
-        utl::error FLW 40 "[$inst getName] is clocked by [[$clock_pin getNet] getName]"
+    set gate ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+            set gate [$iterm getInst]
+        }
     }
-    $clock_pin disconnect
-    lappend srams $inst
+    if {$gate ne ""} {
+        set gate_clock [$gate findITerm CLK]
+        if {[[$gate_clock getNet] getName] ne "core_clk"} {
+            utl::error FLW 42 "[$gate getName] before [$inst getName] is clocked by [[$gate_clock getNet] getName]"
+        }
+        $gate_clock disconnect
+    } elseif {[[$clock_pin getNet] getName] ne "core_clk"} {
+        utl::error FLW 40 "[$inst getName] is clocked by [[$clock_pin getNet] getName]"
+    } else {
+        $clock_pin disconnect
+    }
+    lappend srams [list $inst $gate]
 }
 
 # 40 ps for the tree leaves room in the 80 ps budget for the SRAMs and for routing
@@ -81,7 +98,8 @@ foreach net [tree_nets [[$block findBTerm core_clk] getNet]] {
 }
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-foreach inst $srams {
+foreach entry $srams {
+    lassign $entry inst gate
     set clock_pin [$inst findITerm clk]
     set box [$clock_pin getBBox]
     set pin_x [$box xCenter]
@@ -99,13 +117,19 @@ foreach inst $srams {
         utl::error FLW 41 "no leaf of the core_clk tree for [$inst getName]"
     }
     lassign $best driver input
-    set name "clkbuf_sram_[regsub -all {[^A-Za-z0-9]} [$inst getName] _]"
-    set buffer [odb::dbInst_create $block $sram_buffer $name]
-    set net [odb::dbNet_create $block "${name}_clk"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $net
-    $clock_pin connect $net
+    if {$gate ne ""} {
+        set buffer $gate
+        set name [$gate getName]
+        [$gate findITerm CLK] connect $input
+    } else {
+        set name "clkbuf_sram_[regsub -all {[^A-Za-z0-9]} [$inst getName] _]"
+        set buffer [odb::dbInst_create $block $sram_buffer $name]
+        set net [odb::dbNet_create $block "${name}_clk"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $net
+        $clock_pin connect $net
+    }
     # outside the macro's edge that holds the pin; the detailed placement below legalizes it
     set outline [$inst getBBox]
     if {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x} {
@@ -126,7 +150,7 @@ foreach inst $srams {
 create_ndr -name clock_trunk -width *1 -spacing *2
 set trunk 0
 foreach clock $clocks {
-    foreach net [tree_nets [[$block findBTerm $clock] getNet]] {
+    foreach net [tree_nets [[$block findBTerm $clock] getNet] {^(BUF|INV|CKINV|ICG)}] {
         if {[drives_registers $net]} continue
         assign_ndr -ndr clock_trunk -net [$net getName]
         incr trunk
