@@ -336,24 +336,26 @@ pins-1.0:
 
 own-checks: scan-shift xprop latency clock-trees gray-buses targets pins-1.0 bench-start-states-1.0
 
-# every release: release 1.0's database, the ECO on it and the 1.25 GHz grade, each signed off and
-# given the own checks, and for 1.1 and 1.2 the read-back of their hand-off views. The layouts of the
-# ECO and of the grade are built one after the other beside release 1.0's sign-off (the ECO reads
-# only its routed database); the three sign-off runs follow one another. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv; ECO_SIGNOFF_FLAGS and GRADE_SIGNOFF_FLAGS apply to release 1.1 or 1.2
-# alone (--release for a release run).
+# every release: release 1.0's database, the ECO on it, the 1.25 GHz grade and the power-recovered
+# part, each signed off and given the own checks, and for 1.1 to 1.3 the read-back of their hand-off
+# views. The layouts of the ECO, the grade and release 1.3 are built one after the other beside
+# release 1.0's sign-off (the ECO reads only its routed database); the four sign-off runs follow one
+# another. SIGNOFF_FLAGS=--record renews runs/signoff.csv; ECO_SIGNOFF_FLAGS, GRADE_SIGNOFF_FLAGS and
+# LP_SIGNOFF_FLAGS apply to release 1.1, 1.2 or 1.3 alone (--release for a release run).
 .PHONY: signoff-1.0 signoff-1.1 eco-layout
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 signoff:
-	$(MAKE) flow-final views-1.0 eco-src grade-src
-	mkdir -p $(ECO_BUILD) $(GRADE_BUILD); \
+	$(MAKE) flow-final views-1.0 eco-src grade-src lp-src
+	mkdir -p $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD); \
 	{ $(MAKE) eco-layout > $(ECO_BUILD)/layout.log 2>&1; eco=$$?; \
-		$(MAKE) grade-flow grade-views > $(GRADE_BUILD)/layout.log 2>&1 && exit $$eco; } & layouts=$$!; \
+		$(MAKE) grade-flow grade-views > $(GRADE_BUILD)/layout.log 2>&1; grade=$$?; \
+		$(MAKE) lp-flow lp-views > $(LP_BUILD)/layout.log 2>&1 && exit $$((eco + grade)); } & layouts=$$!; \
 		$(MAKE) signoff-1.0; status=$$?; \
-		wait $$layouts || { tail -30 $(ECO_BUILD)/layout.log $(GRADE_BUILD)/layout.log; status=1; }; \
+		wait $$layouts || { tail -30 $(ECO_BUILD)/layout.log $(GRADE_BUILD)/layout.log $(LP_BUILD)/layout.log; status=1; }; \
 		$(MAKE) signoff-1.1 || status=1; \
-		$(MAKE) signoff-1.2 || status=1; exit $$status
+		$(MAKE) signoff-1.2 || status=1; \
+		$(MAKE) signoff-1.3 || status=1; exit $$status
 
 eco-layout: eco-src eco-gds views eco-removed
 
@@ -670,3 +672,68 @@ lp-place: lp-src
 
 lp-flow: lp-src
 	$(MAKE) $(LP) flow-final
+
+# release 1.3's hand-off set, with a manifest that names the release
+.PHONY: lp-views lp-read-views
+lp-views: lp-src
+	$(MAKE) $(LP) RELEASE="1.3 (mdd_lp, the power-recovered 1.125 GHz part)" build-views
+
+lp-read-views: lp-views
+	FUNC_SDC=constraints/mdd_func.sdc CELL_VTS="RVT LVT" scripts/read_views $(LP_BUILD)
+
+# own checks of release 1.3: its layout, with chains of its own, and its RTL against release 1.1's,
+# beat for beat at every clock seed, with the gate-enable mutants; the pins must keep release 1.0's
+# slot
+.PHONY: lp-own-checks lp-scan-shift lp-xprop lp-regs-clear lp-latency lp-clock-trees lp-gray-buses lp-targets lp-pins \
+	lp-compare-beats lp-gate-mutants bench-seeds-1.3 bench-start-states-1.3 signoff-1.3
+
+LP_BENCH_LOGS ?= build/signoff/mdd_lp/bench
+LP_TIMING = FUNC_SDC=constraints/mdd_func.sdc CELL_VTS="RVT LVT"
+
+bench-seeds-1.3: lp-src
+	scripts/bench_clocks seeds lp/design.json 0.88889 1 $(BENCH_SEEDS)
+
+bench-start-states-1.3: lp-src
+	scripts/bench_clocks start-states lp/design.json 0.88889 1 $(BENCH_SEEDS)
+
+lp-compare-beats: lp-src eco-src
+	scripts/compare_beats eco/design.json lp/design.json 0.88889 1 $(BENCH_SEEDS)
+
+lp-gate-mutants: lp-src eco-src
+	scripts/gate_mutants eco/design.json lp/design.json 0.88889 1 4
+
+lp-scan-shift:
+	scripts/scan_shift_sim $(LP_BUILD)
+
+lp-xprop: $(LP_BUILD)/rtl.done
+	scripts/xprop_sim $(LP_SRC)/rtl
+
+lp-regs-clear: $(LP_BUILD)/rtl.done
+	scripts/regs_clear_sim $(LP_SRC)/rtl
+
+lp-latency: lp-src
+	scripts/latency_sim 15 lp/design.json
+
+lp-clock-trees:
+	$(LP_TIMING) scripts/check_clock_trees $(LP_BUILD) > $(LP_BUILD)/clock_trees.log 2>&1; status=$$?; \
+		$(call own_check_lines,$(LP_BUILD)/clock_trees.log); exit $$status
+
+lp-gray-buses:
+	$(MAKE) $(LP) gray-buses
+
+lp-targets:
+	scripts/check_targets $(LP_BUILD) $(LP_BENCH_LOGS)
+
+lp-pins: lp-views
+	scripts/check_pins $(LP_BUILD) --reference $(BUILD)/final.def
+
+lp-own-checks: lp-scan-shift lp-xprop lp-regs-clear lp-latency lp-clock-trees lp-gray-buses lp-targets lp-pins \
+	bench-start-states-1.3 lp-compare-beats lp-gate-mutants
+
+# release 1.3 alone: its layout, sign-off, own checks and the read-back of its views. Release 1.0's
+# routed layout must stand in BUILD, since the slot is compared with it.
+LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+signoff-1.3: lp-flow
+	test -s $(BUILD)/final.def || { echo "release 1.0's routed layout is missing: make flow-final first"; exit 1; }
+	signoff run signoff/mdd_lp.toml $(LP_SIGNOFF_FLAGS) --out build/signoff/mdd_lp; status=$$?; \
+		$(MAKE) -k lp-own-checks lp-read-views || status=1; exit $$status

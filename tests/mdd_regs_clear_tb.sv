@@ -36,6 +36,9 @@ module mdd_regs_clear_tb;
   wire [127:0] tbl_wdata;
 
   mdd_regs dut (
+`ifdef MDD_REGS_SCAN_EN
+    .scan_en(1'b0),
+`endif
     .clk, .rst, .reg_req, .reg_write, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata, .reg_status,
     .filter_enable, .filter_addr, .filter_port, .cmd_resync, .cmd_abandon,
     .next_seq(32'd0), .next_seq_set(1'b0), .park_head(32'd0), .gap_open(1'b0), .second_hole(1'b0),
