@@ -98,6 +98,7 @@ foreach net [tree_nets [[$block findBTerm core_clk] getNet]] {
 }
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set sram_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 foreach entry $srams {
     lassign $entry inst gate
     set clock_pin [$inst findITerm clk]
@@ -118,6 +119,9 @@ foreach entry $srams {
     }
     lassign $best driver input
     if {$gate ne ""} {
+        # the macro's pin and wire need the drive of the buffer that the gate replaces: an ICGx1
+        # gave 385 ps of slew at SS
+        $gate swapMaster $sram_gate
         set buffer $gate
         set name [$gate getName]
         [$gate findITerm CLK] connect $input
