@@ -50,3 +50,15 @@ endef
 define run-netlist-simulation
 poppy sim --threads 4 --build-threads 4 -nospecify -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 endef
+
+# a netlist compiled once into a model with the kit's cell models, then run at each seed from a
+# random start state. To build: $(1) file list, $(2) top, $(3) folder. To run: $(1) the model,
+# $(2) plusargs, $(3) seed, $(4) log.
+define run-netlist-build
+poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(2) -j 4 --x-initial unique \
+	--x-assign unique -Mdir $(3) -f $(1) > $(3).log 2>&1
+endef
+
+define run-netlist-model
+$(1) $(2) +verilator+rand+reset+2 +verilator+seed+$(3) > $(4) 2>&1
+endef
