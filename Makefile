@@ -284,7 +284,7 @@ read-views-1.0: views-1.0
 
 # own checks of what sign-off does not measure
 
-.PHONY: scan-shift xprop latency sim-rtl sim-netlist
+.PHONY: scan-shift xprop latency sim-rtl sim-netlist sim-netlist-build sim-netlist-model
 
 scan-shift:
 	scripts/scan_shift_sim $(BUILD)
@@ -301,6 +301,15 @@ sim-rtl:
 
 sim-netlist:
 	$(call run-netlist-simulation,$(SIM_FILES),$(SIM_TOP),$(SIM_SEED),$(SIM_LOG))
+
+# a netlist's compiled model, and one run of it
+sim-netlist-build:
+	$(call run-netlist-build,$(SIM_FILES),$(SIM_TOP),$(SIM_DIR))
+
+# the plusargs and the log reach the recipe by the environment, since a comma in them would split
+# the call
+sim-netlist-model:
+	$(call run-netlist-model,$(SIM_DIR)/V$(SIM_TOP),$$SIM_ARGS,$(SIM_SEED),"$$SIM_LOG")
 
 # own checks of the routed design: clock trees, Gray pointer buses, the remaining targets and the
 # pins against the neighbors' order
