@@ -1127,3 +1127,279 @@ nearness, so that only one link a leaf crosses to another. Hold repair pads
 what then remains under its margin. Every link joins flops of one
 clock, so no lockup element is needed. The releases at 1.125 GHz keep their
 chains as stitched.
+
+Release 1.3: power recovery
+---------------------------
+
+Release 1.3, ``mdd_lp``, is the 1.125 GHz part with less power for the same
+NIC slot. It has release 1.1's function, register map and ID, and from the
+core side of the synchronizers inward its logic is cycle for cycle that of
+release 1.1. It keeps the outline, pins, layers, positions and order of
+releases 1.0 and 1.1, and every clock, mode, port budget and target of the
+1.125 GHz grade. Its locked limits are those of ``mdd`` with two goals more:
+``period_ns`` at most 0.88889 and ``power_mw`` at most 70.0 on the workload
+run. It is implemented from synthesis on in ``build/mdd_lp``, with release
+1.0's floorplan script and release 1.0's routed database as the frozen slot.
+
+The RTL is release 1.1's with a second patch, ``lp/rtl.patch``, applied after
+``eco/rtl.patch`` to a copy in the build folder, as the grade does. A patch
+leaves the sources of releases 1.0 to 1.2 as they are, so their netlists and
+routed layouts rebuild byte for byte. A parameter would have put the gates
+and their enables into the common RTL behind a generate condition, and the
+sign-off's coverage and mutants of every release would then have counted code
+that three of the four never build.
+
+Where the power is
+~~~~~~~~~~~~~~~~~~
+
+The sign-off's figure is the final netlist with its parasitics on the
+locked testbench's workload run at TT, clock pins included. Release 1.1
+gives 85.18 mW (run r31). Of this, 21.50 mW is the SRAMs' static power that
+the limits add for each macro, and 63.68 mW is the per-instance table. The
+table's largest part is not the cells: each SRAM's Liberty view charges
+1.345 pJ on each edge of its clock pin, so the eight macros draw 25.27 mW
+whether they are accessed or not.
+
+.. list-table:: Release 1.1 on the workload (r31), mW
+   :header-rows: 1
+   :widths: 50 20
+
+   * - group
+     - power
+   * - clock network (tree buffers and their wires)
+     - 10.30
+   * - sequential cells (flops, clock pins included)
+     - 24.51
+   * - combinational cells
+     - 3.60
+   * - macros: clock pins in Liberty
+     - 25.27
+   * - macros: static power from the limits
+     - 21.50
+   * - total (leakage 1.06 of it)
+     - 85.18
+
+.. list-table:: Release 1.1 by unit (r31), mW, cells of the clock tree apart
+   :header-rows: 1
+   :widths: 50 20
+
+   * - unit
+     - power
+   * - message unit with the window copies (``u_msg``)
+     - 9.73
+   * - record stage (``u_record``)
+     - 4.22
+   * - merge unit (``u_merge``)
+     - 4.15
+   * - six extractors (``g_field[*].u_field``)
+     - 4.04
+   * - header stages (``u_hdr_a``, ``u_hdr_b``, ``u_hdr_r``)
+     - 3.25
+   * - lane front ends (``u_lane_a``, ``u_lane_b``, ``u_lane_r``)
+     - 1.65
+   * - registers (``u_regs``)
+     - 0.97
+   * - ring node and reset synchronizers
+     - 0.09
+   * - clock tree buffers
+     - 10.30
+   * - SRAM clock pins (eight macros)
+     - 25.27
+
+``scripts/power_by_unit`` sums the table by unit. A cell whose name carries no
+unit goes to the unit that holds most of the registers, SRAM pins and ports
+that its fan-out cone reaches. ``scripts/enable_shares`` gives each register
+bank's load enable on the same workload run, taken as the select of the hold
+multiplexer in synthesis's word-level netlist. Of 18,535 flops in banks of
+eight or more, 7,310 load in an average core or lane cycle. The banks that
+load at every edge are pipeline stages with no enable (the window copies, the
+issue, message and header pairs, the extractors' two stages, the staged
+window). The banks behind an enable load rarely:
+
+.. list-table:: Load-enable share of the largest banks on the workload (r31)
+   :header-rows: 1
+   :widths: 45 15 10 15
+
+   * - bank
+     - clock
+     - flops
+     - share
+   * - ``u_msg.line_q``
+     - core
+     - 2048
+     - 0.004
+   * - ``u_record.buffer_data_q``, ``buffer_user_q``
+     - core
+     - 2432
+     - 0.000
+   * - ``u_merge.out_beat``
+     - core
+     - 630
+     - 0.114
+   * - ``u_lane_?.mem_q``
+     - lane
+     - 3 x 536
+     - 0.122
+   * - ``u_merge.in_word``
+     - core
+     - 482
+     - 0.382
+   * - ``u_msg.packet_seq_q``, ``u_merge.slot_seq``
+     - core
+     - 2 x 256
+     - 0.000
+   * - ``u_record.m_axis_tdata``
+     - core
+     - 256
+     - 0.048
+   * - ``u_regs.count_q``
+     - core
+     - 256
+     - 0.008
+   * - ``u_regs`` configuration and staging
+     - core
+     - 342
+     - 0.002
+
+So the clock pins of flops and SRAMs that load in a few percent of the cycles
+are most of the power, and clock gating is the first means.
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is ``mdd_clock_gate``, the ASAP7 integrated clock gate, with its
+test enable on ``scan_en``, so that in shift every gate is open and the gated
+flops stay on their chains. A gate's enable is the OR of every condition that
+changes its bank: the load enable, and for a bank with a synchronous reset the
+core reset and every clear. Enables come from registers or shallow logic. Where
+the load condition reads a late input (``m_axis_tready``, the header stage's
+ready), the enable uses a registered superset of it and the condition inside
+the bank stays as it was.
+
+.. list-table:: Gated banks
+   :header-rows: 1
+   :widths: 30 25 10 35
+
+   * - gate
+     - bank
+     - flops
+     - enable
+   * - ``u_msg.g_line[i].u_gate`` (8)
+     - line buffer line i
+     - 256 each
+     - a beat written this cycle into line i
+   * - ``u_msg.g_packet[t].u_gate`` (8)
+     - packet table entry t
+     - 67 each
+     - a segment beat of packet t (start, data or end)
+   * - ``u_msg.u_message_pair_gate``
+     - message pair
+     - 512
+     - the message line behind the writer, or a beat written
+   * - ``u_msg.u_issue_gate``
+     - issue pair, rotate and mask
+     - 549
+     - lookahead valid
+   * - ``u_msg.u_staged_gate``
+     - staged window
+     - 256
+     - the issue register loaded last cycle, or reset
+   * - ``u_msg.u_window_gate``
+     - three window copies
+     - 768
+     - the staged window loaded last cycle, or reset
+   * - ``u_msg.u_descriptor_gate``
+     - descriptor registers
+     - 102
+     - a descriptor read last cycle, or reset
+   * - ``u_field_gate``
+     - extractors' first stage, all six
+     - 630
+     - a window or descriptor loaded last cycle, or reset
+   * - ``u_place_gate``
+     - extractors' second stage, all six
+     - 1734
+     - the first stage loaded last cycle, or reset
+   * - ``u_record.g_entry[e].u_gate`` (8)
+     - output buffer entry e
+     - 305 each
+     - a valid record with the write pointer at e
+   * - ``u_record.u_port_gate``
+     - stream data and user
+     - 304
+     - a record waiting or arriving
+   * - ``u_lane_?.g_entry[e].u_gate`` (3 x 8, lane clock)
+     - elastic-buffer entry e
+     - 67 each
+     - a word in the input register with the write pointer at e
+   * - ``u_lane_?.u_read_gate`` (3)
+     - read register
+     - 67 each
+     - the buffer not empty
+   * - ``u_regs.g_count[i].u_gate`` (8), ``u_filtered_gate``, ``u_overflow_gate``
+     - event counters
+     - 32 each
+     - the counter's event, any register request, or reset
+   * - ``u_regs.u_config_gate``
+     - filters, staging
+     - 342
+     - any register request, or reset
+   * - ``u_*.u_*_ram*.u_gate`` (8)
+     - one SRAM's clock pin
+     - macro
+     - the macro's chip enable
+
+The pipeline from the issue register to the extractors' outputs loads at
+every edge in release 1.1, and each stage's next value is a function of the
+stage before it alone. A stage's value can therefore change only in the
+cycle after the stage before it loaded, and its gate opens then. The core
+reset opens every such gate, so that after any reset of four core cycles or
+more each stage again equals the function of its inputs, as in release 1.1.
+
+Not gated: the Gray pointers and every synchronizer, the reset synchronizers,
+the ring node, the header stages and the merge unit's state, whose load
+conditions come from the group-chain and cutover loops or from the stream's
+ready and would lengthen them. The info registers from the staged info to
+the record stage load at every edge from a wide function of the packet
+table, and stay as they are. Gates drive 32 to 1,734 flops, never ten or
+fewer, and banks with one enable share one gate. The SRAM gates are the
+exception: each macro's gate stands where release 1.1's clock buffer stood,
+beside its clock pin.
+
+Simulation and the delta cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In RTL simulation the gate is the kit's cell model, a latch that is
+transparent while the clock is low and an AND with the clock. The gated
+edge follows the root edge in the same time step, through gate primitives
+that are evaluated in the active region before any nonblocking update of that
+step. A register on a gated clock therefore samples the values of the time
+step's start, as its neighbors on the root clock do. No register drives a
+gate's clock input, and a gate's latch has closed on its enable before any
+register on the root clock updates. The simulator loads the kit's sequential
+models with every RTL run for this.
+
+Release 1.3 is compared with release 1.1 by a monitor of the project's own,
+bound to the ports from outside the testbench (``tests/mdd_beat_monitor.sv``).
+It writes every stream beat and every ring flit with its core-cycle stamp,
+and ``scripts/compare_beats`` requires the two releases' logs to be the same
+in every run at every clock seed. ``scripts/gate_mutants`` shows the
+comparison failing on scratch copies with a gate enable one cycle late and
+with the reset left out of the configuration and counter gates.
+
+Layout
+~~~~~~
+
+The tree builder builds through the gates: each flop gate is placed beside
+its bank, and the tree below it is balanced with its domain. The SRAMs' clock
+pins are still taken off the tree before it is built and joined at the
+leaves' level afterwards. For release 1.3 the flow takes the macro's gate
+off instead, places it beside the macro's pin, sizes it to ICGx8DC (an ICGx1
+gave the pin 385 ps of slew at SS) and feeds it from the net of the nearest
+leaf buffer. ``scripts/check_clock_trees`` measures every domain with its
+gated nets, and lists each gate with its sinks, its latest arrival and its
+spread. The chains are reordered by clock leaf after the tree, as in the
+grade. Synthesis maps to RVT and LVT, and the layout's repair may use both.
+No step after routing gives spare setup slack back as RVT or smaller cells:
+the router's power recovery on the routed database changed no cell, and the
+goal is met without it (section Release 1.3 in the release notes).
