@@ -105,7 +105,7 @@ bench:
 .PHONY: bench-clocks bench-seeds-1.0 bench-seeds-1.1 bench-seeds-1.2 bench-phase-probe bench-sweep-mutants
 BENCH_SEEDS ?= 20
 
-bench-clocks: bench-seeds-1.0 bench-seeds-1.1 bench-seeds-1.2 bench-phase-probe bench-sweep-mutants bench-start-states
+bench-clocks: bench-seeds-1.0 bench-seeds-1.1 bench-seeds-1.2 bench-seeds-1.3 bench-phase-probe bench-sweep-mutants bench-start-states
 
 bench-seeds-1.0:
 	scripts/bench_clocks seeds design.json 0.88889 1 $(BENCH_SEEDS)
@@ -125,7 +125,7 @@ bench-sweep-mutants: grade-src
 # every run at clock seeds 1 to BENCH_SEEDS with the design's random start state drawn from the
 # same seed, one target for each configuration; each is also one of its release's own checks
 .PHONY: bench-start-states bench-start-states-1.0 bench-start-states-1.1 bench-start-states-1.2
-bench-start-states: bench-start-states-1.0 bench-start-states-1.1 bench-start-states-1.2
+bench-start-states: bench-start-states-1.0 bench-start-states-1.1 bench-start-states-1.2 bench-start-states-1.3
 
 bench-start-states-1.0:
 	scripts/bench_clocks start-states design.json 0.88889 1 $(BENCH_SEEDS)
@@ -601,7 +601,7 @@ signoff-1.2: grade-flow
 		$(MAKE) -k grade-own-checks grade-read-views || status=1; exit $$status
 
 # worst paths by class, placed and routed, and the placed density map
-.PHONY: path-classes grade-path-classes
+.PHONY: path-classes grade-path-classes lp-path-classes
 path-classes: $(BUILD)/final.odb
 	CLASS_STAGE=dplace $(call run-layout,flow/path_classes.tcl,$(BUILD)/path_classes_dplace.log)
 	CLASS_STAGE=final $(call run-layout,flow/path_classes.tcl,$(BUILD)/path_classes_final.log)
@@ -610,6 +610,9 @@ path-classes: $(BUILD)/final.odb
 
 grade-path-classes: grade-src
 	$(MAKE) $(GRADE) path-classes
+
+lp-path-classes: lp-src
+	$(MAKE) $(LP) path-classes
 
 # the grade's layout beside one built without the directory SRAM's straps (as before commit 0e7e94f):
 # where the two part, stage by stage, and the stream-ready paths of each with the sign-off's slow

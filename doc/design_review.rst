@@ -371,3 +371,63 @@ recomputed and found consistent.
        clock-tree check measures both against 80 ps and 350 ps on every
        tree and corner, as for releases 1.0 and 1.1.
      - the clock-tree check on the grade's layout
+
+Release 1.3 power recovery
+--------------------------
+
+The plan of release 1.3 and its limits were reviewed against release 1.1's
+figures, the gate's enable budget and scan shift. Findings P1 to P3 come
+from that review, and all three were adopted. The power goal against release
+1.1's 85.18 mW, the period goal, one gate level on the tree's insertion, the
+ungated Gray pointers, synchronizers and one-cycle loops, the latency of 15
+core cycles and scan shift with the gates held open by ``scan_en`` were
+found consistent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - P1
+     - Only the synchronizers have an asynchronous reset, so a gate on the
+       configuration registers enabled by the ring write alone stops their
+       clock through the core reset: ``FILTER_ENABLE`` and the template
+       valid bits keep their values after the bench's mid-traffic reset,
+       and from a random start they never clear. The counters' clear, the
+       resynchronize and gap-abandon commands and the ring node's reset
+       fail the same way.
+     - high
+     - A gate's enable is the OR of every condition that changes its bank,
+       the core reset and every clear included.
+     - the bench's reset runs on the gated RTL, ``make lp-xprop``,
+       ``make bench-start-states-1.3`` and ``make lp-gate-mutants`` (r31,
+       r32)
+   * - P2
+     - The locked testbench prints no log of stamped records, so the claim
+       that every record leaves at release 1.1's core edge could not be
+       shown, and in silicon a gate level moves the tree's insertion by
+       tens of picoseconds, so a lane word can be caught one core edge
+       earlier or later.
+     - medium
+     - The claim is made from the core side of the synchronizers inward,
+       in RTL simulation where clocks are ideal: a monitor of the
+       project's own, bound to the ports from outside the testbench,
+       writes every beat and ring flit with its core cycle, and the two
+       releases' logs must be equal at every clock seed.
+     - ``make lp-compare-beats``, 240 of 240 runs equal, and its failure
+       on the gate-enable mutants (r31, r32)
+   * - P3
+     - A one-byte configuration register behind its own gate gives a
+       clock net of eight sinks, which the tree builder may leave with no
+       tree, unbalanced with its domain.
+     - medium
+     - A gate drives more than ten flops, and banks that share an enable
+       share a gate. The SRAMs' gates each drive one macro pin and stand
+       where the macro's clock buffer stood.
+     - the clock-tree check's list of gated nets, 78 gates with 32 to
+       1,734 flops or one macro each, skew and insertion within 80 and
+       350 ps (r31, r32)

@@ -40,6 +40,7 @@ proc class_of {path_end} {
     set end [get_full_name [get_property [lindex $points end] pin]]
     if {$start eq "m_axis_tready"} { return tready }
     if {[string match */SI $end]} { return scan_link }
+    if {[string match */ENA $end]} { return gate_enable }
     if {[string match *meta_q* $end] || [string match u_lane_*.mem_q* $start]} { return crossing }
     if {[string match u_msg.walk_* $end] || [string match u_msg.ahead_* $end]} { return group_chain }
     if {[string match u_merge.* $end] && [string match u_merge.* $start]} { return cutover }
@@ -149,6 +150,25 @@ if {$stage eq "final"} {
         }
         if {[llength $leaves] == 2} {
             puts $report [format "%-21s launch on %s, capture on %s" "" {*}$leaves]
+        }
+    }
+}
+
+# clock gates, where the layout has them
+set gate_enables [get_pins -quiet -hierarchical */ENA]
+if {[llength $gate_enables]} {
+    puts $report "\nfive worst gate-enable endpoints ($stage, slow corner)"
+    set ends [find_timing_paths -path_delay max {*}$setup_scene -to $gate_enables -group_path_count 5 \
+        -endpoint_path_count 1 -sort_by_slack]
+    foreach path_end $ends {
+        puts $report [format "%-21s %s" [class_of $path_end] [describe $path_end]]
+    }
+    if {$stage eq "final"} {
+        puts $report "\nfive worst gate-enable hold endpoints (final, fast corner)"
+        set ends [find_timing_paths -path_delay min {*}$hold_scene -to $gate_enables -group_path_count 5 \
+            -endpoint_path_count 1 -sort_by_slack]
+        foreach path_end $ends {
+            puts $report [format "%-21s %s" [class_of $path_end] [describe $path_end]]
         }
     }
 }
