@@ -47,3 +47,19 @@ mdd_eco,setup_slack_ns,0.023563
 mdd_eco,synth_cells,79893
 mdd_eco,timed_endpoints,79209
 mdd_eco,wire_length_um,712935
+mdd_lp,bench_cycles,18123
+mdd_lp,bench_latency_max,20
+mdd_lp,bench_window_rate,1
+mdd_lp,cell_area_um2,14731.8
+mdd_lp,core_area_um2,38642.6
+mdd_lp,die_area_um2,40370.3
+mdd_lp,excepted_endpoints,8910
+mdd_lp,exceptions,17
+mdd_lp,hold_slack_ns,0.010983
+mdd_lp,max_delays_ns,0.8
+mdd_lp,period_ns,0.88889
+mdd_lp,power_mw,47.7442
+mdd_lp,setup_slack_ns,0.019171
+mdd_lp,synth_cells,80870
+mdd_lp,timed_endpoints,79389
+mdd_lp,wire_length_um,730244
