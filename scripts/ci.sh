@@ -42,6 +42,13 @@ eco_job=$!
 ) &
 grade_job=$!
 
+# release 1.3: its gate patch on release 1.1's copy, and the bench, coverage and mutants of the gated RTL
+(
+    make lp-src > build/ci/lp-patches.out 2>&1 || exit 3
+    signoff run signoff/mdd_lp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_lp > build/ci/lp-function.out 2>&1
+) &
+lp_job=$!
+
 step flow make flow-place
 step floorplan make check-floorplan
 step equivalence make equiv
@@ -104,8 +111,36 @@ fi
 tail -25 build/ci/grade-patches.out
 [ -f build/ci/grade-function.out ] && tail -25 build/ci/grade-function.out
 
-# the bench's asynchronous clocks: every run of the three benches at 20 clock seeds (888.89 ps for
-# releases 1.0 and 1.1, 800 ps for the grade), the phase check on a bad input, the clear mutants
+echo "== lp: make lp-src, then signoff run signoff/mdd_lp.toml --only lock,design,bench,coverage,mutants"
+wait $lp_job
+lp_status=$?
+if [ $lp_status -eq 0 ]; then
+    passed=$((passed + 2))
+    echo "== lp-patches: pass"
+    echo "== lp-function: pass"
+elif [ $lp_status -eq 3 ]; then
+    failed=$((failed + 2))
+    names+=("lp-patches" "lp-function")
+    echo "== lp-patches: FAIL (no patched sources, so release 1.3's bench did not run)"
+else
+    passed=$((passed + 1))
+    failed=$((failed + 1))
+    names+=("lp-function")
+    echo "== lp-patches: pass"
+    echo "== lp-function: FAIL"
+fi
+tail -25 build/ci/lp-patches.out
+[ -f build/ci/lp-function.out ] && tail -25 build/ci/lp-function.out
+
+# release 1.3 against release 1.1: the layout through placement, the gates after reset, the beats at
+# every clock seed and the gate-enable mutants
+step lp-flow make lp-place
+step lp-xprop make lp-xprop
+step lp-compare make lp-compare-beats
+step lp-gate-mutants make lp-gate-mutants
+
+# the bench's asynchronous clocks: every run of the four benches at 20 clock seeds (888.89 ps for
+# releases 1.0, 1.1 and 1.3, 800 ps for the grade), the phase check on a bad input, the clear mutants
 step bench-clocks make -k -j 3 bench-clocks
 
 [ $failed -eq 0 ] || echo "failed: ${names[*]}"
