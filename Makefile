@@ -696,7 +696,7 @@ lp-read-views: lp-views
 # own checks of release 1.3: its layout, with chains of its own, and its RTL against release 1.1's,
 # beat for beat at every clock seed, with the gate-enable mutants; the pins must keep release 1.0's
 # slot
-.PHONY: lp-own-checks lp-scan-shift lp-xprop lp-regs-clear lp-latency lp-clock-trees lp-gray-buses lp-targets lp-pins \
+.PHONY: lp-own-checks lp-scan-shift lp-xprop lp-regs-clear lp-lane-overflow lp-latency lp-clock-trees lp-gray-buses lp-targets lp-pins \
 	lp-compare-beats lp-gate-mutants bench-seeds-1.3 bench-start-states-1.3 signoff-1.3
 
 LP_BENCH_LOGS ?= build/signoff/mdd_lp/bench
@@ -723,6 +723,10 @@ lp-xprop: $(LP_BUILD)/rtl.done
 lp-regs-clear: $(LP_BUILD)/rtl.done
 	scripts/regs_clear_sim $(LP_SRC)/rtl
 
+# the elastic buffer at overflow, on whose write condition the sign-off's draw left a survivor (r32)
+lp-lane-overflow: $(LP_BUILD)/rtl.done
+	scripts/lane_overflow_sim $(LP_SRC)/rtl
+
 lp-latency: lp-src
 	scripts/latency_sim 15 lp/design.json
 
@@ -739,7 +743,7 @@ lp-targets:
 lp-pins: lp-views
 	scripts/check_pins $(LP_BUILD) --reference $(BUILD)/final.def
 
-lp-own-checks: lp-scan-shift lp-xprop lp-regs-clear lp-latency lp-clock-trees lp-gray-buses lp-targets lp-pins \
+lp-own-checks: lp-scan-shift lp-xprop lp-regs-clear lp-lane-overflow lp-latency lp-clock-trees lp-gray-buses lp-targets lp-pins \
 	bench-start-states-1.3 lp-compare-beats lp-gate-mutants
 
 # release 1.3 alone: its layout, sign-off, own checks and the read-back of its views. Release 1.0's

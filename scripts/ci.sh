@@ -136,6 +136,7 @@ tail -25 build/ci/lp-patches.out
 # every clock seed and the gate-enable mutants
 step lp-flow make lp-place
 step lp-xprop make lp-xprop
+step lp-lane-overflow make lp-lane-overflow
 step lp-compare make lp-compare-beats
 step lp-gate-mutants make lp-gate-mutants
 
