@@ -485,6 +485,62 @@ slack and clock checks on it.
        standard cell; 94.2 mW at 1.25 GHz (estimates). Before the straps
        (r20, r21): 1.989% and 1.880% at the template directory SRAM
 
+Release 1.3
+-----------
+
+Release 1.3 drops into the same slot as releases 1.0 to 1.2, with the same
+outline, pin shapes, layers and order, the same clocks at 1.125 GHz, the
+same port budgets and the same constraints. It draws 47.74 mW on the
+workload run against release 1.1's 85.18 mW (r32), so the chip's supply and
+thermal budgets for the slot can be cut by 37.4 mW where release 1.3 is
+fitted.
+
+``make lp-views`` writes its hand-off set into ``build/mdd_lp/views/``, with
+a manifest that names release 1.3. The set is its own: the timing models
+carry release 1.3's clock-gate levels, so the block's clock insertion is
+about 75 ps longer than release 1.1's, and a top balanced to release 1.1's
+views must be balanced again to these.
+
+The timing models of the set read back within 17.0, 17.6 and 17.3 ps of
+flat timing at SS, TT and FF (r32), against the 10 ps that the read-back
+allows and the 5.5 to 8.3 ps of release 1.1's. The largest differences are
+at the ports whose registers sit behind clock gates (the stream's outputs
+and ready, the scan ports); the models are optimistic on the stream's
+outputs by 16.7 ps and pessimistic on ``m_axis_tready`` by 17.0 ps at SS. A
+model written by OpenROAD instead was 49.6 ps off and was not used. Until
+the cause is found, a top should time this block flat, with its netlist and
+SPEF, at the stream's interface.
+
+The gates are held open in the shift mode by ``scan_en``, so scan works as
+in the other releases, with four chains on ``core_clk`` and one on each of
+the other clocks, ordered by clock leaf. A tester that stops ``core_clk``
+between capture and shift needs nothing new. A memory test of the SRAMs
+sees their clocks only when the chip enable is high, which is how the
+macros use the clock in any case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - release 1.3 (r32)
+   * - power on the workload, TT
+     - 47.74 mW: clock network 5.86, sequential cells 12.45,
+       combinational cells 3.67, SRAMs 25.75 (21.50 of it the limits'
+       static figures); leakage 1.07
+   * - ``core_clk`` insertion and skew at SS, TT and FF
+     - 316.5, 243.3 and 201.9 ps; 64.1, 53.6 and 47.7 ps
+   * - lane and ring clock insertion at SS
+     - ``rxa_clk`` 276.7 ps, ``rxb_clk`` 244.5 ps, ``rxr_clk`` 225.6 ps,
+       ``ring_clk`` 81.4 ps
+   * - slowest Gray pointer bit and widest spread at SS
+     - 138.5 ps and 21.8 ps (``gray_buses.txt`` in the set)
+   * - port slacks at SS
+     - the stream's outputs +187.8 ps (``m_axis_tvalid``);
+       ``m_axis_tready`` +47.3 ps (flow's timer)
+   * - static IR drop
+     - 0.745% on VDD and 0.685% on VSS, at core clock leaf buffers
+
 What rests on the SRAMs' typical views
 --------------------------------------
 

@@ -2,9 +2,167 @@ Releases
 ========
 
 Each release names the commit whose sources it is and the runs that signed
-it off. Release 1.1 is a functional ECO on release 1.0's routed database, and
-release 1.2 is a second speed grade of release 1.1, laid out anew in the same
-slot, so all three can be rebuilt from the same commit.
+it off. Release 1.1 is a functional ECO on release 1.0's routed database,
+release 1.2 is a second speed grade of release 1.1 and release 1.3 a
+power-recovered part of release 1.1, both laid out anew in the same slot, so
+all four can be rebuilt from the same commit.
+
+Release 1.3
+-----------
+
+Release 1.3 of Mouhoun-MDD is the 1.125 GHz part with less power,
+``mdd_lp``. It is commit fc27cf7, signed off by the release run r33
+(SIGNOFF PASS under the release bars) and the recorded run r32. It has
+release 1.1's function, register map and ID (0x4D440002), and from the core
+side of the synchronizers inward its logic is cycle for cycle release 1.1's.
+Its RTL is release 1.1's with clock gates (``lp/rtl.patch``), implemented
+from synthesis on in release 1.0's slot, which the frozen table of
+``signoff/mdd_lp.toml`` and the pin check hold. Its constraints are those of
+releases 1.0 and 1.1.
+
+On the workload run it draws 47.74 mW against release 1.1's 85.18 mW and the
+goal of 70.0 mW (r32). The change after freeze has its reason in the power
+split of release 1.1 (r31): the flops' clock pins and the clock tree were
+34.8 mW, and the SRAMs' clock pins, which the Liberty views charge at every
+edge, another 25.27 mW, while most register banks load in a few percent of
+the cycles.
+
+What differs from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- 70 clock gates on 12,700 flops and one gate on each SRAM's clock, enabled
+  by its chip enable (Mouhoun-MDD specification, section Release 1.3: power
+  recovery). The test enable of every gate is ``scan_en``.
+- The layout is new, from synthesis on: 80,870 cells synthesized, 91,607
+  routed; the tree is built through the gates, each SRAM's gate stands
+  beside its clock pin at the leaves' level as an ICGx8DC, and the scan
+  chains are ordered by clock leaf after the tree.
+- ``core_clk`` has 316.5 ps of insertion and 64.1 ps of skew at SS, against
+  240.9 and 37.8 ps in release 1.1: one gate level and the gated subtrees.
+- Setup at SS is +19.2 ps and hold at FF +11.0 ps; the static drop is
+  0.745% (VDD) and 0.685% (VSS).
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 40 32
+
+   * - run
+     - commit
+     - command
+     - result
+   * - r31
+     - 4e1c797, 8ec6464
+     - the power split of release 1.1 and two gated layouts (``--only``)
+     - 85.18 mW for release 1.1; 68.73 mW with flop gates; SRAM gates
+       needed the ICGx8DC to pass the clock-tree check
+   * - r32
+     - 8a0fc60
+     - ``signoff run signoff/mdd_lp.toml --record``, then
+       ``make -k lp-own-checks lp-read-views``
+     - SIGNOFF PASS, 29 checks, figures recorded; every own check passed
+   * - r33
+     - fc27cf7
+     - ``make flow-final`` and ``make signoff-1.3 LP_SIGNOFF_FLAGS=--release
+       RUN=r33``, fresh clone, empty build folder, with the layouts of
+       releases 1.1 and 1.2 rebuilt beside it
+     - see the run's record
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - target
+     - limit
+     - release 1.3 (r32)
+   * - power on the workload (goal)
+     - <= 70.0 mW
+     - 47.74 mW (release 1.1: 85.18 mW)
+   * - setup at SS, functional and shift modes
+     - >= 0 ps
+     - +19.2 ps (cutover loop) and +81.5 ps
+   * - hold, both modes, every corner
+     - >= 0 ps
+     - +11.0 ps (FF, a scan link)
+   * - gate enables, setup at SS and hold at FF
+     - >= 0 ps
+     - +60.4 ps (a gap SRAM's gate) and +112.2 ps (flow's timer)
+   * - clock-pin slew at TT
+     - <= 60 ps
+     - 33.2 ps
+   * - insertion and skew, every tree and corner, the gates in
+     - <= 350 ps and <= 80 ps
+     - 316.5 ps and 64.1 ps (``core_clk``, SS)
+   * - Gray pointer bits, every corner
+     - < 800 ps, within 100 ps
+     - 138.5 ps, 21.8 ps
+   * - window rate, latency
+     - 1.0; 15 core cycles
+     - 1.000; met in 12 runs
+   * - static IR drop
+     - 2% per rail
+     - 0.745% VDD, 0.685% VSS (estimate)
+   * - die area, outline and pins
+     - release 1.0's slot
+     - 40,370 um2; outline, 570 pin shapes and order equal to release 1.0's
+   * - SLVT share
+     - <= 32%
+     - 0.0% (LVT 21.1%)
+   * - beats against release 1.1
+     - equal at every clock seed
+     - 240 of 240 runs equal (seeds 1 to 20)
+   * - gate-level runs
+     - every run
+     - 24 of 24 from the sign-off's starts; 60 of 60 at clock seeds 1 to 4
+   * - mutants, coverage
+     - as release 1.1
+     - 30 of 30 and 19 of 20; 97.9% of lines, 96.7% of branches
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make lp-views`` writes release 1.3's set from its routed database into
+``build/mdd_lp/views/``, with a manifest that names release 1.3. ``make
+lp-read-views`` reads it back, and ``make lp-pins`` checks its pins against
+the neighbors' order and release 1.0's routed layout.
+
+Open
+~~~~
+
+- No step after routing gives spare setup slack back as RVT or smaller
+  cells. The router's power recovery on the routed database changed no cell,
+  and was taken out. LVT is 21.1% of the cells, from synthesis and repair;
+  leakage is 1.07 mW of the 47.74.
+- The hand-off set's timing models read back 17.0, 17.6 and 17.3 ps from
+  flat timing at SS, TT and FF, against the read-back's limit of 10 ps, at
+  the ports whose registers sit behind clock gates (r32); ``make
+  lp-read-views`` fails on these three items. The cause was not traced.
+- The gate-level runs at clock seeds 5 to 20 were not run; seeds 1 to 4 and
+  each run's own seed pass (60 runs, r32).
+- The sign-off's draw left one survivor, the elastic buffer's write
+  condition with ``!full`` held at 1. ``make lp-lane-overflow`` catches it;
+  the sign-off's mutants check does not run that test.
+- The power rests on the SRAMs' Liberty views and the limits' static
+  figures. The limits of release 1.0 on the SRAM models, DRC, LVS and the
+  equivalence reference hold for this release too.
+
+Rebuilding
+~~~~~~~~~~
+
+From a clone of commit fc27cf7 or later::
+
+    make flow-final
+    make signoff-1.3 LP_SIGNOFF_FLAGS=--release RUN=r33
+
+builds release 1.0's layout, which the slot is compared with, then release
+1.3 from synthesis on, signs it off under the release bars and runs its own
+checks and the read-back of its views. ``make signoff`` does all four
+releases one after the other.
 
 Release 1.2
 -----------

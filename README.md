@@ -1,50 +1,31 @@
 # Mouhoun-MDD
 
-**Release 1.2**, the 1.25 GHz grade `mdd_1250`: release 1.1's function,
-registers and ID with `core_clk` at 800 ps, laid out anew in release 1.0's
-slot (same outline, pin shapes and order). **Release 1.2 is commit 124a45a**,
-signed off by the release run r29 (`make signoff GRADE_SIGNOFF_FLAGS=--release`
-from a fresh clone: SIGNOFF PASS for all three configurations, the grade
-under the release bars, every own check passed) and the recorded run r28. Its layout is new since r26: extra
-supply straps around the template directory SRAM took the worst static drop
-from 1.989% to 1.373%. With that layout and the RTL assertions held until
-their domain's first reset (commit 3a3c9f0), the grade gives **SIGNOFF PASS**
-in the recorded run r28 (`make signoff-1.2 GRADE_SIGNOFF_FLAGS=--record` on
-commit b0386fe, in a fresh clone built from an empty build folder), with the
-locked testbench, every own check passed and its views read back.
-
-**Release 1.1** is commit 07a27ce: release 1.0 with a counter clear in
-COMMAND bit 2 and the ID 0x4D440002, made as a functional ECO on release
-1.0's routed database (run r15). It is signed off by the release run r18
-(`make signoff ECO_SIGNOFF_FLAGS=--release` from a fresh clone with an empty
-build folder: SIGNOFF PASS for release 1.1 under the release bars and for
-release 1.0, every own check and the read-back of the hand-off views passed)
-and by the recorded run r17 (`make signoff ECO_SIGNOFF_FLAGS=--record` on
-commit ea34b66, with the same RTL, patches, flow scripts and sign-off
-configurations; the release commit adds release 1.1's recorded figures and
-names the release in the views' manifest). Those runs used the bench as it
-was then, with its clocks at exact periods; r26 signed release 1.1 off again
-(SIGNOFF PASS, recorded) with the new bench and the same layout.
-
-**Release 1.0** is commit 73fc228, signed off by the release run r14 and the
-recorded run r13 with the bench as it was then, and again by r26 (SIGNOFF
-PASS, recorded) with the new bench. The later commits rebuild it byte for
-byte: its routed DEF in r17, r18, r21, r24, r26 and r28 equals r13's, and
-release 1.1's in r21, r24, r26 and r28 equals r15's; r28 signed release 1.0
-off again (SIGNOFF PASS). The releases are described in
-[doc/release.rst](doc/release.rst).
-
 Mouhoun-MDD is the SBE market-data decoder of a futures feed-handler NIC. It
 takes two live multicast feeds (A and B, 25GbE) and a TCP replay stream
 (10GbE) from the PCS as 66-bit blocks on their own recovered clocks, strips
 Ethernet, IPv4 and UDP or TCP, passes the first copy of each packet sequence
 number, fills gaps from a gap buffer and the replay stream, and decodes each
 SBE message block into a 256-bit normalized record on an AXI4-Stream. It is
-one flat block, `mdd`, in ASAP7 at 1.125 GHz (releases 1.0 and 1.1) or
-1.25 GHz (release 1.2), with about 82,000 cells, eight SRAM macros, three
-lane clocks and a ring clock crossing into the core.
+one flat block, `mdd`, in ASAP7, with about 82,000 cells, eight SRAM macros,
+three lane clocks and a ring clock crossing into the core.
 
-![Routed layout of release 1.1, run r15](runs/r15_routed.png)
+| release | configuration | `core_clk` | commit | signed off by |
+| --- | --- | --- | --- | --- |
+| 1.3, power recovered (47.7 mW) | `mdd_lp` | 1.125 GHz | fc27cf7 | release run r33, recorded run r32 |
+| 1.2, speed grade | `mdd_1250` | 1.25 GHz | 124a45a | release run r29, recorded run r28 |
+| 1.1, counter clear (ECO) | `mdd_eco` | 1.125 GHz | 07a27ce | release run r18, recorded runs r17 and r26 |
+| 1.0 | `mdd` | 1.125 GHz | 73fc228 | release run r14, recorded runs r13 and r26 |
+
+All four rebuild from the same commit, and the layouts of releases 1.0 to 1.2
+equal their signing runs' byte for byte (r33 for 1.0 and 1.3, r30 and r33 for
+1.1 and 1.2). Open: release 1.3 has no step after routing that gives spare
+slack back as RVT or smaller cells; its timing models read back 17 ps from
+flat timing at the core clock's ports, against the check's 10 ps; the SRAM
+figures are estimates, DRC covers 88 of 437 windows and LVS extracts no
+devices. The list is under Closed and open, and the releases are described
+in [doc/release.rst](doc/release.rst).
+
+![Routed layout of release 1.3, run r32](runs/r32_routed.png)
 
 The specification is in [doc/](doc/index.rst), the runs that produced the
 figures below in [runs/](runs/README.rst).
@@ -52,6 +33,9 @@ figures below in [runs/](runs/README.rst).
 ## Targets and results
 
 Each figure names the run that made it; the records are in runs/. Release
+1.3's figures come from its recorded sign-off r32 (`signoff run
+signoff/mdd_lp.toml --record` on commit 8a0fc60, own checks on commit
+5898a0d), whose layout the release run r33 rebuilt byte for byte. Release
 1.2's figures come from run r28 (`make signoff-1.2
 GRADE_SIGNOFF_FLAGS=--record` on commit b0386fe, the layout with the
 template directory SRAM's straps), but where a cell names r20, r23 or r26:
@@ -74,36 +58,36 @@ rebuilt the grade's layout byte for byte, measured its clock-pin slew, clock
 trees and Gray buses again (the same figures as r28's), and traced the setup
 shift that came with the straps.
 
-| target | limit | release 1.2, 1.25 GHz (r28) | release 1.1 (r18) | release 1.0 (r13) |
-| --- | --- | --- | --- | --- |
-| setup at SS, 5% OCV, functional mode | >= 0 ps | +24.1 ps | +23.6 ps | +23.5 ps |
-| setup at SS, shift mode | >= 0 ps | +63.1 ps | +72.6 ps | +89.4 ps |
-| hold, both modes, every corner | >= 0 ps | +11.4 ps (FF) | +7.8 ps (FF) | +7.8 ps (FF) |
-| slew, capacitance, fanout | Liberty and SDC limits | met | met | met |
-| clock-pin slew at TT | <= 60 ps | 28.5 ps (r30) | 28.5 ps | 28.5 ps |
-| port budgets against the mean clock arrival | limits of the specification | met in both modes (`m_axis_tready` +24.1 ps) | met in both modes | met in both modes |
-| window rate (testbench workload) | 1.0 a cycle | 1.000 | 1.000 | 1.000 |
-| latency, elastic-buffer read to output register | 14 + k core cycles for the k-th window record of a block (15 core cycles: 13.3 ns at 1.125 GHz, 12.0 ns at 1.25 GHz) | met in 12 runs: 15 with the allowance (12.0 ns) | met: 15 with the allowance, 21 from the read alone (seventh of seven windows) | the same |
-| latency at the ports | one lane cycle and 18 + k core cycles (the bench's bound: 22 core cycles) | 21 core cycles, largest of 12 runs | 21 core cycles, largest of 12 runs | 21 core cycles |
-| insertion delay, every tree and corner | <= 350 ps | 250.7 ps (core_clk, SS) | 240.9 ps (core_clk, SS) | 240.9 ps |
-| skew per domain, every corner | <= 80 ps | 36.1 ps (core_clk, SS) | 37.8 ps (core_clk, SS) | 37.9 ps |
-| crossings | every crossing listed and built | 10 of 10 | 10 of 10 | 10 of 10 |
-| Gray pointer bits, every corner | < 800 ps, within 100 ps | 136.5 ps, 12.9 ps | 138.5 ps, 17.6 ps | 138.5 ps, 17.6 ps |
-| SLVT share | <= 32% | 4.5% (LVT 12.2%) | 0.0% (LVT 18.7%) | 0.0% (LVT 18.3%) |
-| static IR drop | 2% per rail | 1.373% VSS, 1.275% VDD (estimate; 1.989% before the straps, r20) | 1.79% (estimate) | 1.79% (estimate) |
-| power at the workload | reported | 94.22 mW at 1.25 GHz (estimate for the SRAMs) | 85.18 mW (estimate for the SRAMs) | 85.17 mW |
-| outline (goal) | die area <= 40,400 um2 | release 1.0's, held by the frozen table | 180.144 x 224.100 um, 40,370 um2 (release 1.0's) | the same |
-| pins against the neighbors' port lists | in order, on their edge and layer | the same, and equal to release 1.0's shapes | 514 west and 56 east, abstract and DEF | the same |
-| cells | about 50,000 (limit 100,000) | 80,662 synthesized, 90,080 routed | 92,292 placed (1.0's, 516 added, 29 removed) | 82,247 synthesized, 91,805 placed |
-| ECO cells added (goal) | <= 1,000 (twice the estimate of 500) | n/a | 516 | n/a |
-| ECO cells moved (goal) | 0 | n/a | 0 | n/a |
-| ECO nets rerouted (goal) | <= 1,800 | n/a | 1,026 | n/a |
-| frozen ports, pins, outline, placement, clock trees | no change but the swept cells | ports, pins, order, outline: 4 of 4 | 7 of 7 | n/a |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 at 800 ps | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| coverage | 90% lines and branches | 97.9%, 96.6% at 800 ps | 97.9%, 96.6% | 96.7%, 95.2% |
-| gate-level simulation | every run from every start | 24 of 24 | 24 of 24 | 24 of 24 |
-| equivalence, DRC, LVS, router | clean | passed, 0 router violations | passed, 0 router violations | passed, 0 router violations |
-| hand-off views read back | own check | all met; SS, TT and FF models within 7.5, 7.0 and 6.6 ps | all met, largest port difference 5.5 ps (r18); SS, TT and FF models within 5.5, 8.3 and 6.3 ps (r23) | all met (r16); SS, TT and FF models within 5.8, 8.3 and 7.8 ps (r23) |
+| target | limit | release 1.3 (r32) | release 1.2, 1.25 GHz (r28) | release 1.1 (r18) | release 1.0 (r13) |
+| --- | --- | --- | --- | --- | --- |
+| setup at SS, 5% OCV, functional mode | >= 0 ps | +19.2 ps | +24.1 ps | +23.6 ps | +23.5 ps |
+| setup at SS, shift mode | >= 0 ps | +81.5 ps | +63.1 ps | +72.6 ps | +89.4 ps |
+| hold, both modes, every corner | >= 0 ps | +11.0 ps (FF) | +11.4 ps (FF) | +7.8 ps (FF) | +7.8 ps (FF) |
+| slew, capacitance, fanout | Liberty and SDC limits | met | met | met | met |
+| clock-pin slew at TT | <= 60 ps | 33.2 ps | 28.5 ps (r30) | 28.5 ps | 28.5 ps |
+| port budgets against the mean clock arrival | limits of the specification | met in both modes (`m_axis_tready` +47.3 ps in the flow's timer) | met in both modes (`m_axis_tready` +24.1 ps) | met in both modes | met in both modes |
+| window rate (testbench workload) | 1.0 a cycle | 1.000 | 1.000 | 1.000 | 1.000 |
+| latency, elastic-buffer read to output register | 14 + k core cycles for the k-th window record of a block (15 core cycles: 13.3 ns at 1.125 GHz, 12.0 ns at 1.25 GHz) | met in 12 runs: 15 with the allowance | met in 12 runs: 15 with the allowance (12.0 ns) | met: 15 with the allowance, 21 from the read alone (seventh of seven windows) | the same |
+| latency at the ports | one lane cycle and 18 + k core cycles (the bench's bound: 22 core cycles) | 21 core cycles, largest of 12 runs | 21 core cycles, largest of 12 runs | 21 core cycles, largest of 12 runs | 21 core cycles |
+| insertion delay, every tree and corner | <= 350 ps | 316.5 ps (core_clk, SS, one gate level) | 250.7 ps (core_clk, SS) | 240.9 ps (core_clk, SS) | 240.9 ps |
+| skew per domain, every corner | <= 80 ps | 64.1 ps (core_clk, SS) | 36.1 ps (core_clk, SS) | 37.8 ps (core_clk, SS) | 37.9 ps |
+| crossings | every crossing listed and built | 10 of 10 | 10 of 10 | 10 of 10 | 10 of 10 |
+| Gray pointer bits, every corner | < 800 ps, within 100 ps | 138.5 ps, 21.8 ps | 136.5 ps, 12.9 ps | 138.5 ps, 17.6 ps | 138.5 ps, 17.6 ps |
+| SLVT share | <= 32% | 0.0% (LVT 21.1%) | 4.5% (LVT 12.2%) | 0.0% (LVT 18.7%) | 0.0% (LVT 18.3%) |
+| static IR drop | 2% per rail | 0.745% VDD, 0.685% VSS (estimate) | 1.373% VSS, 1.275% VDD (estimate; 1.989% before the straps, r20) | 1.79% (estimate) | 1.79% (estimate) |
+| power at the workload | reported | 47.74 mW (goal <= 70.0 mW; release 1.1 85.18 mW; estimate for the SRAMs) | 94.22 mW at 1.25 GHz (estimate for the SRAMs) | 85.18 mW (estimate for the SRAMs) | 85.17 mW |
+| outline (goal) | die area <= 40,400 um2 | release 1.0's, held by the frozen table | release 1.0's, held by the frozen table | 180.144 x 224.100 um, 40,370 um2 (release 1.0's) | the same |
+| pins against the neighbors' port lists | in order, on their edge and layer | the same, and equal to release 1.0's shapes | the same, and equal to release 1.0's shapes | 514 west and 56 east, abstract and DEF | the same |
+| cells | about 50,000 (limit 100,000) | 80,870 synthesized, 91,607 routed | 80,662 synthesized, 90,080 routed | 92,292 placed (1.0's, 516 added, 29 removed) | 82,247 synthesized, 91,805 placed |
+| ECO cells added (goal) | <= 1,000 (twice the estimate of 500) | n/a | n/a | 516 | n/a |
+| ECO cells moved (goal) | 0 | n/a | n/a | 0 | n/a |
+| ECO nets rerouted (goal) | <= 1,800 | n/a | n/a | 1,026 | n/a |
+| frozen ports, pins, outline, placement, clock trees | no change but the swept cells | ports, pins, order, outline: 4 of 4 | ports, pins, order, outline: 4 of 4 | 7 of 7 | n/a |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (the survivor caught by `make lp-lane-overflow`) | 30 of 30, 20 of 20 at 800 ps | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| coverage | 90% lines and branches | 97.9%, 96.7% | 97.9%, 96.6% at 800 ps | 97.9%, 96.6% | 96.7%, 95.2% |
+| gate-level simulation | every run from every start | 24 of 24; 60 of 60 at clock seeds 1 to 4 (r32) | 24 of 24 | 24 of 24 | 24 of 24 |
+| equivalence, DRC, LVS, router | clean | passed, 0 router violations | passed, 0 router violations | passed, 0 router violations | passed, 0 router violations |
+| hand-off views read back | own check | SDC and pins met; timing models 17.0 to 17.6 ps from flat timing (limit 10), open | all met; SS, TT and FF models within 7.5, 7.0 and 6.6 ps | all met, largest port difference 5.5 ps (r18); SS, TT and FF models within 5.5, 8.3 and 6.3 ps (r23) | all met (r16); SS, TT and FF models within 5.8, 8.3 and 7.8 ps (r23) |
 
 The latency rule of the specification (Mouhoun-MDD ports and registers,
 Output stream) counts one core cycle for each earlier window record that the
