@@ -38,6 +38,8 @@ r26    0da7c83   whole sign-off x 3  see note     0           see note   0      
 r28    b0386fe   whole sign-off      +24.1        0           +11.4      0         pass   18,576            assertions after reset; grade straps, drop 1.37%; PASS, recorded
 r29    124a45a   release sign-off    +24.1        0           +11.4      0         pass   18,576            release bars pass for 1.2, 30 checks; all three PASS; release 1.2
 r30    988625a   slack and clocks    +24.1/+27.7  0           +11.4      n/a       n/a    18,576            grade with and without straps: part at routing's repair
+r31    8ec6464   power and slack     +17.3/+15.1  0           +11.1      0         n/a    see note          release 1.1 85.18 mW; flop gates 68.73, SRAM gates too 47.74
+r32    8a0fc60   whole sign-off      +19.2        0           +11.0      0         pass   14,732            release 1.3 SIGNOFF PASS, 47.74 mW, recorded; models 17 ps off
 =====  ========  ==================  ===========  ==========  =========  ========  =====  ================  ===================================================
 
 Cell area is the synthesized netlist's, before scan; r19 and r20 are the
@@ -58,5 +60,7 @@ release 1.0 in r13, for release 1.1 in r17 and for the grade in r20). r28's
 WNS and hold are the grade's; in the same run release 1.0 gave SIGNOFF PASS
 again with its figures unchanged. r27, a recorded run of the grade on commit
 0e7e94f, was cut off with its machine and left no record.
-r10 and r11 ran checks on earlier layouts and netlists, whose figures are
+r31's WNS and hold are the flow's own on its two gated layouts. r32's cell
+area is the sign-off's figure, on which releases 1.0, 1.1 and 1.2 read
+14,625, 14,668 and 14,519 um2 (runs/signoff.csv). r10 and r11 ran checks on earlier layouts and netlists, whose figures are
 those of r09 and r04; r12's and r15's figures are the flow's own.
