@@ -1,5 +1,5 @@
 r32: release 1.3 signed off and recorded
-=======================================
+========================================
 
 The layout of r31's second try (routed DEF 70f56e83..., synthesized netlist
 9f74964c...) went through the whole sign-off with ``--record``, and then
