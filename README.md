@@ -163,6 +163,18 @@ them, traced to the repair on the global routes (r30, `make
 grade-straps-trace`); the grade's integration figures, measured on the
 released layout (r28, r30).
 
+For release 1.3, closed: the power split of release 1.1 by group and unit
+and its banks' load-enable shares (r31); 78 clock gates in the RTL as a patch
+on release 1.1's, with findings P1 to P3 of the design review; the beats and
+ring flits of every run at 20 clock seeds equal to release 1.1's (240 of 240),
+with three gate-enable mutants that the comparison catches; every gate's
+enable and gated clock known after reset; the start-state runs (252 of
+252); the layout from synthesis on in release 1.0's slot, with each SRAM's
+gate at its clock pin and every gated net measured with its domain; SIGNOFF
+PASS with the power goal met, 47.74 mW against 70.0 (r32), and under the
+release bars (r33); the simulator's two-writer warning on the assertion
+guard, gone with one writer and the netlists unchanged (commit 4bd33fd).
+
 Open and known weaknesses:
 
 - The bench's clocks are drawn, not chosen: a run places a crossing at a
@@ -184,9 +196,20 @@ Open and known weaknesses:
   buffers on the `m_axis_tready` paths, the worst in both layouts and
   110 um or more from the straps. The grade's setup margin thus moves by a
   few picoseconds with any change ahead of routing.
-- The project's simulator warns that the assertion guard's flag
-  (`reset_seen`) has a second writer, its `initial` block beside its
-  `always_ff`; the warning was left as it is (r28).
+- Release 1.3 has no step after routing that gives spare setup slack back
+  as RVT or smaller cells: the router's power recovery on the routed
+  database changed no cell, and was taken out. LVT is 21.1% of its cells
+  (r32).
+- Release 1.3's timing models read back 17.0, 17.6 and 17.3 ps from flat
+  timing at SS, TT and FF, at the ports whose registers sit behind clock
+  gates, against the read-back's 10 ps (r32, r33); the cause was not traced,
+  and the integration notes ask a top to time those ports flat.
+- Release 1.3's gate-level runs at clock seeds 5 to 20 were not run; seeds 1
+  to 4 and each run's own pass (60 runs, r32), as do the sign-off's 24
+  gate-level runs.
+- The sign-off's mutant draw left one survivor in release 1.3, the elastic
+  buffer's write with `!full` held at 1; `make lp-lane-overflow` catches it
+  on a scratch copy, but the sign-off's mutants check does not run that test.
 - The grade's worst hold links (11.4 ps, r28; 11.2 ps in r20) are scan links padded by hold
   repair where a chain moves from one clock leaf to the next, and links within
   a leaf, where the margin is the flop's clock-to-output against its hold
@@ -250,7 +273,11 @@ bench-clocks` (every run of the three benches at 20 clock seeds each, the
 phase check on a bad input, the clear sweep's three mutants and, since
 commit 9f3b44d, the same runs of the three benches from the start state of
 each seed, `make bench-start-states`), and prints a count of passed and
-failed steps. It took 15 minutes on commit 3f0df8e from a fresh clone with
+failed steps. Since commit fc27cf7 it also runs release 1.3's patches with its lock,
+design, bench, coverage and mutants checks, its flow through placement, its
+X-propagation check with the gates, the elastic-buffer overflow test, the
+beat comparison with release 1.1 at 20 clock seeds and the gate-enable
+mutants, and `make bench-clocks` takes release 1.3's bench too. It took 15 minutes on commit 3f0df8e from a fresh clone with
 an empty HOME, with 11 of 11 steps passed and nothing else running (the
 commit after it changes only this paragraph), 14 and 15 minutes on commits
 fec5c7b and 1374d3a, and 17 minutes on commit a3fe956 beside a build of the grade's layout (25 minutes on commit b0386fe beside a whole sign-off run; 12 minutes on commit 9f88727 alone, before the
@@ -267,14 +294,18 @@ with a manifest that names the release, the commit and the run given as
 `RUN=`), `make read-views` and `make read-views-1.0` (each view read back at a
 top level, on the routed netlist and in KLayout), `make pins` and
 `make pins-1.0` (the pins against the neighbors' order), `make signoff`
-(every stage of the three releases from a clean checkout, the views, the
+(every stage of the four releases from a clean checkout, the views, the
 whole sign-off of each configuration one after the other and the project's
 own checks on each layout; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`,
 and `ECO_SIGNOFF_FLAGS` sets release 1.1's flags alone, such as `--release`),
 `make signoff-1.0` and `make signoff-1.1` (one release), `make grade-flow`,
 `make grade-views`, `make grade-own-checks`, `make grade-read-views` and
 `make signoff-1.2` (the 1.25 GHz grade in `build/mdd_1250/`; its sign-off
-flags are `GRADE_SIGNOFF_FLAGS`), `make grade-path-classes` (the worst paths by
+flags are `GRADE_SIGNOFF_FLAGS`), `make lp-flow`, `make lp-views`, `make
+lp-own-checks`, `make lp-read-views`, `make lp-path-classes` and `make
+signoff-1.3` (release 1.3 in `build/mdd_lp/`, flags `LP_SIGNOFF_FLAGS`),
+`make lp-compare-beats` and `make lp-gate-mutants` (release 1.3's beats
+against release 1.1's), `make grade-path-classes` (the worst paths by
 class, placed and routed, and the placed density map), `make
 grade-straps-trace` (the grade also built without the directory SRAM's
 straps, both layouts compared stage by stage and their `m_axis_tready`
@@ -302,14 +333,15 @@ Rumur for the protocol models. Only the ASAP7 kit is used.
 |---|---|
 | rtl/ | the RTL, one module a file; `rtl/files.f` lists them |
 | tb/ | the testbench, the reference model and the SRAM models |
-| tests/ | the X-propagation testbench and the latency probe of the own checks; the testbench draws its inputs itself, so no test input files are committed |
+| tests/ | the own checks' testbenches and monitors (X-propagation, latency probe, counter clear, elastic-buffer overflow, beat monitor, gate watch); `tests/cases/` holds a bad power table for the power script's failure |
 | model/ | the merge protocol models |
 | constraints/ | SDC by mode |
 | flow/ | one layout script a stage, and the pin order |
 | scripts/ | CI and the project's own checks |
-| signoff/ | sign-off configurations of the three releases and the locked limits of both grades |
+| signoff/ | sign-off configurations of the four releases and their locked limits |
 | eco/ | release 1.1: the RTL and bench patches, its design file list, the changed registers and the swept cells |
 | grade_1250/ | release 1.2, the 1.25 GHz grade: its design file (release 1.1's patched sources, `core_clk` at 0.8 ns) |
+| lp/ | release 1.3: its clock-gate patch on release 1.1's RTL and its design file |
 | tools/ | everything that names a team tool |
 | doc/ | the specification, ports and registers, review and integration notes |
 | runs/ | the table of runs and a record of each run that decided something |
