@@ -19,7 +19,9 @@ add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 5.4
 # the 1.25 GHz grade only (DIR_RAM_STRAPS=1): the template directory SRAM draws some 6.6 mA of
-# supply current through a 14.6 x 6 um outline, about twenty times the density of the cells around
+# supply current (its clock pin's 3.36 mW in Liberty, 1.11 mW of static power from the limits and
+# 0.13 mW of leakage; 6.58 mA through the vias under its outline in the sign-off's current table,
+# run r34) through a 14.6 x 6 um outline, about twenty times the density of the cells around
 # it, into thin M4 bars that only the M5 straps every 2.16 um reach. Its supply node read the
 # grade's worst static drop (1.989%, run r26), and layers made ideal one at a time showed the M4
 # bars, the M5 straps and the M6 and M7 straps above it sharing the loss. Extra straps halve the

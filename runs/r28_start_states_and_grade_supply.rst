@@ -116,6 +116,10 @@ The template directory SRAM's supply
 Before: the grade's worst static drop, 1.989% on VDD and 1.880% on VSS
 (r20, r21, r24, r26), at the supply node of the 64x28 SRAM
 (``u_msg.u_dir_ram.u_macro``, 143.4, 89.5 um). The macro draws some 6.6 mA
+(traced in run r34: 3.36 mW at its clock pin in Liberty, 1.11 mW of static
+power from the limits and 0.13 mW of leakage at 0.70 V; the sign-off's
+current table gives 6.58 mA through the 112 vias from M5 to M4 inside its
+outline)
 through a 14.6 x 6 um outline into thin M4 bars that only the M5 straps
 every 2.16 um reach. With one layer of the grid at a time taken as ideal on
 r26's layout, the M4 bars, the M5 straps and the M6 and M7 straps each took
