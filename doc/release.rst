@@ -11,8 +11,10 @@ Release 1.3
 -----------
 
 Release 1.3 of Mouhoun-MDD is the 1.125 GHz part with less power,
-``mdd_lp``. It is commit fc27cf7, signed off by the release run r33
-(SIGNOFF PASS under the release bars) and the recorded run r32. It has
+``mdd_lp``. It is commit fc27cf7, which gives SIGNOFF PASS under the
+release bars in the release run r33 and in the recorded run r32. The release
+run's own checks passed but the read-back of the views' timing models (see
+Open). It has
 release 1.1's function, register map and ID (0x4D440002), and from the core
 side of the synchronizers inward its logic is cycle for cycle release 1.1's.
 Its RTL is release 1.1's with clock gates (``lp/rtl.patch``), implemented
@@ -68,7 +70,9 @@ Sign-off
      - ``make flow-final`` and ``make signoff-1.3 LP_SIGNOFF_FLAGS=--release
        RUN=r33``, fresh clone, empty build folder, with the layouts of
        releases 1.1 and 1.2 rebuilt beside it
-     - see the run's record
+     - SIGNOFF PASS under the release bars, 30 checks, record 18 of 18;
+       every own check passed but the views' timing-model read-back (3
+       items); all four routed DEFs equal r13's, r15's, r28's and r32's
 
 Targets
 ~~~~~~~

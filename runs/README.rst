@@ -40,6 +40,7 @@ r29    124a45a   release sign-off    +24.1        0           +11.4      0      
 r30    988625a   slack and clocks    +24.1/+27.7  0           +11.4      n/a       n/a    18,576            grade with and without straps: part at routing's repair
 r31    8ec6464   power and slack     +17.3/+15.1  0           +11.1      0         n/a    see note          release 1.1 85.18 mW; flop gates 68.73, SRAM gates too 47.74
 r32    8a0fc60   whole sign-off      +19.2        0           +11.0      0         pass   14,732            release 1.3 SIGNOFF PASS, 47.74 mW, recorded; models 17 ps off
+r33    fc27cf7   release sign-off    +19.2        0           +11.0      0         pass   14,732            release bars pass for 1.3, 30 checks; 4 DEFs equal; read-back open
 r34    4ff4e1d   power and drop      n/a          n/a         n/a        n/a       n/a    n/a               grade's directory SRAM draws 6.58 mA, its clock pin most of it
 =====  ========  ==================  ===========  ==========  =========  ========  =====  ================  ===================================================
 

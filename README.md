@@ -11,16 +11,19 @@ three lane clocks and a ring clock crossing into the core.
 
 | release | configuration | `core_clk` | commit | signed off by |
 | --- | --- | --- | --- | --- |
-| 1.3, power recovered (47.7 mW) | `mdd_lp` | 1.125 GHz | fc27cf7 | release run r33, recorded run r32 |
+| 1.3, power recovered (47.7 mW) | `mdd_lp` | 1.125 GHz | fc27cf7 | SIGNOFF PASS under the release bars in r33, recorded run r32; r33's views read-back failed 3 items (open) |
 | 1.2, speed grade | `mdd_1250` | 1.25 GHz | 124a45a | release run r29, recorded run r28 |
 | 1.1, counter clear (ECO) | `mdd_eco` | 1.125 GHz | 07a27ce | release run r18, recorded runs r17 and r26 |
 | 1.0 | `mdd` | 1.125 GHz | 73fc228 | release run r14, recorded runs r13 and r26 |
 
-All four rebuild from the same commit, and the layouts of releases 1.0 to 1.2
-equal their signing runs' byte for byte (r33 for 1.0 and 1.3, r30 and r33 for
-1.1 and 1.2). Open: release 1.3 has no step after routing that gives spare
-slack back as RVT or smaller cells; its timing models read back 17 ps from
-flat timing at the core clock's ports, against the check's 10 ps; the SRAM
+All four rebuild from the same commit: in r33 the routed layouts of releases
+1.0 to 1.3 equal r13's, r15's, r28's and r32's byte for byte, and release
+1.3 passed the sign-off under the release bars, but its release run as a
+whole did not, on the read-back of its timing models. Open: those models
+read back 17 ps from flat timing at the ports behind clock gates, against the
+check's 10 ps; release 1.3 has no step after routing that gives spare slack
+back as RVT or smaller cells; releases 1.0 to 1.2 were not signed off again
+after r29; the SRAM
 figures are estimates, DRC covers 88 of 437 windows and LVS extracts no
 devices. The list is under Closed and open, and the releases are described
 in [doc/release.rst](doc/release.rst).
@@ -172,7 +175,7 @@ enable and gated clock known after reset; the start-state runs (252 of
 252); the layout from synthesis on in release 1.0's slot, with each SRAM's
 gate at its clock pin and every gated net measured with its domain; SIGNOFF
 PASS with the power goal met, 47.74 mW against 70.0 (r32), and under the
-release bars (r33); the simulator's two-writer warning on the assertion
+release bars (r33, whose views read-back failed on the timing models); the simulator's two-writer warning on the assertion
 guard, gone with one writer and the netlists unchanged (commit 4bd33fd).
 
 Open and known weaknesses:
