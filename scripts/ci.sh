@@ -140,9 +140,10 @@ step lp-lane-overflow make lp-lane-overflow
 step lp-compare make lp-compare-beats
 step lp-gate-mutants make lp-gate-mutants
 
-# the bench's asynchronous clocks: every run of the four benches at 20 clock seeds (888.89 ps for
-# releases 1.0, 1.1 and 1.3, 800 ps for the grade), the phase check on a bad input, the clear mutants
-step bench-clocks make -k -j 3 bench-clocks
+# the bench's asynchronous clocks: every run of the four benches at clock seeds 1 to 10 (888.89 ps for
+# releases 1.0, 1.1 and 1.3, 800 ps for the grade), the phase check on a bad input, the clear mutants;
+# the release runs' own checks take seeds 1 to 20
+step bench-clocks make -k -j 3 bench-clocks BENCH_SEEDS=10
 
 [ $failed -eq 0 ] || echo "failed: ${names[*]}"
 echo "ci: $passed passed, $failed failed"
