@@ -12,5 +12,5 @@ decodes each message block into a 256-bit record. The documents are these.
   that cover them
 * `Integration notes <integration.rst>`_, the hand-off views, pin order,
   clocks, resets and supply
-* `Release 1.0 <release.rst>`_, the released commit, its sign-off runs, targets
+* `Releases <release.rst>`_, each released commit, its sign-off runs, targets
   and open items
