@@ -145,7 +145,8 @@ Open
 - The hand-off set's timing models read back 17.0, 17.6 and 17.3 ps from
   flat timing at SS, TT and FF, against the read-back's limit of 10 ps, at
   the ports whose registers sit behind clock gates (r32); ``make
-  lp-read-views`` fails on these three items. The cause was not traced.
+  lp-read-views`` fails on these three items, which stand in
+  ``signoff/pending`` as ``own:lp-read-views``. The cause was not traced.
 - The gate-level runs at clock seeds 5 to 20 were not run; seeds 1 to 4 and
   each run's own seed pass (60 runs, r32).
 - The sign-off's draw left one survivor, the elastic buffer's write

@@ -139,14 +139,17 @@ release 1.1's (r22), the read-back on a fast model taken from the slow
 one (r23), and the bench's phase check on a ring clock of exactly 10 ns at
 800 ps (r26, `make bench-phase-probe`). The read-back miss of release 1.0
 (port slacks 0.6 to 0.7 ps off, r12) was traced to the two timers' choice of
-mean-arrival register and fixed (r16); its pending row is gone, and there is
-no `signoff/pending`. The grade's four rows in `tb/pending` went once r26
+mean-arrival register and fixed (r16); its pending row is gone. The grade's four rows in `tb/pending` went once r26
 passed them, and the last row, the project's own start-state test, once the
 RTL assertions waited for their domain's first reset (commit 3a3c9f0): `make
 bench-start-states` passes 252 of 252 runs in each release (r28, and CI on
 commit b0386fe), and two RTL mutants that break a merge invariant and the
 record credits after reset fail the bench at every start seed of 1 to 20
-(r28). There is no `tb/pending`.
+(r28). There is no `tb/pending`. `signoff/pending` holds three rows of the
+project's own (key `own:`), none for a sign-off check: release 1.3's timing
+models read back 17.6 ps from flat timing at worst against 10 ps, its missing
+step of Vt and sizing recovery after routing, and its gate-level runs at clock
+seeds 5 to 20, which were not run.
 
 For release 1.2, closed: the grade in the specification with its derived
 budgets and its review (findings G1 to G5); its constraints, design file,
