@@ -28,7 +28,8 @@ release 1.2 (``mdd_1250``)  10762060...         r28's
 release 1.3 (``mdd_lp``)    70f56e83...         r32's
 ==========================  ==================  ==========================
 
-The tree step's script changed since r29 (SRAM gates, the trunk rule through
+Release 1.3's layout is r32's, so its picture is ``r32_routed.png``. The
+tree step's script changed since r29 (SRAM gates, the trunk rule through
 gates); the three earlier layouts come out of it byte for byte.
 
 Sign-off
