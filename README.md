@@ -288,7 +288,7 @@ of that it took 37 minutes on commit 68bd53c (18 of 18 steps passed, from a
 fresh clone with an empty HOME, its first 20 minutes beside a release run's
 own checks), so since commit acca02c CI runs a subset: `make bench-clocks`
 at clock seeds 1 to 10 (`BENCH_SEEDS=10`), where the release runs' own
-checks take seeds 1 to 20. On commit acca02c it took 33 minutes alone, 18 of 18 steps passed, from a fresh clone with an empty HOME; the commits after it change documents only. Before release 1.3 it took 15 minutes on commit 3f0df8e from a fresh clone with
+checks take seeds 1 to 20. On commit acca02c it took 33 minutes alone, 18 of 18 steps passed, from a fresh clone with an empty HOME; the commits after it change documents and add `signoff/pending`, whose rows the lock check of all four configurations accepts (`--only lock`, and `--only lock,design` for release 1.3); CI was not run again on them. Before release 1.3 it took 15 minutes on commit 3f0df8e from a fresh clone with
 an empty HOME, with 11 of 11 steps passed and nothing else running (the
 commit after it changes only this paragraph), 14 and 15 minutes on commits
 fec5c7b and 1374d3a, and 17 minutes on commit a3fe956 beside a build of the grade's layout (25 minutes on commit b0386fe beside a whole sign-off run; 12 minutes on commit 9f88727 alone, before the
