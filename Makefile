@@ -343,7 +343,18 @@ pins-1.0:
 
 .PHONY: own-checks signoff
 
-own-checks: scan-shift xprop latency clock-trees gray-buses targets pins-1.0 bench-start-states-1.0
+own-checks: scan-shift xprop latency clock-trees gray-buses targets pins-1.0 bench-start-states-1.0 faults-1.0
+
+# the merge and header-stage cases at the block's ports, on each release's sources
+.PHONY: faults-1.0 faults-1.1 faults-1.2
+faults-1.0:
+	scripts/fault_sims rtl
+
+faults-1.1: eco-src
+	scripts/fault_sims $(ECO_SRC)/rtl
+
+faults-1.2: grade-src
+	scripts/fault_sims $(GRADE_SRC)/rtl
 
 # every release: release 1.0's database, the ECO on it, the 1.25 GHz grade and the power-recovered
 # part, each signed off and given the own checks, and for 1.1 to 1.3 the read-back of their hand-off
@@ -496,7 +507,7 @@ pins:
 	scripts/check_pins $(ECO_BUILD)
 
 eco-own-checks: eco-scan-shift eco-xprop eco-regs-clear eco-latency eco-clock-trees eco-gray-buses eco-targets pins \
-	bench-start-states-1.1
+	bench-start-states-1.1 faults-1.1
 
 # the cells that the ECO swept, as the frozen check's exceptions. The committed copy in eco/ must
 # equal the one that the ECO stage writes; a differing sweep stops the sign-off of release 1.1.
@@ -590,7 +601,7 @@ grade-pins: grade-views
 	scripts/check_pins $(GRADE_BUILD) --reference $(BUILD)/final.def
 
 grade-own-checks: grade-scan-shift grade-xprop grade-regs-clear grade-latency grade-clock-trees grade-gray-buses grade-targets grade-pins \
-	bench-start-states-1.2
+	bench-start-states-1.2 faults-1.2
 
 # the grade alone: its layout, sign-off, own checks and the read-back of its views. Release 1.0's
 # routed layout must stand in BUILD, since the slot is compared with it.
@@ -696,7 +707,7 @@ lp-read-views: lp-views
 # own checks of release 1.3: its layout, with chains of its own, and its RTL against release 1.1's,
 # beat for beat at every clock seed, with the gate-enable mutants; the pins must keep release 1.0's
 # slot
-.PHONY: lp-own-checks lp-scan-shift lp-xprop lp-regs-clear lp-lane-overflow lp-latency lp-clock-trees lp-gray-buses lp-targets lp-pins \
+.PHONY: lp-own-checks lp-scan-shift lp-xprop lp-regs-clear lp-lane-overflow lp-faults lp-latency lp-clock-trees lp-gray-buses lp-targets lp-pins \
 	lp-compare-beats lp-gate-mutants bench-seeds-1.3 bench-start-states-1.3 signoff-1.3
 
 LP_BENCH_LOGS ?= build/signoff/mdd_lp/bench
@@ -727,6 +738,9 @@ lp-regs-clear: $(LP_BUILD)/rtl.done
 lp-lane-overflow: $(LP_BUILD)/rtl.done
 	scripts/lane_overflow_sim $(LP_SRC)/rtl
 
+lp-faults: $(LP_BUILD)/rtl.done
+	scripts/fault_sims $(LP_SRC)/rtl
+
 lp-latency: lp-src
 	scripts/latency_sim 15 lp/design.json
 
@@ -744,7 +758,7 @@ lp-pins: lp-views
 	scripts/check_pins $(LP_BUILD) --reference $(BUILD)/final.def
 
 lp-own-checks: lp-scan-shift lp-xprop lp-regs-clear lp-lane-overflow lp-latency lp-clock-trees lp-gray-buses lp-targets lp-pins \
-	bench-start-states-1.3 lp-compare-beats lp-gate-mutants
+	bench-start-states-1.3 lp-compare-beats lp-gate-mutants lp-faults
 
 # release 1.3 alone: its layout, sign-off, own checks and the read-back of its views. Release 1.0's
 # routed layout must stand in BUILD, since the slot is compared with it.
