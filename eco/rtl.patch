@@ -9,7 +9,7 @@
  
    localparam logic [1:0] SEL_DIRECTORY = 2'd0;
    localparam logic [1:0] SEL_DESC0 = 2'd1;
-@@ -69,6 +69,7 @@
+@@ -72,6 +72,7 @@
    logic [31:0]      overflow_count_q;
    logic [1:0]       filtered_sum;
    logic [1:0]       overflow_sum;
@@ -17,7 +17,7 @@
  
    assign filtered_sum = {1'b0, filtered_q[0]} + {1'b0, filtered_q[1]} + {1'b0, filtered_q[2]};
  
-@@ -76,7 +77,7 @@
+@@ -79,7 +80,7 @@
  
    always_ff @(posedge clk) begin
      for (int i = 0; i < 8; i++) begin
@@ -25,8 +25,8 @@
 +      if (rst || clear_counters) begin
          count_q[i] <= 32'd0;
        end else if (event_q[i]) begin
-         count_q[i] <= count_q[i] + 32'd1;
-@@ -85,7 +86,7 @@
+         count_q[i] <= count_q[i] + ((i == 4) ? {29'd0, replay_discard_q} : 32'd1);
+@@ -88,7 +89,7 @@
    end
  
    always_ff @(posedge clk) begin
@@ -35,7 +35,7 @@
        filtered_count_q <= 32'd0;
        overflow_count_q <= 32'd0;
      end else begin
-@@ -213,6 +214,9 @@
+@@ -216,6 +217,9 @@
      end
    end
  

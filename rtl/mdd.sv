@@ -274,7 +274,7 @@ module mdd #(
   logic         cnt_duplicate;
   logic         cnt_bad;
   logic         cnt_park_drop;
-  logic         cnt_replay_discard;
+  logic [2:0]   cnt_replay_discard;
   logic         cnt_abandon;
 
   mdd_merge u_merge (

@@ -36,7 +36,7 @@ module mdd_merge (
   output logic             cnt_duplicate,
   output logic             cnt_bad,
   output logic             cnt_park_drop,
-  output logic             cnt_replay_discard,
+  output logic [2:0]       cnt_replay_discard,
   output logic             cnt_abandon
 );
 
@@ -346,6 +346,11 @@ module mdd_merge (
   } outcome_t;
 
   outcome_t outcome;
+  logic start_pass;
+
+  // only a pass pushes a beat, so only a pass waits for room at the output; a start at next_seq
+  // with nothing passing is never behind the floor
+  assign start_pass = !next_seq_set_q | (start_equal_next & (pass_kind == PASS_NONE));
 
   always_comb begin
     if (!next_seq_set_q) begin
@@ -375,9 +380,11 @@ module mdd_merge (
   end
 
   // queue actions from the registered compares
-  // A behind flag stays true until its entry leaves, because the floor never
-  // moves back, so discards need no quiet cycle. Drains and staged passes
-  // read equal flags and wait for a cycle after an event. Queue actions come
+  // A behind flag is false while next_seq is unset, and the floor never moves
+  // back while it is set, so a flag stays true until its entry leaves and
+  // discards need no quiet cycle. Drains and staged passes read equal flags
+  // and wait for a cycle after an event, except that a drain follows the
+  // good end of a drain directly, which changes no compare. Queue actions come
   // after live starts, so a start loses no cycle to a discard.
 
   logic [SLOTS-1:0] discard_candidates;
@@ -419,6 +426,7 @@ module mdd_merge (
   assign stage_discard_ahead = staged_usable & fresh & (pass_kind == PASS_NONE) & staged_ahead & !park_equal_any;
 
   logic drain_ready;
+  logic drain_chain;
 
   assign drain_ready = fresh & (pass_kind == PASS_NONE) & next_seq_set_q & park_equal_any;
   assign queue_ready = (|discard_candidates) | drain_ready | stage_discard_behind | stage_pass_ready | stage_discard_ahead;
@@ -480,7 +488,8 @@ module mdd_merge (
   assign event_hole = !event_resync & !event_reset & !event_pass_end & !event_park_end & (|hole_end);
   assign event_abandon = !event_resync & !event_reset & !event_pass_end & !event_park_end & !event_hole & abandon_pending;
   assign event_start = !event_resync & !event_reset & !event_pass_end & !event_park_end & !event_hole & !event_abandon
-                     & (|start_request) & (next_seq_set_q | (pass_kind == PASS_NONE)) & !out_valid[1];
+                     & (|start_request) & (next_seq_set_q | (pass_kind == PASS_NONE)) & !(out_valid[1] & start_pass);
+  assign drain_chain = event_pass_end & (pass_kind == PASS_PARK) & fresh & park_equal_any;
   assign event_queue = !event_resync & !event_reset & !event_pass_end & !event_park_end & !event_hole & !event_abandon & !event_start & queue_ready;
   assign any_event = event_resync | event_reset | event_pass_end | event_park_end | event_hole | event_abandon | event_queue | event_start;
 
@@ -617,6 +626,26 @@ module mdd_merge (
 
   assign stage_last_bytes = staged_head_length - {stage_read_word[7:0], 3'd0};
   assign stage_read = (pass_kind == PASS_STAGE) & !stage_done & !buffer_valid & read_credit;
+
+  // replay discards of one cycle: a resynchronize empties the staging and drops a packet being
+  // staged, and otherwise a start without room, a bad end, a queue discard and a lane reset
+  // that cuts a packet can meet
+  logic stage_taken;
+  logic stage_cut;
+  logic [2:0] replay_discards;
+
+  assign stage_taken = replay_sop & head[2].sop & staged_room & stage_room;
+  assign stage_cut = lane_rst[2] & !event_resync & (((replay_state == REPLAY_STAGE) & !replay_end) | stage_taken);
+
+  always_comb begin
+    if (event_resync) begin
+      replay_discards = staged_count - {2'd0, pass_kind == PASS_STAGE} + {2'd0, replay_state == REPLAY_STAGE};
+    end
+    else begin
+      replay_discards = {2'd0, replay_sop & head[2].sop & !stage_taken} + {2'd0, replay_end & !replay_end_good}
+                      + {2'd0, queue_stage_behind | queue_stage_ahead} + {2'd0, stage_cut};
+    end
+  end
 
   logic [7:0] stage_read_address;
 
@@ -786,7 +815,7 @@ module mdd_merge (
       slot_new[i] <= event_start & ((outcome == OUTCOME_PARK) | (outcome == OUTCOME_STANDBY)) & (slot_next[2:0] == 3'(i));
     end
 
-    staged_behind <= staged_from_floor[31];
+    staged_behind <= next_seq_set_q & staged_from_floor[31];
     staged_equal <= staged_from_next == 32'd0;
     staged_ahead <= !staged_from_next[31] & (staged_from_next != 32'd0);
     staged_new <= stage_pop | (stage_push & (staged_count == 3'd0));
@@ -800,7 +829,7 @@ module mdd_merge (
     cnt_duplicate <= 1'b0;
     cnt_bad <= 1'b0;
     cnt_park_drop <= 1'b0;
-    cnt_replay_discard <= 1'b0;
+    cnt_replay_discard <= replay_discards;
     cnt_abandon <= 1'b0;
 
     // commands and lane resets wait for their event
@@ -897,7 +926,6 @@ module mdd_merge (
       end
       else if (head[2].sop) begin
         replay_state <= REPLAY_DROP;
-        cnt_replay_discard <= 1'b1;
       end
     end
     else if (replay_data) begin
@@ -910,7 +938,6 @@ module mdd_merge (
       replay_state <= REPLAY_IDLE;
       if (!replay_end_good) begin
         stage_write_pointer <= stage_packet_start;
-        cnt_replay_discard <= 1'b1;
       end
     end
     else if (head_valid[2] & head[2].last & (replay_state == REPLAY_DROP)) begin
@@ -928,17 +955,19 @@ module mdd_merge (
     if (stage_pop) begin
       staged_first <= staged_first + 2'd1;
       stage_free_pointer <= staged_end[staged_first];
-      if (pass_kind != PASS_STAGE) begin
-        cnt_replay_discard <= 1'b1;
-      end
     end
 
     staged_count <= staged_count + {2'd0, stage_push} - {2'd0, stage_pop};
 
+    // a packet that ends in the reset's first cycle has been taken whole, and a resynchronize
+    // frees the whole staging anyway
     if (lane_rst[2]) begin
       replay_state <= REPLAY_IDLE;
-      if (replay_state == REPLAY_STAGE) begin
+      if ((replay_state == REPLAY_STAGE) & !replay_end & !event_resync) begin
         stage_write_pointer <= stage_packet_start;
+      end
+      else if (stage_taken) begin
+        stage_write_pointer <= stage_write_pointer;
       end
     end
 
@@ -986,7 +1015,7 @@ module mdd_merge (
           lane_state[l] <= LANE_DROP;
         end
       end
-      if (replay_state == REPLAY_STAGE) begin
+      if ((replay_state == REPLAY_STAGE) & !lane_rst[2]) begin
         replay_state <= REPLAY_DROP;
       end
       staged_first <= staged_next;
@@ -1029,6 +1058,17 @@ module mdd_merge (
       end
       else begin
         skip_pending <= 1'b0;
+      end
+      if (drain_chain) begin
+        pass_kind <= PASS_PARK;
+        pass_slot <= drain_slot;
+        pass_seq <= next_seq_q;
+        pass_first <= 1'b0;
+        pass_skip <= 1'b0;
+        next_seq_q <= next_seq_plus_one;
+        drain_line <= '0;
+        drain_address <= slot_start[drain_slot][7:0];
+        cnt_passed <= 1'b1;
       end
     end
     else if (event_park_end) begin
@@ -1169,7 +1209,7 @@ module mdd_merge (
       cnt_duplicate <= 1'b0;
       cnt_bad <= 1'b0;
       cnt_park_drop <= 1'b0;
-      cnt_replay_discard <= 1'b0;
+      cnt_replay_discard <= '0;
       cnt_abandon <= 1'b0;
     end
   end

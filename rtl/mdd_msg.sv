@@ -83,9 +83,10 @@ module mdd_msg
   logic [3:0]            second_enable;
   logic [3:0][63:0]      beat_data;
 
-  assign seg_ready = seg_ready_q;
+  // an end beat adds no line and no packet, so it is taken even with the line buffer full
+  assign seg_ready = seg_ready_q | seg_end;
 
-  assign seg_fire = seg_valid & seg_ready_q;
+  assign seg_fire = seg_valid & seg_ready;
 
   assign data_fire = seg_fire & ~seg_end;
 

@@ -27,7 +27,7 @@ module mdd_regs (
   input  logic              cnt_duplicate,
   input  logic              cnt_bad,
   input  logic              cnt_park_drop,
-  input  logic              cnt_replay_discard,
+  input  logic [2:0]        cnt_replay_discard,
   input  logic              cnt_abandon,
   input  logic              cnt_unknown_template,
   input  logic              cnt_records,
@@ -50,16 +50,19 @@ module mdd_regs (
   logic [2:0] filtered_q;
   logic [2:0] overflow_q;
   logic [7:0] event_q;
+  logic [2:0] replay_discard_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       filtered_q <= 3'd0;
       overflow_q <= 3'd0;
       event_q <= 8'd0;
+      replay_discard_q <= 3'd0;
     end else begin
       filtered_q <= cnt_filtered;
       overflow_q <= cnt_overflow;
-      event_q <= {cnt_records, cnt_unknown_template, cnt_abandon, cnt_replay_discard, cnt_park_drop, cnt_bad, cnt_duplicate, cnt_passed};
+      event_q <= {cnt_records, cnt_unknown_template, cnt_abandon, cnt_replay_discard != 3'd0, cnt_park_drop, cnt_bad, cnt_duplicate, cnt_passed};
+      replay_discard_q <= cnt_replay_discard;
     end
   end
 
@@ -79,7 +82,7 @@ module mdd_regs (
       if (rst) begin
         count_q[i] <= 32'd0;
       end else if (event_q[i]) begin
-        count_q[i] <= count_q[i] + 32'd1;
+        count_q[i] <= count_q[i] + ((i == 4) ? {29'd0, replay_discard_q} : 32'd1);
       end
     end
   end

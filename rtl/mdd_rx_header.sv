@@ -138,6 +138,7 @@ module mdd_rx_header #(
   logic [63:0] word_data_q;
 
   // header fields
+  logic [7:0]  word_arrived;
   logic        word_first;
   logic [7:0]  ethertype_offset;
   logic        ethertype_hit;
@@ -398,11 +399,19 @@ module mdd_rx_header #(
   end
 
   // header fields, each taken from its byte offset as its word goes by
+  // The terminate word holds zeros past the frame's last byte, so a field is taken or checked
+  // only where its last byte arrived.
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      word_arrived[j] = !word_end_q || 3'(j) < word_bytes_q;
+    end
+  end
+
   assign word_first = word_valid_q && word_index_q == '0;
 
   assign ethertype_offset = word_phase_q ? 8'd16 : 8'd12;
 
-  assign ethertype_hit = word_valid_q && word_index_q == 13'(ethertype_offset[7:3]);
+  assign ethertype_hit = word_valid_q && word_index_q == 13'(ethertype_offset[7:3]) && word_arrived[{ethertype_offset[2:1], 1'b1}];
 
   assign ethertype = half_at(word_data_q, ethertype_offset[2:1]);
 
@@ -410,7 +419,7 @@ module mdd_rx_header #(
 
   assign vlan = ethertype_hit ? vlan_now : vlan_q;
 
-  assign inner_type_hit = vlan && word_valid_q && word_index_q == 13'd2;
+  assign inner_type_hit = vlan && word_valid_q && word_index_q == 13'd2 && word_arrived[{2'(ethertype_offset[2:1] + 2'd2), 1'b1}];
 
   // The IPv4 header starts at byte 14, 18 or 22 (a lane-4 start and a tag each add four). Its
   // fields are checked at all three places at once and the one-hot shift picks the result.
@@ -420,26 +429,34 @@ module mdd_rx_header #(
     return valid && index == {8'd0, word};
   endfunction
 
+  function automatic logic byte_in(input logic [7:0] arrived, input logic [2:0] lane);
+    return arrived[lane];
+  endfunction
+
+  function automatic logic half_in(input logic [7:0] arrived, input logic [1:0] pair);
+    return arrived[{pair, 1'b1}];
+  endfunction
+
   always_comb begin
     for (int s = 0; s < 3; s++) begin
-      version_case[s] = hit_at(word_valid_q, word_index_q, 5'((14 + 4*s) / 8));
-      length_case[s] = hit_at(word_valid_q, word_index_q, 5'((16 + 4*s) / 8));
+      version_case[s] = hit_at(word_valid_q, word_index_q, 5'((14 + 4*s) / 8)) && byte_in(word_arrived, 3'(14 + 4*s));
+      length_case[s] = hit_at(word_valid_q, word_index_q, 5'((16 + 4*s) / 8)) && half_in(word_arrived, 2'((16 + 4*s) / 2));
       version_case_byte[s] = byte_at(word_data_q, 3'(14 + 4*s));
       length_case_field[s] = half_at(word_data_q, 2'((16 + 4*s) / 2));
       ip_reject[s] = 1'b0;
       if (version_case[s] && (version_case_byte[s][7:4] != 4'd4 || version_case_byte[s][3:0] < 4'd5)) begin
         ip_reject[s] = 1'b1;
       end
-      if (hit_at(word_valid_q, word_index_q, 5'((20 + 4*s) / 8)) && half_at(word_data_q, 2'((20 + 4*s) / 2))[13:0] != '0) begin
+      if (hit_at(word_valid_q, word_index_q, 5'((20 + 4*s) / 8)) && half_in(word_arrived, 2'((20 + 4*s) / 2)) && half_at(word_data_q, 2'((20 + 4*s) / 2))[13:0] != '0) begin
         ip_reject[s] = 1'b1;
       end
-      if (hit_at(word_valid_q, word_index_q, 5'((23 + 4*s) / 8)) && byte_at(word_data_q, 3'(23 + 4*s)) != PROTOCOL) begin
+      if (hit_at(word_valid_q, word_index_q, 5'((23 + 4*s) / 8)) && byte_in(word_arrived, 3'(23 + 4*s)) && byte_at(word_data_q, 3'(23 + 4*s)) != PROTOCOL) begin
         ip_reject[s] = 1'b1;
       end
-      if (filter_addr_en && hit_at(word_valid_q, word_index_q, 5'((30 + 4*s) / 8)) && half_at(word_data_q, 2'((30 + 4*s) / 2)) != filter_addr[31:16]) begin
+      if (filter_addr_en && hit_at(word_valid_q, word_index_q, 5'((30 + 4*s) / 8)) && half_in(word_arrived, 2'((30 + 4*s) / 2)) && half_at(word_data_q, 2'((30 + 4*s) / 2)) != filter_addr[31:16]) begin
         ip_reject[s] = 1'b1;
       end
-      if (filter_addr_en && hit_at(word_valid_q, word_index_q, 5'((32 + 4*s) / 8)) && half_at(word_data_q, 2'((32 + 4*s) / 2)) != filter_addr[15:0]) begin
+      if (filter_addr_en && hit_at(word_valid_q, word_index_q, 5'((32 + 4*s) / 8)) && half_in(word_arrived, 2'((32 + 4*s) / 2)) && half_at(word_data_q, 2'((32 + 4*s) / 2)) != filter_addr[15:0]) begin
         ip_reject[s] = 1'b1;
       end
     end
@@ -460,9 +477,9 @@ module mdd_rx_header #(
     end
   end
 
-  assign port_hit = length_known_q[1] && hit_at(word_valid_q, word_index_q, port_offset_q[7:3]);
+  assign port_hit = length_known_q[1] && hit_at(word_valid_q, word_index_q, port_offset_q[7:3]) && half_in(word_arrived, port_offset_q[2:1]);
 
-  assign offset_hit = TCP && length_known_q[1] && hit_at(word_valid_q, word_index_q, data_offset_offset_q[7:3]);
+  assign offset_hit = TCP && length_known_q[1] && hit_at(word_valid_q, word_index_q, data_offset_offset_q[7:3]) && word_arrived[data_offset_offset_q[2:0]];
 
   assign inner_type = half_at(word_data_q, 2'(ethertype_offset[2:1] + 2'd2));
 
