@@ -50,20 +50,18 @@ set_false_path -hold -to $first_stages
 
 # reset pins
 # every reset pin is asynchronous to every clock; its input delay, against the mean register clock
-# arrival of its domain, only places it on a clock for the timer. Besides the synchronizers' async_q flops it reaches registers through the scan_mode bypass,
-# which synthesis folds into complex gates that the case analysis does not cut. Those paths are
-# bounded like a crossing and have no hold or removal check, so hold repair never pads them at the
-# cost of setup; the release is resynchronized in each domain. Paths from a pin to an output port
-# (the stream's and the ring's valid, held low in reset) keep the port's budget and hold check.
+# arrival of its domain, only places it on a clock for the timer. A pin reaches registers only at
+# the reset pins of the synchronizers' async_q flops: the functional mode's case analysis cuts the
+# scan_mode bypass at its kept net, and the shift mode holds every reset pin deasserted. Those
+# paths are bounded like a crossing and have no removal check, since the release is
+# resynchronized in each domain. Paths from a pin to an output port (the stream's and the ring's
+# valid, held low in reset) keep the port's budget and hold check.
 set reset_flops [get_pins -hierarchical *async_q*/RESETN]
-set register_inputs [all_registers -data_pins]
 foreach domain {core rxa rxb rxr ring} {
     set outside [at_mean_arrival ${domain}_clk]
     set_input_delay {*}$outside -max 100 [get_ports ${domain}_rst_n]
     set_input_delay {*}$outside -min 0 [get_ports ${domain}_rst_n]
-    set_max_delay 800 -ignore_clock_latency -from [get_ports ${domain}_rst_n] -to $register_inputs
     set_max_delay 800 -ignore_clock_latency -from [get_ports ${domain}_rst_n] -to $reset_flops
-    set_false_path -hold -from [get_ports ${domain}_rst_n] -to $register_inputs
     set_false_path -hold -from [get_ports ${domain}_rst_n] -to $reset_flops
 }
 
