@@ -1,6 +1,7 @@
 BUILD ?= build/mdd
 RTL ?= $(if $(wildcard rtl/files.f),$(shell cat rtl/files.f),$(sort $(wildcard rtl/*.sv)))
 PLACED_DEF = $(BUILD)/dplace.def
+SIGNOFF_CONFIG ?= signoff/mdd.toml
 
 # the speed grade's functional constraints, the threshold flavors that layout repair may use and the
 # scan order (by location at stitching, or by clock leaf once the tree is built);
@@ -147,7 +148,7 @@ equiv: $(BUILD)/dplace.odb
 	$(call run-equivalence,$(RTL),$(BUILD)/dplace.v)
 
 early: $(BUILD)/dplace.odb
-	signoff run signoff/mdd.toml --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 check-floorplan: $(BUILD)/dplace.odb
 	openroad -threads 8 -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1 || { tail -20 $(BUILD)/check_floorplan.log; exit 1; }
@@ -663,10 +664,10 @@ tready-paths:
 
 LP_BUILD = build/mdd_lp
 LP_SRC = $(LP_BUILD)/src
-LP = BUILD=$(LP_BUILD) FUNC_SDC=constraints/mdd_func.sdc CELL_VTS="RVT LVT" SCAN_ORDER=leaves \
+LP = BUILD=$(LP_BUILD) FUNC_SDC=constraints/mdd_func.sdc CELL_VTS="RVT LVT" SCAN_ORDER=leaves SIGNOFF_CONFIG=signoff/mdd_lp.toml \
 	RTL="$(addprefix $(LP_SRC)/,$(RTL))"
 
-.PHONY: lp-src lp-place lp-flow
+.PHONY: lp-src lp-place lp-flow lp-equiv lp-early lp-check-floorplan
 
 ifneq ($(BUILD),$(LP_BUILD))
 $(LP_BUILD):
@@ -695,6 +696,16 @@ lp-place: lp-src
 
 lp-flow: lp-src
 	$(MAKE) $(LP) flow-final
+
+# release 1.3's placed design: equivalence, the early sign-off and the floorplan check
+lp-equiv: lp-src
+	$(MAKE) $(LP) equiv
+
+lp-early: lp-src
+	$(MAKE) $(LP) early
+
+lp-check-floorplan: lp-src
+	$(MAKE) $(LP) check-floorplan
 
 # release 1.3's hand-off set, with a manifest that names the release
 .PHONY: lp-views lp-read-views

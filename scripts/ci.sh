@@ -132,13 +132,19 @@ fi
 tail -25 build/ci/lp-patches.out
 [ -f build/ci/lp-function.out ] && tail -25 build/ci/lp-function.out
 
-# release 1.3 against release 1.1: the layout through placement, the gates after reset, the beats at
-# every clock seed and the gate-enable mutants
+# release 1.3 against release 1.1: the layout through placement with its floorplan check, equivalence
+# and early sign-off, the gates after reset, the beats at every clock seed and the gate-enable mutants
 step lp-flow make lp-place
+step lp-floorplan make lp-check-floorplan
+step lp-equivalence make lp-equiv
+step lp-early make lp-early
 step lp-xprop make lp-xprop
 step lp-lane-overflow make lp-lane-overflow
 step lp-compare make lp-compare-beats
 step lp-gate-mutants make lp-gate-mutants
+
+# the merge and header-stage cases at the block's ports, on releases 1.0, 1.1 and 1.3
+step faults make faults-1.0 faults-1.1 lp-faults
 
 # the bench's asynchronous clocks: every run of the four benches at clock seeds 1 to 10 (888.89 ps for
 # releases 1.0, 1.1 and 1.3, 800 ps for the grade), the phase check on a bad input, the clear mutants;
