@@ -8,13 +8,14 @@ loads the schema tables, sets the filters and reads the status and counters
 over a 16-bit register ring. The structure and the budgets behind what is
 seen here are in the Mouhoun-MDD specification.
 
-This document describes releases 1.0, 1.1 and 1.2. Releases 1.0 and 1.1
+This document describes releases 1.0, 1.1, 1.2 and 1.3. Releases 1.0 and 1.1
 differ only in the register map: release 1.1 reads a new ID and adds a counter
 clear to COMMAND. Release 1.2 is release 1.1 in a second speed grade, with
-``core_clk`` at 1.25 GHz instead of 1.125 GHz. Its ports, registers, ID and
-every count of core cycles are those of release 1.1, so no register tells the
-two grades apart. What is said of release 1.1 holds for release 1.2, and every
-other statement holds for all three releases.
+``core_clk`` at 1.25 GHz instead of 1.125 GHz, and release 1.3 is release 1.1
+with clock gates. The ports, registers, ID (0x4D440002) and every count of
+core cycles of releases 1.2 and 1.3 are those of release 1.1, so no register
+tells the three apart. What is said of release 1.1 holds for releases 1.2 and
+1.3, and every other statement holds for all four releases.
 
 Ports
 -----
@@ -232,7 +233,9 @@ of a filtered frame is passed.
 
 A frame that ends before its first payload word is sent to the merge gives
 nothing, not even an end status. It is counted in CNT_FILTERED if it failed a
-check before it ended and is counted nowhere otherwise. Every other frame
+check before it ended and is counted nowhere otherwise. A frame that ends with
+a block error in the block after the one holding the last byte of its first
+payload word gives either nothing or a packet with status 2. Every other frame
 reaches the merge as a packet whose sequence number is payload bytes 0 to 3,
 and ends with one of these statuses.
 
@@ -332,17 +335,18 @@ it in the packet, and the packet status is not changed. This holds in every
 packet, live or drained. The same holds when fewer than 10 bytes are left
 after the last message. A message whose template ID is 64 or more, or whose
 template is not valid, gives no record, is skipped by its message size, and
-is counted in CNT_UNKNOWN_TEMPLATE. Messages after the parsing has ended are
-not counted.
+is counted in CNT_UNKNOWN_TEMPLATE. The message that ends the parsing and the
+messages after it are not counted.
 
 Each block (the root block or one group entry) gives one window, the 32
 payload bytes from the block's first byte. Window bytes past the payload end
 read 0. Bytes past the block's own length are the payload bytes that follow
 and are not masked. The root block always gives a window. A group entry that
 starts past the end of its message, or past the payload end, gives no window,
-and the message gives no more windows. An entry that starts exactly at the
-payload end gives a window of zeros. Sizes, lengths and offsets of 2,048 or
-more are taken as past the payload end.
+and the message gives no more windows. An entry that starts exactly at its
+message's end gives a window, and one that starts exactly at the payload end
+gives a window of zeros. Sizes, lengths and offsets of 2,048 or more are taken
+as past the payload end.
 
 Packet selection
 ----------------
@@ -385,10 +389,10 @@ Two limits of the merge may surprise a user.
   park queue, and the next good packet ahead of it records a second hole,
   which stops parking until the queue has drained. More numbers are then
   lost than the feeds missed.
-* The replay staging holds 2 KB. When ``m_axis_tready`` is high only a
-  quarter of the time, back-to-back replay segments of 1,448 bytes overflow
-  it, and the segments that do not fit are discarded and counted in
-  CNT_REPLAY_DISCARD.
+* The replay staging holds 2 KB. When ``m_axis_tready`` is high only a quarter
+  of the time, back-to-back replay segments of 1,448 bytes that give about one
+  window for every 4 payload bytes overflow it, and the segments that do not
+  fit are discarded and counted in CNT_REPLAY_DISCARD.
 
 Output stream
 -------------
@@ -444,8 +448,25 @@ before its group entries, groups in order and entries in order.
 
 The output sends one window record a core cycle while ``m_axis_tready`` is
 high, for blocks up to about 16 bytes. For larger blocks the drained input of
-32 bytes a cycle is the limit. An empty group costs one cycle, and so does a
-group that follows a block longer than about 29 bytes.
+32 bytes a cycle is the limit. The message unit loses one cycle for each
+empty group. It loses one for a group after a block that starts at payload
+byte s and holds L bytes when ((s - 3) mod 32) + L is more than 58, which is
+always the case for L above 58 and never for L of 27 or less.
+
+The message unit reads at most one message header a cycle and moves through
+the payload at most one 32-byte line a cycle, and it reads a header only in
+the line that it has reached or in the first 27 bytes of the next. It
+therefore also loses one cycle for each message that gives no record (fewer
+than 10 bytes left after the last message count as one), one at each change
+of packet, and one for each line that it crosses without reading a header,
+such as each line of a packet after the line that holds its last message
+header. These losses reach the output only when no message that has passed
+its template lookup is waiting, as while the messages give one window each.
+
+A live lane at full line rate brings 2.86 payload bytes a core cycle, or 2.58
+in release 1.2. A live packet whose window records and lost cycles come to
+more than one for every 2.86 (2.58) payload bytes therefore holds its lane,
+whose elastic buffer can then overflow (status 3).
 
 The header stage sends the payload realigned, in whole 8-byte words, so a
 payload word is complete only when the lane block after the one holding its
@@ -457,11 +478,13 @@ The output register takes one record a core cycle, so the records that one
 block completes leave one after another. A window record of an in-order
 packet passed cut-through that is the k-th window record completed by its
 block (k = 1 for the first) is in the output register at most 14 + k core
-cycles after the elastic-buffer read of that block. At the ports this is at
-most one lane cycle and 18 + k core cycles, from the lane-clock edge that
-delivers the block to the core edge at which the record is on
-``m_axis_tdata`` with ``m_axis_tvalid`` high. The seventh window completed
-by one block is thus bounded by 21 core cycles after the read.
+cycles after the elastic-buffer read of that block, or one core cycle after
+the record before it, plus the cycles that the message unit loses between the
+two, when that is later. At the ports the first bound is at most one lane
+cycle and 18 + k core cycles, from the lane-clock edge that delivers the
+block to the core edge at which the record is on ``m_axis_tdata`` with
+``m_axis_tvalid`` high. The seventh window completed by one block is thus
+bounded by 21 core cycles after the read.
 
 .. list-table::
    :header-rows: 1
@@ -490,7 +513,8 @@ them.
 ``m_axis_tready`` may be held low for 32 core cycles with A and B at full
 line rate and no word lost. A longer stall can overflow an elastic buffer,
 and the packets affected then end truncated (status 3). Nothing hangs, and no
-record with good status carries wrong data.
+record with good status carries wrong data. The window records of a packet
+that ends with a bad status can hold any data.
 
 Schema tables
 -------------
@@ -571,8 +595,9 @@ Register ring
 The ring carries 16-bit flits, one a cycle with ``ring_in_valid`` high. A
 frame is four consecutive valid flits. A new frame starts at the first valid
 flit after an invalid cycle or after the fourth flit of a frame. A request
-for this node that is cut short is dropped without a response. Any other
-frame cut short is forwarded as received.
+for this node that is cut short is dropped without a response, unless it is
+refused with status 1. Any other frame cut short is forwarded as a whole
+frame would be, a request with its hop count less one.
 
 .. list-table::
    :header-rows: 1
@@ -615,10 +640,11 @@ hole.
 The response to a consumed request has flit 0 with the response bit set, hop
 count 0, the request's write bit and tag and the status, flit 1 the address,
 and flits 2 and 3 the read data, or the write data for a write. A read
-answered with status 2 returns 0. The node sends a response in the cycle
-after an idle input cycle when its forward buffer is empty. Frames that
-arrive while it sends wait in the forward buffer, which never holds more than
-three flits.
+answered with status 2 returns 0. The node sends a response after an idle
+input cycle when its forward buffer is empty. Its flit 0 is on ``ring_out`` in
+the cycle after the idle input cycle, in the place of that cycle's flit, and
+flits 1 to 3 follow in the next three cycles. Frames that arrive while it
+sends wait in the forward buffer, which never holds more than three flits.
 
 A node has at most one access open, from the request until the last flit of
 its response has been sent. A request that arrives meanwhile is answered at
@@ -645,7 +671,7 @@ releases 1.0 and 1.1 differ, the table gives both.
    * - 0x0000
      - ID
      - RO
-     - 0x4D440001 in release 1.0, 0x4D440002 in releases 1.1 and 1.2
+     - 0x4D440001 in release 1.0, 0x4D440002 in releases 1.1, 1.2 and 1.3
    * - 0x0001
      - COMMAND
      - WO
@@ -703,7 +729,8 @@ releases 1.0 and 1.1 differ, the table gives both.
    * - 0x0021
      - CNT_DUPLICATE
      - RO
-     - duplicates dropped (behind the floor)
+     - duplicates dropped at their start (behind the floor). A standby copy
+       or parked entry discarded later is not counted.
    * - 0x0022
      - CNT_BAD
      - RO
@@ -757,7 +784,10 @@ releases 1.0 and 1.1 differ, the table gives both.
 Configuration registers reset to 0. Counters are 32 bits, wrap, are cleared
 by a core reset and cannot be written. In release 1.1 they are also cleared by
 COMMAND bit 2, as described below. Several pulses in one cycle (from
-different lanes) are all counted. Unused bits of a written register are
+different lanes) are all counted. A unit raises a count event for one core
+cycle, and the event is held for one cycle in an event register before it is
+added to its counter. An event raised in cycle N is therefore added at the
+edge that ends cycle N + 1. Unused bits of a written register are
 dropped and read 0. A read of COMMAND returns 0 with status 0. A write to a
 read-only register and any access to an unmapped address are answered with
 status 2 and change nothing, and an unmapped read returns 0. A write response
@@ -784,11 +814,9 @@ CNT_OVERFLOW, at the core edge that ends its access cycle. Nothing else is
 reset: ``next_seq``, the park queue, the staging, the filters and the
 tables keep their state, and traffic goes on.
 
-A unit raises a count event for one core cycle, and the event is held for one
-cycle in an event register before it is added to its counter. An event raised
-in cycle N is therefore added at the edge that ends cycle N + 1. For a clear
-whose access cycle is C, this gives one rule for every counter. After the
-clear, each counter holds exactly the events raised in cycle C or later.
+For a clear whose access cycle is C, the event register gives one rule for
+every counter. After the clear, each counter holds exactly the events raised
+in cycle C or later.
 
 .. list-table::
    :header-rows: 1
@@ -959,6 +987,9 @@ pin directly.
      - a frame whose first flit is at the 5th edge of ``ring_clk`` after the
        pin rises. A request is answered with status 1 while an access from
        before the reset is still open.
+
+A lane clock may be stopped or absent (a SerDes out of lock). That lane then
+takes nothing, and the other lanes, the merge and the registers work.
 
 Pin order
 ---------
