@@ -267,10 +267,13 @@ message unit, the extractors and the record stage take one window a cycle. A
 live lane delivers at most 0.358 words a core cycle (402.83 MHz against
 1,125 MHz), and the replay lane at most 0.143.
 
-The message unit loses a cycle for an empty group, and one to reload its
-header pair when a group follows a block longer than about 29 bytes. It
-therefore gives one window a cycle for blocks up to about 16 bytes, and for
-larger blocks the drained input of 32 bytes a cycle is the limit.
+The message unit gives one window a cycle for blocks up to about 16 bytes,
+and for larger blocks the drained input of 32 bytes a cycle is the limit. The
+cycles that it loses (empty groups, a group after a long block, messages that
+give no record, changes of packet) are listed in Mouhoun-MDD ports and
+registers, Output stream. It takes an end beat even with its line buffer
+full, since an end beat adds no line, so a packet's end follows its last data
+beat and the last window of a drained packet is not held for it.
 
 Every macro is single-ported, so each port is budgeted as below.
 
@@ -491,7 +494,13 @@ pending.
 Starts from A and B in one cycle are therefore taken A first. There is no
 bypass, and every decision reads registered state. A drain or staged pass
 waits for a cycle after any event, so that its compare flag matches the state
-it acts on.
+it acts on. The good end of a drain changes no compare, so when the next
+parked entry is ready and no event came in the cycle before, that end also
+starts its drain in the same event. A backlog of parked packets then leaves
+the merge with two cycles between the last data beat of one and the first of
+the next, one of them the end beat. Only a pass needs room in the merge's
+output buffer, so a start that is dropped, parked or kept as standby never
+waits for the output.
 
 The Murphi models in ``model/`` check these rules. Their README lists what
 the models leave out and the counterexamples that became tests.
