@@ -62,8 +62,8 @@ module mdd_rx_header #(
     return crc;
   endfunction
 
-  // The update is linear in {data, state}, so each bit is written as one XOR reduction over a
-  // constant mask, which synthesis builds as a balanced tree rather than a 64-step chain.
+  // The update is linear in {data, state}, so each bit is an XOR reduction over a constant mask
+  // rather than a 64-step chain.
   function automatic logic [31:0][95:0] crc_masks();
     logic [31:0][95:0] masks;
     logic [95:0] unit;
@@ -79,14 +79,6 @@ module mdd_rx_header #(
   endfunction
 
   localparam logic [31:0][95:0] CRC_MASKS = crc_masks();
-
-  function automatic logic [31:0] crc_update(input logic [31:0] state, input logic [63:0] data);
-    logic [31:0] crc;
-    for (int i = 0; i < 32; i++) begin
-      crc[i] = ^(CRC_MASKS[i] & {data, state});
-    end
-    return crc;
-  endfunction
 
   function automatic logic [7:0] byte_at(input logic [63:0] data, input logic [2:0] lane);
     return data[8*lane +: 8];
@@ -567,13 +559,26 @@ module mdd_rx_header #(
   assign payload_known = TCP ? length_known_q[2] && offset_known_q[1] : length_known_q[2];
 
   // frame check over every frame byte, the check sequence included
+  // Each bit's update is summed from kept partial sums of one input byte each, so that every
+  // synthesis of the stage gives the same cut points and its netlists prove against each other.
+  logic [95:0]            crc_in;
+  (* keep *) logic [31:0][11:0] crc_part;
+  logic [31:0]            crc_next;
+
+  assign crc_in = {word_data_q, word_first ? (word_phase_q ? CRC_INIT_LANE4 : CRC_INIT_LANE0) : crc_q};
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      for (int g = 0; g < 12; g++) begin
+        crc_part[i][g] = ^(CRC_MASKS[i][8*g +: 8] & crc_in[8*g +: 8]);
+      end
+      crc_next[i] = ^crc_part[i];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (advance && word_valid_q) begin
-      if (word_first) begin
-        crc_q <= crc_update(word_phase_q ? CRC_INIT_LANE4 : CRC_INIT_LANE0, word_data_q);
-      end else begin
-        crc_q <= crc_update(crc_q, word_data_q);
-      end
+      crc_q <= crc_next;
     end
   end
 
