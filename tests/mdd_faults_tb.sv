@@ -259,12 +259,15 @@ module mdd_faults_tb;
     return fr;
   endfunction
 
-  function automatic frame_rec send_bytes(int lane, byte_q frame, int gap = 6);
+  function automatic frame_rec send_bytes(int lane, byte_q frame, int gap = 6, bit lane4_start = 0);
     block_q blocks;
     frame_rec fr;
+    frame_cfg cfg;
     byte_q none;
-    blocks = encode_frame(frame, 1'b0);
-    fr = new(lane, 32'h0, none, lane_cfg[lane].copy(), blocks.size());
+    cfg = lane_cfg[lane].copy();
+    cfg.lane4_start = lane4_start;
+    blocks = encode_frame(frame, lane4_start);
+    fr = new(lane, 32'h0, none, cfg, blocks.size());
     feed[lane].push_blocks(blocks, fr);
     feed[lane].push_idle(gap);
     return fr;
@@ -1120,12 +1123,14 @@ module mdd_faults_tb;
       f[k] = x[8*k +: 8];
   endfunction
 
-  function automatic byte_q runt(frame_cfg cfg, int length);
+  function automatic byte_q runt(frame_cfg cfg, int length, int spoil_at = -1, logic [7:0] spoil = 8'h00);
     byte_q whole;
     byte_q f;
     byte_q body;
     logic [31:0] fcs;
     whole = build_frame(cfg, small_payload(32'h0000_0A00, 100));
+    if (spoil_at >= 0)
+      whole[spoil_at] ^= spoil;
     if (length < 8) begin
       for (int i = 0; i < length - 4; i++)
         f.push_back(whole[i]);
@@ -1181,6 +1186,91 @@ module mdd_faults_tb;
                                          what, length, previous, after));
   endtask
 
+  // checked header fields, each by the place of its last byte in the words of the header stage
+  // (a lane-4 start puts frame byte 0 in lane 4) and a change to that byte that fails the check
+  typedef struct {
+    string name;
+    int last;
+    logic [7:0] spoil;
+  } header_field_t;
+
+  typedef header_field_t header_field_q[$];
+
+  function automatic header_field_q header_fields(frame_cfg cfg);
+    header_field_q fields;
+    int start;
+    int ip;
+    start = cfg.lane4_start ? 4 : 0;
+    ip = 14 + start + (cfg.vlan ? 4 : 0);
+    fields.push_back('{"EtherType", 13 + start, 8'h01});
+    if (cfg.vlan)
+      fields.push_back('{"inner EtherType", 17 + start, 8'h01});
+    fields.push_back('{"IP version", ip, 8'h20});
+    fields.push_back('{"fragment offset", ip + 7, 8'h01});
+    fields.push_back('{"protocol", ip + 9, 8'h01});
+    fields.push_back('{"upper half of the destination address", ip + 17, 8'h01});
+    fields.push_back('{"lower half of the destination address", ip + 19, 8'h01});
+    fields.push_back('{"destination port", ip + 23, 8'h01});
+    if (cfg.tcp)
+      fields.push_back('{"TCP data offset", ip + 32, 8'h10});
+    return fields;
+  endfunction
+
+  // one failing runt for each byte count of the terminate, after either start. The field that
+  // fails is the one whose last byte lies nearest the frame's end, and at most three bytes before
+  // it, so that byte is one of the FCS bytes that forge_fcs steers.
+  task automatic runt_last_bytes(int lane, bit vlan, string what);
+    frame_cfg cfg;
+    header_field_q fields;
+    frame_rec fr;
+    logic [31:0] previous;
+    logic [31:0] after;
+    int start;
+    int best;
+    int behind;
+    int length;
+    int stream;
+    string place;
+    cfg = lane_cfg[lane].copy();
+    cfg.vlan = vlan;
+    reg_read(CNT_FILTERED, previous);
+    for (int lane4 = 0; lane4 < 2; lane4++) begin
+      cfg.lane4_start = lane4;
+      start = lane4 ? 4 : 0;
+      fields = header_fields(cfg);
+      for (int k = 0; k < 8; k++) begin
+        best = -1;
+        behind = 0;
+        while (best < 0 && behind < 4) begin
+          foreach (fields[i])
+            if (best < 0 && (fields[i].last + 1 + behind) % 8 == k)
+              best = i;
+          if (best < 0)
+            behind++;
+        end
+        if (best < 0) begin
+          check(0, $sformatf("bench: %s, lane-%0d start: no field ends near a terminate of %0d bytes", what, start, k));
+          continue;
+        end
+        stream = fields[best].last + 1 + behind;
+        length = stream - start;
+        if (length > cfg.payload_offset())
+          check(0, $sformatf("bench: a %0d-byte frame reaches its payload", length));
+        place = $sformatf("lane %0d of the %s", fields[best].last % 8,
+                          (fields[best].last / 8 == stream / 8) ? "terminate" : "word before the terminate");
+
+        fr = send_bytes(lane, runt(cfg, length, fields[best].last - start, fields[best].spoil), 6, cfg.lane4_start);
+        wait_done(fr);
+        core_cycles(60);
+        reg_read(CNT_FILTERED, after);
+        check(after == previous + 1,
+              $sformatf("%s, lane-%0d start, terminate of %0d bytes: a %0d-byte frame with a wrong %s, its last byte in %s, is counted once (CNT_FILTERED %0d to %0d)",
+                        what, start, k, length, fields[best].name, place, previous, after));
+        previous = after;
+      end
+    end
+  endtask
+
   task automatic case_runt_filtered();
     frame_cfg cfg;
     logic [31:0] s;
@@ -1203,6 +1293,10 @@ module mdd_faults_tb;
     cfg.more_fragments = 1;
     runt_failing(LANE_R, cfg, 25, "replay lane, MF set");
 
+    runt_last_bytes(LANE_A, 0, "lane A");
+    runt_last_bytes(LANE_B, 1, "lane B with a VLAN tag");
+    runt_last_bytes(LANE_R, 0, "replay lane");
+
     note("whole frames after the short ones");
     s = 32'h0000_0B00;
     from = passed.size();
@@ -1214,7 +1308,7 @@ module mdd_faults_tb;
     expect_packet(s, LANE_A, 0, from, "lane A");
     expect_staged(s + 1, from, "replay lane");
     expect_packet(s + 2, LANE_B, 0, from, "lane B");
-    expect_register(CNT_FILTERED, 3, '1, "CNT_FILTERED at the end (the three failing frames)");
+    expect_register(CNT_FILTERED, 51, '1, "CNT_FILTERED at the end (the 51 failing frames)");
   endtask
 
   initial begin
