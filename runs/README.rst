@@ -42,6 +42,8 @@ r31    8ec6464   power and slack     +17.3/+15.1  0           +11.1      0      
 r32    8a0fc60   whole sign-off      +19.2        0           +11.0      0         pass   14,732            release 1.3 SIGNOFF PASS, 47.74 mW, recorded; models 17 ps off
 r33    fc27cf7   release sign-off    +19.2        0           +11.0      0         pass   14,732            release bars pass for 1.3, 30 checks; 4 DEFs equal; read-back open
 r34    4ff4e1d   power and drop      n/a          n/a         n/a        n/a       n/a    n/a               grade's directory SRAM draws 6.58 mA, its clock pin most of it
+r35    2e8aee7   whole sign-off      +28.8        0           +10.4      0         pass   14,540            1.0 passes; ECO undecided on 5 frame-check bits
+r36    fa4ce5a   whole sign-off x 4  +18.9        0           +5.7       0         pass   14,890 (1.3)      all four SIGNOFF PASS on the mended RTL
 =====  ========  ==================  ===========  ==========  =========  ========  =====  ================  ===================================================
 
 Cell area is the synthesized netlist's, before scan; r19 and r20 are the
@@ -66,3 +68,6 @@ r31's WNS and hold are the flow's own on its two gated layouts. r32's cell
 area is the sign-off's figure, on which releases 1.0, 1.1 and 1.2 read
 14,625, 14,668 and 14,519 um2 (runs/signoff.csv). r10 and r11 ran checks on earlier layouts and netlists, whose figures are
 those of r09 and r04; r12's and r15's figures are the flow's own.
+r35's WNS, hold and area are release 1.0's, the one release it signed off.
+r36's WNS and hold are the worst of its four releases (release 1.3's), its
+area release 1.3's; each release's figures are in its record.
