@@ -10,11 +10,11 @@ specification.
 
 Release 1.1 differs from release 1.0 only in its register map: the ID reads
 0x4D440002, and COMMAND bit 2 clears the ten counters. It was made as a
-functional ECO on release 1.0's routed database (run r15), which added 516
-cells, removed 29 and moved none. Its outline, pins, supply grid, clock trees
-and scan chains are release 1.0's, so the tables below hold for both
-releases. Their figures are release 1.0's, from run r13, except where a
-table names release 1.1.
+functional ECO on release 1.0's routed database, which in run r36 added 484
+cells, removed 26, moved none and rerouted 997 nets. Its outline, pins,
+supply grid, clock trees and scan chains are release 1.0's, so the tables
+below hold for both releases. Their figures are from run r36, release 1.0's
+except where a table names release 1.1.
 
 Release 1.2 is a second speed grade, ``mdd_1250``, with ``core_clk`` at
 1.25 GHz. It has release 1.1's function and the same slot, but it is
@@ -71,7 +71,7 @@ and each manifest names its release, commit and run.
      - every view with its size, contents and SHA-256 digest, and the
        commit and run that built the set
 
-The manifest names the run given as ``make views RUN=r13``, or "unrecorded"
+The manifest names the run given as ``make views RUN=r36``, or "unrecorded"
 without it. The commit is marked "+changes" when the tree held uncommitted
 changes.
 
@@ -94,14 +94,23 @@ of flat timing of the routed netlist with its parasitics at the same corner.
 Each model is written in a session that has only its own corner's libraries
 loaded, since a fast model written beside the slow libraries takes the slow
 clock-to-output and shows the top more hold margin than the block has.
-At FF the models read up to 4.4 ps more hold margin at the ports than flat
-timing (the replay inputs of releases 1.0 and 1.1) and up to 2.2 ps in the
-1.25 GHz grade (run r23), so a top that times the block by its model should
-keep that much hold margin at the block's ports. Both constraint files are read on the routed
+In run r36 the FF models read up to 2.8 ps more hold margin at the ports than
+flat timing in release 1.1 (the lane A inputs) and up to 1.2 ps in the
+1.25 GHz grade (the scan inputs), so a top that times the block by its model
+should keep that much hold margin at the block's ports. Release 1.0's set was
+not read back in that run. Both constraint files are read on the routed
 netlist, where no object may be unmatched, and the functional one must give
 the port slacks of the source constraints within 0.5 ps. The GDS must have the
 top cell ``mdd`` with the die as its outline, the routing, pin and die layers,
 and each SRAM at its DEF position with the outline of its LEF.
+
+The sets of run r36 do not all meet the 10 ps. Release 1.1's models read back
+13.0, 11.9 and 11.4 ps from flat timing at SS, TT and FF, on the setup checks
+of the stream's ports and the scan ports. At SS the model is optimistic on
+the stream's outputs by 12.4 ps and pessimistic on ``m_axis_tready`` by
+13.0 ps. The grade's SS model is 13.2 ps pessimistic on the ring inputs'
+setup, and its TT and FF models lie within 8.6 and 6.7 ps. Every other check
+of the read-back passes on both sets.
 
 Pin order
 ---------
@@ -128,11 +137,12 @@ Clocks
 ------
 
 The block has five clocks, all asynchronous to each other. Each has its own
-tree inside the block. The figures below are from the clock-tree check of
-the routed design of run r13, with the derates taken off. Insertion is the
-latest arrival at a register or SRAM clock pin, counted from the block's
-clock pin, and the mean arrival is that of the registers that the port
-budgets count from (the sign-off's figure).
+tree inside the block. The figures below are release 1.1's, from the
+clock-tree check and the sign-off of run r36, with the derates taken off.
+Release 1.0's trees differ from them by at most 0.1 ps in insertion and
+skew. Insertion is the latest arrival at a register or SRAM clock pin,
+counted from the block's clock pin, and the mean arrival is that of the
+registers that the port budgets count from (the sign-off's figure).
 
 .. list-table::
    :header-rows: 1
@@ -146,33 +156,33 @@ budgets count from (the sign-off's figure).
      - frequency
    * - ``core_clk``
      - SS / TT / FF
-     - 240.9 / 183.9 / 152.2
-     - 213.6 / 160.2 / 131.2
-     - 37.9 / 30.3 / 27.5
+     - 254.2 / 194.7 / 161.7
+     - 218.6 / 164.8 / 135.2
+     - 44.3 / 36.7 / 33.3
      - 1,125 MHz
    * - ``rxa_clk``
      - SS / TT / FF
-     - 160.5 / 124.0 / 103.3
-     - 150.7 / 115.7 / 96.3
-     - 14.9 / 10.8 / 9.9
+     - 165.6 / 125.6 / 102.7
+     - 152.2 / 114.0 / 92.7
+     - 13.4 / 12.3 / 11.4
      - 402.83 MHz
    * - ``rxb_clk``
      - SS / TT / FF
-     - 191.4 / 148.3 / 123.1
-     - 179.4 / 136.1 / 112.2
-     - 14.3 / 11.0 / 10.6
+     - 201.2 / 153.9 / 128.0
+     - 186.7 / 142.3 / 117.7
+     - 13.7 / 10.8 / 10.5
      - 402.83 MHz
    * - ``rxr_clk``
      - SS / TT / FF
-     - 162.1 / 125.4 / 104.9
-     - 151.1 / 115.7 / 96.3
-     - 12.4 / 9.9 / 8.8
+     - 177.0 / 132.7 / 107.7
+     - 164.5 / 122.8 / 99.9
+     - 12.1 / 8.9 / 7.6
      - 161.13 MHz
    * - ``ring_clk``
      - SS / TT / FF
-     - 84.2 / 62.1 / 49.9
-     - 78.5 / 57.1 / 45.9
-     - 8.5 / 6.8 / 6.2
+     - 85.9 / 62.0 / 48.8
+     - 77.5 / 56.2 / 44.8
+     - 8.1 / 6.3 / 5.5
      - 100 MHz
 
 The chip clock plan balances ``core_clk`` and ``ring_clk`` against these
@@ -306,22 +316,22 @@ routed netlist to it.
      - shift
    * - ``scan_in[0]``, ``scan_out[0]``
      - ``core_clk``
-     - 4,314
-     - true
+     - 4,315
+     - inverting
      - 100 MHz, ``scan_en`` and ``scan_mode`` at 1
    * - ``scan_in[1]``, ``scan_out[1]``
      - ``core_clk``
-     - 4,314
-     - true
+     - 4,315
+     - inverting
      - the same
    * - ``scan_in[2]``, ``scan_out[2]``
      - ``core_clk``
-     - 4,314
-     - true
+     - 4,315
+     - inverting
      - the same
    * - ``scan_in[3]``, ``scan_out[3]``
      - ``core_clk``
-     - 4,311
+     - 4,313
      - inverting
      - the same
    * - ``scan_in[4]``, ``scan_out[4]``
@@ -345,7 +355,7 @@ routed netlist to it.
      - inverting
      - the same
 
-Chain lengths and polarities are those of the scan-shift check of run r13,
+Chain lengths and polarities are those of the scan-shift check of run r36,
 which flushed every chain at each chain's own clock. The synchronizers'
 ``async_q`` flops stay off the chains.
 
@@ -355,7 +365,7 @@ Gray pointer buses
 Each lane has two Gray pointer buses of four bits between its clock and
 ``core_clk``. Every bit must arrive in under 800 ps, and the bits of a bus
 within 100 ps of each other. The figures below are at SS, from the Gray-bus
-check of the routed design of run r13, which also reads TT and FF, where
+check of the routed design of run r36, which also reads TT and FF, where
 every figure is smaller. ``gray_buses.txt`` in the hand-off set gives all
 three corners.
 
@@ -369,28 +379,28 @@ three corners.
      - spread (ps)
    * - lane A write pointer, ``rxa_clk`` to ``core_clk``
      - 4
-     - 135.1
-     - 11.2
+     - 137.7
+     - 11.5
    * - lane A read pointer, ``core_clk`` to ``rxa_clk``
      - 4
-     - 136.7
-     - 8.1
+     - 133.1
+     - 15.0
    * - lane B write pointer, ``rxb_clk`` to ``core_clk``
      - 4
-     - 138.5
-     - 11.6
+     - 135.3
+     - 5.4
    * - lane B read pointer, ``core_clk`` to ``rxb_clk``
      - 4
-     - 133.9
-     - 7.7
+     - 132.7
+     - 8.9
    * - replay write pointer, ``rxr_clk`` to ``core_clk``
      - 4
-     - 136.3
-     - 13.6
+     - 149.1
+     - 21.8
    * - replay read pointer, ``core_clk`` to ``rxr_clk``
      - 4
-     - 118.7
-     - 17.6
+     - 111.4
+     - 3.5
 
 Supply and IR drop
 ------------------
@@ -404,23 +414,23 @@ Supply and IR drop
      - budget
    * - ``VDD``
      - M8 and M9 top straps
-     - 2% of 0.70 V (14 mV) from the pins to the cells; 1.79% measured
+     - 2% of 0.70 V (14 mV) from the pins to the cells; 1.80% measured
    * - ``VSS``
      - M8 and M9 top straps
      - 2% of 0.70 V (14 mV); 1.70% measured
 
-The measured drops are the sign-off's static analysis of run r13 at the
-workload's power, with every M9 pin shape taken as an ideal source. The drop
-of the chip grid up to the block's pins comes on top and must be held within
-the chip's own limit less the block's 2%. On the workload run at 1.125 GHz
-the routed block takes 85.2 mW, of which 46.8 mW is in the SRAMs.
+The measured drops are release 1.1's, from the sign-off's static analysis of
+run r36 at the workload's power, with every M9 pin shape taken as an ideal
+source. The drop of the chip grid up to the block's pins comes on top and
+must be held within the chip's own limit less the block's 2%. On the workload run at 1.125 GHz
+release 1.1's routed block takes 85.6 mW, of which 46.8 mW is in the SRAMs.
 
 The worst point on both rails is the supply node of the template directory
 SRAM (``u_msg.u_dir_ram``), the smallest macro, whose 1 mW enters the grid
 through the M4 bars of a 14.6 by 6.0 um outline. The worst standard cell
-drops 1.09% on VDD and 1.25% on VSS, the VDD cells beside that SRAM and the
-VSS cells beside the staging SRAM at the north edge (drop maps of run r21,
-which rebuilt r13's layout).
+drops 1.10% on VDD and 1.26% on VSS, the VDD cells beside that SRAM and the
+VSS cells beside the staging SRAM at the north edge (release 1.1's node
+voltages of run r36).
 
 The 1.25 GHz grade
 ------------------
@@ -448,41 +458,38 @@ the IR drop stays 2% of 0.70 V on each rail. The grade's static drop was
 expected near 2.0%, because its current grows with the clock, and the SRAM
 powers that the drop is computed with are scaled in the same way (Mouhoun-MDD
 specification, section The 1.25 GHz grade); the grade's own supply straps
-around the template directory SRAM bring it to 1.373% (r28). Those straps
+around the template directory SRAM bring it to 1.362% (r36). Those straps
 lie inside the block, under its M8 and M9 pins, which keep release 1.0's
 shapes.
 
-The figures below are the grade's own, on its released layout (routed DEF
-10762060..., with the template directory SRAM's straps): from its sign-off in
-run r28 and, where a cell names it, from run r30, which rebuilt that layout
-byte for byte and ran the clock-tree and Gray-bus checks and the sign-off's
-slack and clock checks on it.
+The figures below are the grade's own, on its layout of run r36 (routed DEF
+0904bf4f..., with the template directory SRAM's straps), from the sign-off,
+the clock-tree and Gray-bus checks and the read-back of that run.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - figure
-     - release 1.2 (r28)
+     - release 1.2 (r36)
    * - ``core_clk`` insertion and skew at SS, TT and FF
-     - 250.7, 193.5 and 161.3 ps; 36.1, 31.2 and 28.2 ps (r30)
+     - 246.8, 189.5 and 157.8 ps; 35.6, 30.5 and 28.0 ps
    * - lane and ring clock insertion at SS
-     - ``rxa_clk`` 168.5 ps, ``rxb_clk`` 222.1 ps, ``rxr_clk`` 176.3 ps,
-       ``ring_clk`` 90.6 ps (r30)
+     - ``rxa_clk`` 161.5 ps, ``rxb_clk`` 187.3 ps, ``rxr_clk`` 158.7 ps,
+       ``ring_clk`` 89.2 ps
    * - slowest Gray pointer bit and widest spread at SS
-     - 136.5 ps and 12.9 ps (``gray_buses.txt`` in the set)
+     - 135.1 ps and 15.2 ps (``gray_buses.txt`` in the set)
    * - scan chains
-     - four of 4,311 to 4,314 flops on ``core_clk``, 628 on each lane clock
+     - four of 4,313 to 4,315 flops on ``core_clk``, 628 on each lane clock
        and 159 on ``ring_clk``, ordered by clock leaf (``scan_order.txt`` in
        the build folder)
    * - port slacks at SS
-     - ``m_axis_tready`` +24.1 ps, the stream's outputs +81.8 ps
-       (``m_axis_tvalid``); +27.7 and +91.0 ps on the layout before the
-       straps (r20)
+     - the stream's outputs +62.4 ps (``m_axis_tvalid``);
+       ``m_axis_tready`` +28.4 ps (flat timing of the read-back)
    * - static IR drop and power on the workload
-     - 1.275% on VDD at the template directory SRAM's supply node and
-       1.373% on VSS at the staging SRAM's; 1.088% and 1.303% at the worst
-       standard cell; 94.2 mW at 1.25 GHz (estimates). Before the straps
+     - 1.274% on VDD at the template directory SRAM's supply node and
+       1.362% on VSS at the staging SRAM's; 1.211% and 1.292% at the worst
+       standard cell; 94.3 mW at 1.25 GHz (estimates). Before the straps
        (r20, r21): 1.989% and 1.880% at the template directory SRAM
 
 Release 1.3
@@ -490,26 +497,26 @@ Release 1.3
 
 Release 1.3 drops into the same slot as releases 1.0 to 1.2, with the same
 outline, pin shapes, layers and order, the same clocks at 1.125 GHz, the
-same port budgets and the same constraints. It draws 47.74 mW on the
-workload run against release 1.1's 85.18 mW (r32), so the chip's supply and
-thermal budgets for the slot can be cut by 37.4 mW where release 1.3 is
+same port budgets and the same constraints. It draws 47.80 mW on the
+workload run against release 1.1's 85.65 mW (r36), so the chip's supply and
+thermal budgets for the slot can be cut by 37.8 mW where release 1.3 is
 fitted.
 
 ``make lp-views`` writes its hand-off set into ``build/mdd_lp/views/``, with
 a manifest that names release 1.3. The set is its own: the timing models
 carry release 1.3's clock-gate levels, so the block's clock insertion is
-about 75 ps longer than release 1.1's, and a top balanced to release 1.1's
+about 60 ps longer than release 1.1's, and a top balanced to release 1.1's
 views must be balanced again to these.
 
-The timing models of the set read back within 17.0, 17.6 and 17.3 ps of
-flat timing at SS, TT and FF (r32), against the 10 ps that the read-back
-allows and the 5.5 to 8.3 ps of release 1.1's. The largest differences are
-at the ports whose registers sit behind clock gates (the stream's outputs
-and ready, the scan ports); the models are optimistic on the stream's
-outputs by 16.7 ps and pessimistic on ``m_axis_tready`` by 17.0 ps at SS. A
-model written by OpenROAD instead was 49.6 ps off and was not used. Until
-the cause is found, a top should time this block flat, with its netlist and
-SPEF, at the stream's interface.
+The timing models of the set read back within 6.4, 10.6 and 12.7 ps of
+flat timing at SS, TT and FF (r36), against the 10 ps that the read-back
+allows and the 11.4 to 13.0 ps of release 1.1's. The largest differences are
+at the stream's outputs and ready and the scan ports; at FF the models are
+optimistic on the stream's outputs by 12.4 ps and pessimistic on
+``m_axis_tready`` by 12.7 ps. A model written by OpenROAD instead was 49.6 ps
+off on the layout of run r32 and was not used. Until the cause is found, a
+top should time this block flat, with its netlist and SPEF, at the stream's
+interface.
 
 The gates are held open in the shift mode by ``scan_en``, so scan works as
 in the other releases, with four chains on ``core_clk`` and one on each of
@@ -523,23 +530,24 @@ macros use the clock in any case.
    :widths: 50 50
 
    * - figure
-     - release 1.3 (r32)
+     - release 1.3 (r36)
    * - power on the workload, TT
-     - 47.74 mW: clock network 5.86, sequential cells 12.45,
-       combinational cells 3.67, SRAMs 25.75 (21.50 of it the limits'
+     - 47.80 mW: clock network 5.85, sequential cells 12.47,
+       combinational cells 3.74, SRAMs 25.75 (21.50 of it the limits'
        static figures); leakage 1.07
    * - ``core_clk`` insertion and skew at SS, TT and FF
-     - 316.5, 243.3 and 201.9 ps; 64.1, 53.6 and 47.7 ps
+     - 315.7, 240.7 and 199.3 ps; 59.7, 48.0 and 42.7 ps
    * - lane and ring clock insertion at SS
-     - ``rxa_clk`` 276.7 ps, ``rxb_clk`` 244.5 ps, ``rxr_clk`` 225.6 ps,
-       ``ring_clk`` 81.4 ps
+     - ``rxa_clk`` 226.7 ps, ``rxb_clk`` 257.7 ps, ``rxr_clk`` 221.1 ps,
+       ``ring_clk`` 90.3 ps
    * - slowest Gray pointer bit and widest spread at SS
-     - 138.5 ps and 21.8 ps (``gray_buses.txt`` in the set)
+     - 144.2 ps and 18.2 ps (``gray_buses.txt`` in the set)
    * - port slacks at SS
-     - the stream's outputs +187.8 ps (``m_axis_tvalid``);
-       ``m_axis_tready`` +47.3 ps (flow's timer)
+     - the stream's outputs +150.1 ps (``m_axis_tvalid``);
+       ``m_axis_tready`` +45.0 ps (flow's timer, r36)
    * - static IR drop
-     - 0.745% on VDD and 0.685% on VSS, at core clock leaf buffers
+     - 0.735% on VDD and 0.857% on VSS, both at a core clock buffer
+       between the first two gap SRAMs (``clkbuf_6_14__f_core_clk``)
 
 What rests on the SRAMs' typical views
 --------------------------------------
@@ -556,8 +564,9 @@ What the sign-off does not check
 --------------------------------
 
 - DRC runs the flow's KLayout deck, as the kit has no sign-off deck, on 88 of
-  the die's 437 windows of 10 um, and 14 rules that stock blocks also break
-  are not judged (r13).
+  the die's 437 windows of 10 um, and the rules that stock blocks also break
+  are not judged (13 rules for release 1.1, 15 for the grade and 14 for
+  release 1.3 in run r36).
 - LVS traces the GDS's metal and vias to every pin. No device is extracted,
   since the kit has no LVS deck.
 - The SRAMs are black boxes in DRC and LVS, and their timing and power rest

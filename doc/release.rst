@@ -5,7 +5,136 @@ Each release names the commit whose sources it is and the runs that signed
 it off. Release 1.1 is a functional ECO on release 1.0's routed database,
 release 1.2 is a second speed grade of release 1.1 and release 1.3 a
 power-recovered part of release 1.1, both laid out anew in the same slot, so
-all four can be rebuilt from the same commit.
+all four are rebuilt from the same commit.
+
+Current sources
+---------------
+
+All four releases are built from commit fa4ce5a and were signed off in the
+recorded run r36 (``make signoff SIGNOFF_FLAGS=--record RUN=r36``; release 1.0's
+sign-off in it was killed when the machine ran out of memory with a CI run
+beside it, and was run again alone with ``make signoff-1.0``). Their function, register map, ID, ports, pins and slot are those
+described in the sections below; their RTL carries these mends, which hold
+for every release because the faulty code lay in the shared RTL:
+
+- A live start waits for room in the merge's output buffer only when it is
+  passed, so a duplicate, standby, park or park-drop start never holds its
+  lane behind an output stall.
+- Staged replay heads are judged against ``next_seq`` only once it is set,
+  so packets staged while it was unset are passed in order when a live
+  packet sets it.
+- The good end of a drain starts the next drain in the same event, and the
+  message unit takes an end beat with its line buffer full, so a drained
+  backlog of 8-window packets gives 56 records in 56 core cycles.
+- CNT_REPLAY_DISCARD counts the packets that a resynchronize discards and
+  one cut by a replay lane reset, and every cause met in one cycle.
+- CNT_FILTERED counts a runt frame only for a check on bytes that arrived.
+- The header stage's frame check is summed from kept partial sums of one
+  byte each, so that release 1.1's ECO netlist proves against its own
+  synthesis.
+- The reset pins' exceptions bound only the synchronizers' reset pins.
+
+The tests of ``tests/mdd_faults_tb.sv`` (``make faults-1.0``, ``faults-1.1``,
+``faults-1.2``, ``lp-faults``) fail on the RTL before the mends and pass on
+every release. The figures of r36 are below; the figures in the sections of
+each release are those of the runs and commits that the sections name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - target (limit)
+     - release 1.3
+     - release 1.2
+     - release 1.1
+     - release 1.0
+   * - setup at SS, functional mode (>= 0)
+     - +18.9 ps
+     - +19.9 ps
+     - +25.7 ps
+     - +25.4 ps
+   * - setup at SS, shift mode (>= 0)
+     - +85.1 ps
+     - +106.0 ps
+     - +83.5 ps
+     - +100.6 ps
+   * - hold, both modes, every corner (>= 0)
+     - +5.7 ps (FF)
+     - +7.4 ps (FF)
+     - +10.4 ps (FF)
+     - +10.4 ps (FF)
+   * - clock-pin slew at TT (<= 60 ps)
+     - 33.4 ps
+     - 28.7 ps
+     - 26.4 ps
+     - 26.4 ps
+   * - core_clk insertion and skew at SS (<= 350 and 80 ps)
+     - 315.7 and 59.7 ps
+     - 246.8 and 35.6 ps
+     - 254.2 and 44.3 ps
+     - 254.2 and 44.4 ps
+   * - Gray pointer bits, slowest and spread (< 800, 100 ps)
+     - 144.2 and 18.2 ps
+     - 135.1 and 15.2 ps
+     - 149.1 and 21.8 ps
+     - 149.1 and 21.8 ps
+   * - SLVT share (<= 32%)
+     - 0.0% (LVT 23.1%)
+     - 4.8% (LVT 12.1%)
+     - 0.0% (LVT 20.4%)
+     - 0.0% (LVT 20.4%)
+   * - static IR drop, worst rail (2%)
+     - 0.857% (estimate)
+     - 1.362% (estimate)
+     - 1.798% (estimate)
+     - 1.798% (estimate)
+   * - power at the workload
+     - 47.80 mW (estimate)
+     - 94.32 mW (estimate)
+     - 85.65 mW (estimate)
+     - 85.64 mW (estimate)
+   * - window rate (1.0)
+     - 1.000
+     - 1.000
+     - 1.000
+     - 1.000
+   * - latency at the ports (bench bound 22 core cycles)
+     - 21 core cycles
+     - 21 core cycles
+     - 21 core cycles
+     - 21 core cycles
+   * - cells synthesized, placed
+     - 81,345, 92,488
+     - 80,704, 91,078
+     - 80,304, 92,492
+     - 81,978, 92,034
+   * - mutants caught (all, control)
+     - 29 of 30, 19 of 20
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - coverage, lines and branches (90%)
+     - 98.1%, 96.8%
+     - 98.0%, 96.8%
+     - 98.0%, 96.8%
+     - 96.9%, 95.4%
+   * - gate-level runs
+     - 24 of 24
+     - 24 of 24
+     - 24 of 24
+     - 24 of 24
+
+Open after r36:
+
+- The timing models of releases 1.1, 1.2 and 1.3 read back more than
+  10 ps from flat timing at some port groups (r36).
+- Release 1.3 has no step after routing that gives spare setup slack back
+  as RVT or smaller cells, and its gate-level runs at clock seeds were not
+  run on the r36 layout.
+- No run under the release bars and no rebuild from a fresh clone followed
+  r36.
+
+Each stands in the sign-off's pending list as a row of the project's own.
 
 Release 1.3
 -----------
