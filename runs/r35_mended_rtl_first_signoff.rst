@@ -71,3 +71,9 @@ The differences stand at the stream's outputs and ``m_axis_tready``, and at
 the scan ports, with the model about 10 ps more pessimistic on inputs and
 as much more optimistic on outputs, while the lane and ring ports agree to
 within 3.6 ps. The cause was not traced in this run.
+
+.. image:: r35_routed.png
+   :width: 400
+
+Release 1.3's routed layout of r35, taken before commit c5309e2 replaced it;
+its sign-off was not reached in this run.

@@ -113,6 +113,22 @@ Figures
      - 24 of 24
      - 24 of 24
 
+Before and after, from the sign-off's recorded figures (``runs/signoff.csv``
+before commit f5c903b and after it):
+
+===========  =================================  ===============================
+release      before (run)                       r36
+===========  =================================  ===============================
+1.0          +23.5 / +7.8 ps, 85.17 mW (r13)    +25.4 / +10.4 ps, 85.64 mW
+1.1          +23.6 / +7.8 ps, 85.18 mW (r17)    +25.7 / +10.4 ps, 85.65 mW
+1.2          +24.1 / +11.4 ps, 94.22 mW (r28)   +19.9 / +7.4 ps, 94.32 mW
+1.3          +19.2 / +11.0 ps, 47.74 mW (r32)   +18.9 / +5.7 ps, 47.80 mW
+===========  =================================  ===============================
+
+Setup at SS and hold at FF, then power on the workload. The layouts before
+r36 hold the RTL before the mends; the drained-backlog rate there was 56
+window records in 62 core cycles (fault case ``drain_rate``), 56 in 56 now.
+
 The cutover loop and the message unit's group chain are the deepest
 one-cycle paths; in the flow's timer on the routed layouts (``make
 path-classes``, ``make lp-path-classes``) they have +31.1 and +33.8 ps of setup in release 1.0 and +21.9 and +49.1 ps in
