@@ -189,14 +189,9 @@ It runs, and counts as passed or failed step by step:
   the phase check on a bad input, the clear sweep's mutants and the runs from
   each seed's start state); the release runs' own checks take seeds 1 to 20.
 
-CI on commit c5309e2, from a fresh clone with an empty HOME, ran 40
-minutes beside a whole sign-off run and passed 21 of 22 steps. The step that
-failed, release 1.2's bench, stopped when its compiler was killed as the
-machine ran out of memory with the sign-off beside it; it was not run again
-alone, and the same bench passed in release 1.2's whole sign-off (r36). The
-commits after c5309e2 change a fault case (passing on every release),
-`eco/removed_cells.toml`, which CI does not read, and documents. CI takes
-longer than the 20 minutes aimed at.
+CI on commit 22be48d, from a fresh clone with an empty HOME and nothing
+else running, passed 22 of 22 steps in 39 minutes; the commit after it adds
+run records only. That is longer than the 20 minutes aimed at.
 
 Other targets: `make flow-place` (synthesis to detailed placement),
 `make flow-final` (clock trees, routing, the ECO stage, GDS and the routed
