@@ -599,9 +599,9 @@ module mdd_faults_tb;
     return value;
   endfunction
 
-  task automatic enable_template();
-    reg_write(REG_DIRECTORY + 16'(TEMPLATE), {1'b1, 3'b000, 18'h0, 2'd1, 8'(FIRST_WORD)});
-    schema.directory[TEMPLATE] = {18'h0, 2'd1, 8'(FIRST_WORD)};
+  task automatic enable_template(int groups = 1);
+    reg_write(REG_DIRECTORY + 16'(TEMPLATE), {1'b1, 3'b000, 18'h0, 2'(groups), 8'(FIRST_WORD)});
+    schema.directory[TEMPLATE] = {18'h0, 2'(groups), 8'(FIRST_WORD)};
     schema.valid[TEMPLATE] = 1;
   endtask
 
@@ -919,19 +919,26 @@ module mdd_faults_tb;
     resync_round(32'hC000_0000, 32'h4000_000F, LANE_B);
   endtask
 
-  // drained backlog rate
-  task automatic drain_round(logic [31:0] s, int packets, int size, string what);
+  // drained backlog rate: s passes from A, the packets s+2 on park behind the gap at s+1, and B's s+1
+  // drains them with tready high. The records of the drained packets must leave one a core cycle,
+  // with the first record of each packet in the cycle after the last record of the packet before.
+  task automatic drain_backlog(logic [31:0] s, byte_q payloads[$], int windows, string what);
     frame_rec fr;
     int from;
     int first;
     int last;
+    int previous_last;
     int records;
     int cycles;
+    int changes;
+    int slow_changes;
+    int packets;
     bit right;
+    packets = payloads.size();
     from = passed.size();
     void'(send(LANE_A, s, small_payload(s, 100)));
-    for (int k = 2; k <= packets + 1; k++)
-      fr = send(LANE_A, s + k, t5_payload(s + k, size, 16, 16, 7));
+    foreach (payloads[k])
+      fr = send(LANE_A, s + 2 + k, payloads[k]);
     wait_done(fr);
     core_cycles(100);
     expect_register(REG_STATUS, {16'h0, 8'(packets), 8'h03}, 32'h00FF_FF03, "STATUS with the backlog parked");
@@ -943,6 +950,9 @@ module mdd_faults_tb;
     right = 1;
     first = -1;
     last = -1;
+    previous_last = -1;
+    changes = 0;
+    slow_changes = 0;
     for (int k = 2; k <= packets + 1; k++) begin
       int i;
       i = find(s + k, from);
@@ -953,17 +963,71 @@ module mdd_faults_tb;
       if (!passed[i].right || !passed[i].drained || passed[i].source != LANE_A || passed[i].status_only)
         right = 0;
       records += passed[i].windows;
+      if (passed[i].last_cycle - passed[i].first_cycle + 1 != passed[i].windows)
+        right = 0;
       if (first < 0)
         first = passed[i].first_cycle;
+      if (previous_last >= 0) begin
+        changes++;
+        if (passed[i].first_cycle != previous_last + 1) begin
+          slow_changes++;
+          note($sformatf("%s: %0d core cycles without a record before the first record of %h", what,
+                         passed[i].first_cycle - previous_last - 1, s + k));
+        end
+      end
+      previous_last = passed[i].last_cycle;
       last = passed[i].last_cycle;
     end
     cycles = last - first + 1;
     note($sformatf("%s: %0d window records of the drained backlog in %0d core cycles (%0.3f a cycle)", what,
                    records, cycles, (cycles > 0) ? real'(records) / real'(cycles) : 0.0));
-    check(right, "every backlog packet passed good, drained whole from A, records right");
-    check(records == packets * (size - 12) / 141 * 8, $sformatf("%0d window records in the backlog", records));
+    check(right, "every backlog packet passed good, drained whole from A, records right, one a cycle within it");
+    check(records == windows, $sformatf("%0d window records in the backlog, %0d expected", records, windows));
     check(cycles == records, $sformatf("%0d records in %0d core cycles, one a cycle", records, cycles));
+    check(changes == packets - 1 && slow_changes == 0,
+          $sformatf("%0d of %0d changes of packet without a core cycle between the records", changes - slow_changes,
+                    packets - 1));
     expect_register(REG_NEXT_SEQ, s + packets + 2, '1, "NEXT_SEQ");
+  endtask
+
+  // packets of template 5 messages, each with one group of seven 16-byte entries (design review R5)
+  task automatic drain_round(logic [31:0] s, int packets, int size, string what);
+    byte_q payloads[$];
+    for (int k = 2; k <= packets + 1; k++)
+      payloads.push_back(t5_payload(s + k, size, 16, 16, 7));
+    drain_backlog(s, payloads, packets * (size - 12) / 141 * 8, what);
+  endtask
+
+  // messages of template 5 with no group, so that each message gives one window; the root blocks
+  // take low to high bytes, and a packet's payload stays within budget bytes
+  function automatic byte_q flat_payload(logic [31:0] seq, int messages, int low, int high, int budget);
+    byte_q p;
+    message_spec m;
+    prng r;
+    p = packet_header(seq);
+    r = new(seq ^ 32'hF1A7_0000 ^ messages);
+    for (int k = 0; k < messages; k++) begin
+      m = new();
+      m.template_id = TEMPLATE;
+      m.root_length = r.range(low, high);
+      if (p.size() + 10 + m.root_length + (messages - 1 - k) * (10 + low) > budget)
+        m.root_length = low;
+      m.groups = 0;
+      m.tail = 0;
+      m.size_delta = 0;
+      put_message(p, m, r);
+    end
+    return p;
+  endfunction
+
+  task automatic flat_round(logic [31:0] s, int packets, int messages, int low, int high, string what);
+    byte_q payloads[$];
+    note("template 5's directory word now names no group");
+    enable_template(0);
+    for (int k = 2; k <= packets + 1; k++)
+      payloads.push_back(flat_payload(s + k, messages, low, high, 1460));
+    note($sformatf("%s: payloads of %0d to %0d bytes", what, payloads[0].size(), payloads[packets - 1].size()));
+    drain_backlog(s, payloads, packets * messages, what);
   endtask
 
   task automatic case_drain_rate();
@@ -972,6 +1036,14 @@ module mdd_faults_tb;
 
   task automatic case_drain_rate_long();
     drain_round(32'h0000_7000, 4, 1422, "four packets of 1,422 bytes");
+  endtask
+
+  task automatic case_drain_flat();
+    flat_round(32'h0000_6800, 5, 20, 16, 16, "five packets of twenty 26-byte messages");
+  endtask
+
+  task automatic case_drain_flat_long();
+    flat_round(32'h0000_7800, 4, 86, 6, 8, "four packets of 86 messages of 16 to 18 bytes");
   endtask
 
   // resynchronize with packets staged
@@ -1322,6 +1394,8 @@ module mdd_faults_tb;
       "staged_resync": case_staged_resync();
       "drain_rate": case_drain_rate();
       "drain_rate_long": case_drain_rate_long();
+      "drain_flat": case_drain_flat();
+      "drain_flat_long": case_drain_flat_long();
       "resync_discard": case_resync_discard();
       "replay_lane_reset": case_replay_lane_reset();
       "runt_filtered": case_runt_filtered();
