@@ -457,11 +457,27 @@ The message unit reads at most one message header a cycle and moves through
 the payload at most one 32-byte line a cycle, and it reads a header only in
 the line that it has reached or in the first 27 bytes of the next. It
 therefore also loses one cycle for each message that gives no record (fewer
-than 10 bytes left after the last message count as one), one at each change
-of packet, and one for each line that it crosses without reading a header,
-such as each line of a packet after the line that holds its last message
-header. These losses reach the output only when no message that has passed
-its template lookup is waiting, as while the messages give one window each.
+than 10 bytes left after the last message count as one) and one for each
+line that it crosses without reading a header, as after a message of more
+than 32 bytes. These losses reach the output only when no message that has
+passed its template lookup is waiting, as while the messages give one window
+each.
+
+A change of packet loses no cycle. In the cycle after it reads a packet's last
+message header, the message unit takes the next packet up on that packet's
+first line and reads the first message header from that line, so the two
+headers are read in consecutive cycles. This needs the packet's end and the
+next packet's first 22 payload bytes to have arrived by the cycle of the last
+header, and the packet before to end at most one line past the line that holds
+its last header; after a longer last message the walk loses one cycle for each
+further line. A drained backlog brings the bytes in time: while the message
+walk is two lines or more behind the write line, the line buffer of eight
+lines takes a beat with up to seven in use, one more than otherwise, which
+leaves the merge far enough ahead of the message unit to cover the end beat
+and the cycle that the merge leaves after it. Drained packets of twenty
+26-byte messages thus give 100 window records in 100 core cycles, and packets
+of 86 messages of 16 to 18 bytes 344 in 344 (``make faults-1.0``, cases
+``drain_flat`` and ``drain_flat_long``).
 
 A live lane at full line rate brings 2.86 payload bytes a core cycle, or 2.58
 in release 1.2. A live packet whose window records and lost cycles come to

@@ -267,13 +267,25 @@ message unit, the extractors and the record stage take one window a cycle. A
 live lane delivers at most 0.358 words a core cycle (402.83 MHz against
 1,125 MHz), and the replay lane at most 0.143.
 
-The message unit gives one window a cycle for blocks up to about 16 bytes,
-and for larger blocks the drained input of 32 bytes a cycle is the limit. The
+The message unit gives one window a cycle for blocks up to about 16 bytes, and
+for larger blocks the drained input of 32 bytes a cycle is the limit. The
 cycles that it loses (empty groups, a group after a long block, messages that
-give no record, changes of packet) are listed in Mouhoun-MDD ports and
-registers, Output stream. It takes an end beat even with its line buffer
-full, since an end beat adds no line, so a packet's end follows its last data
-beat and the last window of a drained packet is not held for it.
+give no record, lines crossed without a header) are listed in Mouhoun-MDD
+ports and registers, Output stream; a change of packet loses none. It takes an
+end beat even with its line buffer full, since an end beat adds no line, so a
+packet's end follows its last data beat and the last window of a drained
+packet is not held for it. It takes a data beat while at most six of its eight
+lines are held, counted from the oldest line that a stage read in the cycle
+before. While the message walk is two lines or more behind the write line it
+lends a seventh, counted from the oldest line read in the same cycle, so that
+the merge stays far enough ahead of the walk to cover the two cycles that it
+leaves between drained packets. It lends none while the walk stands near the
+write line, where the block walk is what the buffer waits for and more lines
+would only add windows for a live packet passed next to wait behind. The
+message walk takes a packet up on its first line when that line is the walk's
+line or one of the next two, reading the first two of them into its header
+pair and the first header from the first, in the cycle after it read the last
+header of the packet before.
 
 Every macro is single-ported, so each port is budgeted as below.
 

@@ -68,7 +68,6 @@ module mdd_msg
   logic                  seg_ready_q;
   logic [3:0]            write_seq_q;
   logic [1:0]            write_quad_q;
-  logic [3:0]            release_seq_q;
   logic                  seg_fire;
   logic                  data_fire;
   logic                  end_fire;
@@ -264,8 +263,26 @@ module mdd_msg
   logic [15:0]             message_template;
   logic [11:0]             message_next_pos;
   logic [16:0]             message_next_sum;
+  logic [3:0]              message_base;
   logic [3:0]              message_base_gap;
+  logic [3:0]              message_base_step;
+  logic                    message_take_here;
+  logic                    message_take_next;
+  logic                    message_take_skip;
+  logic                    message_take_near;
+  logic [255:0]            message_third;
+  logic [255:0]            message_fourth;
   logic [2:0]              message_next_tag;
+  logic                    message_next_started;
+  logic [255:0]            first_line;
+  logic [47:0]             first_header;
+  logic [11:0]             first_count;
+  logic                    first_done;
+  logic                    first_in;
+  logic                    first_fire;
+  logic                    first_emit;
+  logic [16:0]             first_sum;
+  logic [11:0]             first_next_pos;
   logic                    lookup_accept;
 
   assign message_tag = message_packet_q[2:0];
@@ -309,12 +326,55 @@ module mdd_msg
 
   assign message_next_tag = message_active_q ? message_tag + 3'd1 : message_tag;
 
-  assign message_activate = (~message_active_q & (message_packet_q != packet_write_ptr_q)) | (message_retire & ((message_packet_q + 4'd1) != packet_write_ptr_q));
+  // the packet that the walk takes up next has started
+  assign message_next_started = (message_packet_q + {3'b0, message_active_q}) != packet_write_ptr_q;
+
+  assign message_activate = (~message_active_q | message_retire) & message_next_started;
 
   // an idle walk follows the write line so that it holds no line
-  assign message_shift = (message_line_q != write_seq_q) & ((message_active_q & ~message_finished & (message_ahead | message_stop_q)) | (~message_active_q & (message_packet_q == packet_write_ptr_q)));
+  assign message_shift = (message_line_q != write_seq_q) & ((message_active_q & ~message_finished & (message_ahead | message_stop_q)) | (~message_active_q & ~message_next_started));
 
-  assign message_base_gap = message_line_q - packet_base_q[message_next_tag];
+  // A packet whose first line is the message line, the next line or the one after is taken up on its
+  // first line, and its first header is read in the same cycle, so that a packet's last header and
+  // the next packet's first are read in consecutive cycles. That holds when the packet before ends
+  // at most one line past the line of its last header, and for an idle walk, which follows the write
+  // line. Any other packet is taken up as the walk stands, and the walk shifts to its first line.
+  assign message_base = packet_base_q[message_next_tag];
+
+  assign message_base_gap = message_line_q - message_base;
+
+  assign message_base_step = message_base - message_line_q;
+
+  assign message_take_here = message_base_step == 4'd0;
+
+  assign message_take_next = message_base_step == 4'd1;
+
+  assign message_take_skip = message_base_step == 4'd2;
+
+  assign message_take_near = message_take_here | message_take_next | message_take_skip;
+
+  assign message_third = line_q[3'(message_line_q + 4'd2)];
+
+  assign message_fourth = line_q[3'(message_line_q + 4'd3)];
+
+  // the header's bytes have arrived in an earlier cycle, so the line's stored copy holds them
+  assign first_line = message_take_here ? message_pair_q[0] : message_take_next ? message_pair_q[1] : message_third;
+
+  assign first_header = first_line[143:96];
+
+  assign first_count = packet_count_q[message_next_tag];
+
+  assign first_done = packet_done_q[message_next_tag];
+
+  assign first_in = first_count >= 12'd22;
+
+  assign first_fire = message_activate & message_take_near & (first_in | first_done) & lookup_accept;
+
+  assign first_emit = first_fire & first_in & (first_header[15:0] >= 16'd10);
+
+  assign first_sum = 17'd12 + {1'b0, first_header[15:0]};
+
+  assign first_next_pos = {|first_sum[16:11], first_sum[10:0]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -326,16 +386,11 @@ module mdd_msg
       message_pos_q <= '0;
       message_stop_q <= 1'b0;
     end else begin
+      // a fire and a shift come only from an active walk that has not finished, and a take-up only
+      // from an idle or finished one
       if (message_retire) begin
         message_active_q <= 1'b0;
         message_packet_q <= message_packet_q + 4'd1;
-      end
-      if (message_activate) begin
-        message_active_q <= 1'b1;
-        message_pos_q <= 12'd12;
-        message_stop_q <= 1'b0;
-        message_slot_q <= {{4{message_base_gap[3]}}, message_base_gap};
-        message_slot_next_q <= {{4{message_base_gap[3]}}, message_base_gap} + 8'sd1;
       end
       if (message_fire) begin
         if (message_emit)
@@ -348,14 +403,30 @@ module mdd_msg
         message_slot_q <= message_slot_next_q;
         message_slot_next_q <= message_slot_next_q + 8'sd1;
       end
+      if (message_activate) begin
+        message_active_q <= 1'b1;
+        message_pos_q <= first_emit ? first_next_pos : 12'd12;
+        message_stop_q <= first_fire & ~first_emit;
+        if (message_take_near) begin
+          message_line_q <= message_base;
+          message_slot_q <= 8'sd0;
+          message_slot_next_q <= 8'sd1;
+        end else begin
+          message_slot_q <= {{4{message_base_gap[3]}}, message_base_gap};
+          message_slot_next_q <= {{4{message_base_gap[3]}}, message_base_gap} + 8'sd1;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
-      if (message_shift) begin
+      if (message_shift || (message_activate && message_take_next)) begin
         message_pair_q[0][q] <= with_write(message_line_q + 4'd1, q, message_pair_q[1][q]);
-        message_pair_q[1][q] <= with_write(message_line_q + 4'd2, q, line_q[3'(message_line_q + 4'd2)][q]);
+        message_pair_q[1][q] <= with_write(message_line_q + 4'd2, q, message_third[64 * q +: 64]);
+      end else if (message_activate && message_take_skip) begin
+        message_pair_q[0][q] <= with_write(message_line_q + 4'd2, q, message_third[64 * q +: 64]);
+        message_pair_q[1][q] <= with_write(message_line_q + 4'd3, q, message_fourth[64 * q +: 64]);
       end else begin
         message_pair_q[0][q] <= with_write(message_line_q, q, message_pair_q[0][q]);
         message_pair_q[1][q] <= with_write(message_line_q + 4'd1, q, message_pair_q[1][q]);
@@ -412,7 +483,7 @@ module mdd_msg
       answer_valid_q <= 1'b0;
       cnt_unknown_template <= 1'b0;
     end else begin
-      if (message_emit)
+      if (message_emit || first_emit)
         lookup_valid_q <= 1'b1;
       else if (lookup_go)
         lookup_valid_q <= 1'b0;
@@ -429,6 +500,13 @@ module mdd_msg
       lookup_length_q <= message_length;
       lookup_template_q <= message_template;
       lookup_line_q <= packet_base_q[message_tag] + message_pos_q[8:5];
+    end else if (first_emit) begin
+      lookup_tag_q <= message_next_tag;
+      lookup_pos_q <= 12'd12;
+      lookup_size_q <= first_header[15:0];
+      lookup_length_q <= first_header[31:16];
+      lookup_template_q <= first_header[47:32];
+      lookup_line_q <= message_base;
     end
     answer_tag_q <= lookup_tag_q;
     answer_root_q <= lookup_root;
@@ -1059,7 +1137,7 @@ module mdd_msg
     end
   end
 
-  // line release: the oldest line any stage still reads, one cycle late
+  // line release: the oldest line any stage still reads
   logic [3:0]  walk_line_q;
   logic        walk_line_valid_q;
   logic        walk_line_valid;
@@ -1075,8 +1153,10 @@ module mdd_msg
       walk_line_valid_q <= walk_line_valid;
   end
 
+  // a group's opening block reads its header three bytes before the block, while a root block
+  // needs no header, so that the line held never moves back to a message header's line
   always_ff @(posedge clk) begin
-    walk_line_q <= header_ring[8:5];
+    walk_line_q <= current_opening ? header_ring[8:5] : current_ring[8:5];
   end
 
   function automatic logic [8:0] hold_mark(input logic valid, input logic [3:0] seq);
@@ -1103,6 +1183,10 @@ module mdd_msg
   logic [3:0] write_seq_next;
   logic [1:0] write_quad_next;
   logic [3:0] lines_used;
+  logic [3:0] lines_held;
+  logic [3:0] release_seq_q;
+  logic [3:0] message_lag;
+  logic       message_waits;
   logic [3:0] packets_used;
 
   assign release_next = write_seq_q - oldest;
@@ -1111,8 +1195,25 @@ module mdd_msg
 
   assign write_quad_next = data_fire ? beat_total[1:0] : write_quad_q;
 
-  // a beat adds at most one line and one packet, so ready needs only the registers and seg_valid
-  assign lines_used = (write_seq_q - release_seq_q) + {3'b0, write_quad_q != 2'd0};
+  // Lines in use, counted from the oldest line that a stage still reads. A beat writes lines up to
+  // write_seq + 1 when the write line is partly filled and write_seq otherwise, so a beat is safe
+  // while lines_used is at most 7 of the 8 lines. A beat adds at most one line in use and one
+  // packet, and the oldest line read never moves back (every stage holds a line no older than the
+  // stage before it did), so ready is registered from this cycle's count and seg_fire.
+  assign lines_used = (write_seq_q - release_next) + {3'b0, write_quad_q != 2'd0};
+
+  // The same count from the oldest line read one cycle before, which leaves one line more.
+  assign lines_held = (write_seq_q - release_seq_q) + {3'b0, write_quad_q != 2'd0};
+
+  // A beat is taken while at most 6 lines are held. The seventh line is lent only while the message
+  // walk is two lines or more behind the write line: then the walk is what the buffer waits for, and
+  // the line lets the merge run far enough ahead of it to cover the end beat and the cycle after it
+  // at a change of packet. While the walk stands near the write line, the block walk is what the
+  // buffer waits for, and a seventh line would only add windows waiting behind it, which a live
+  // packet passed next would wait for.
+  assign message_lag = write_seq_q - message_line_q;
+
+  assign message_waits = message_lag >= 4'd2;
 
   assign packets_used = packet_write_ptr_q - packet_read_ptr_q;
 
@@ -1126,10 +1227,43 @@ module mdd_msg
       write_seq_q <= write_seq_next;
       write_quad_q <= write_quad_next;
       release_seq_q <= release_next;
-      seg_ready_q <= ((lines_used + {3'b0, seg_fire}) <= 4'd6) & ((packets_used + {3'b0, seg_fire}) <= 4'(PACKETS - 1));
+      seg_ready_q <= (((lines_held + {3'b0, seg_fire}) <= 4'd6) | (message_waits & ((lines_used + {3'b0, seg_fire}) <= 4'd7)))
+                     & ((packets_used + {3'b0, seg_fire}) <= 4'(PACKETS - 1));
     end
   end
 
   assign busy = oldest_allocated | (credit_q != CREDIT_BITS'(RECORD_CREDITS));
+
+  // no beat writes over a line that a stage still reads, and the oldest line read never moves back
+`ifndef SYNTHESIS
+  // simulation only, which synthesis does not read. An assertion judges state once the domain's
+  // internal reset has been asserted at least once, and from then on at every edge as before:
+  // from a random start, as the chip powers up, the reset synchronizer's plain flops can hold the
+  // internal reset released for its first edges, while no reset has yet defined the state.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  logic [3:0] release_last;
+  bit         release_known = 1'b0;
+
+  always_ff @(posedge clk) begin
+    release_last <= release_next;
+    release_known <= !rst && reset_seen;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen && data_fire)
+      assert (4'((|second_enable ? beat_seq_next : beat_seq) - release_next) <= 4'd7)
+        else $error("line buffer overwrite");
+    if (!rst && release_known)
+      assert (4'(release_next - release_last) < 4'd8)
+        else $error("line release moved back");
+  end
+`endif
 
 endmodule
