@@ -212,12 +212,9 @@ module mdd_msg
       packet_status_q[tail_tag_q] <= seg_status;
   end
 
-  // a copy of line seq with this cycle's buffer write applied
-  function automatic logic [63:0] with_write(input logic [3:0] seq, input int quad, input logic [63:0] old);
-    if (data_fire && (((seq == beat_seq) && first_enable[quad]) || ((seq == beat_seq_next) && second_enable[quad])))
-      with_write = beat_data[quad];
-    else
-      with_write = old;
+  // whether this cycle's beat writes quad quad of line seq
+  function automatic logic write_hit(input logic [3:0] seq, input int quad);
+    write_hit = data_fire && (((seq == beat_seq) && first_enable[quad]) || ((seq == beat_seq_next) && second_enable[quad]));
   endfunction
 
   // template directory and valid bits
@@ -419,19 +416,30 @@ module mdd_msg
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The pair holds the message line and the next one, with this cycle's buffer write applied: each
+  // half takes its next line's stored copy, and the beat's quads that write that line.
+  logic                  pair_step;
+  logic                  pair_skip;
+  logic [1:0][3:0][63:0] pair_source;
+  logic [1:0][3:0]       pair_hit;
+
+  assign pair_step = message_shift | (message_activate & message_take_next);
+
+  assign pair_skip = message_activate & message_take_skip;
+
+  always_comb begin
     for (int q = 0; q < 4; q++) begin
-      if (message_shift || (message_activate && message_take_next)) begin
-        message_pair_q[0][q] <= with_write(message_line_q + 4'd1, q, message_pair_q[1][q]);
-        message_pair_q[1][q] <= with_write(message_line_q + 4'd2, q, message_third[64 * q +: 64]);
-      end else if (message_activate && message_take_skip) begin
-        message_pair_q[0][q] <= with_write(message_line_q + 4'd2, q, message_third[64 * q +: 64]);
-        message_pair_q[1][q] <= with_write(message_line_q + 4'd3, q, message_fourth[64 * q +: 64]);
-      end else begin
-        message_pair_q[0][q] <= with_write(message_line_q, q, message_pair_q[0][q]);
-        message_pair_q[1][q] <= with_write(message_line_q + 4'd1, q, message_pair_q[1][q]);
-      end
+      pair_source[0][q] = pair_step ? message_pair_q[1][q] : pair_skip ? message_third[64 * q +: 64] : message_pair_q[0][q];
+      pair_source[1][q] = pair_step ? message_third[64 * q +: 64] : pair_skip ? message_fourth[64 * q +: 64] : message_pair_q[1][q];
+      pair_hit[0][q] = pair_step ? write_hit(message_line_q + 4'd1, q) : pair_skip ? write_hit(message_line_q + 4'd2, q) : write_hit(message_line_q, q);
+      pair_hit[1][q] = pair_step ? write_hit(message_line_q + 4'd2, q) : pair_skip ? write_hit(message_line_q + 4'd3, q) : write_hit(message_line_q + 4'd1, q);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++)
+      for (int q = 0; q < 4; q++)
+        message_pair_q[h][q] <= pair_hit[h][q] ? beat_data[q] : pair_source[h][q];
   end
 
   // directory read
