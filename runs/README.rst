@@ -44,6 +44,7 @@ r33    fc27cf7   release sign-off    +19.2        0           +11.0      0      
 r34    4ff4e1d   power and drop      n/a          n/a         n/a        n/a       n/a    n/a               grade's directory SRAM draws 6.58 mA, its clock pin most of it
 r35    2e8aee7   whole sign-off      +28.8        0           +10.4      0         pass   14,540            1.0 passes; ECO undecided on 5 frame-check bits
 r36    fa4ce5a   whole sign-off x 4  +18.9        0           +5.7       0         pass   14,890 (1.3)      all four SIGNOFF PASS on the mended RTL
+r37    97a9549   whole sign-off x 4  +2.9         0           +10.3      0         pass   15,242 (1.3)      change of packet mended; all four SIGNOFF PASS
 =====  ========  ==================  ===========  ==========  =========  ========  =====  ================  ===================================================
 
 Cell area is the synthesized netlist's, before scan; r19 and r20 are the
@@ -71,3 +72,6 @@ those of r09 and r04; r12's and r15's figures are the flow's own.
 r35's WNS, hold and area are release 1.0's, the one release it signed off.
 r36's WNS and hold are the worst of its four releases (release 1.3's), its
 area release 1.3's; each release's figures are in its record.
+r37's WNS, hold and area are release 1.3's, the worst WNS of its four releases
+(hold: release 1.3's +10.3 ps is also the worst); release 1.3's sign-off in it
+was run again alone after a first attempt lacked the patched bench copy.
