@@ -10,11 +10,14 @@ specification.
 
 Release 1.1 differs from release 1.0 only in its register map: the ID reads
 0x4D440002, and COMMAND bit 2 clears the ten counters. It was made as a
-functional ECO on release 1.0's routed database, which in run r36 added 484
-cells, removed 26, moved none and rerouted 997 nets. Its outline, pins,
-supply grid, clock trees and scan chains are release 1.0's, so the tables
-below hold for both releases. Their figures are from run r36, release 1.0's
-except where a table names release 1.1.
+functional ECO on release 1.0's routed database, which in run r37 added 563
+cells, removed 28, moved none and changed the pins of 1,054 nets. Its outline,
+pins, supply grid, clock trees and scan chains are release 1.0's, so the
+tables below hold for both releases. Figures that name run r36 are of the
+layouts of that run, built before the message unit's change-of-packet mend
+(commit 372174c); the layouts of run r37 were placed and routed anew from that
+mend, and their sign-off figures are in the README and the record of r37. The
+read-back of the hand-off views below is r37's.
 
 Release 1.2 is a second speed grade, ``mdd_1250``, with ``core_clk`` at
 1.25 GHz. It has release 1.1's function and the same slot, but it is
@@ -104,13 +107,15 @@ the port slacks of the source constraints within 0.5 ps. The GDS must have the
 top cell ``mdd`` with the die as its outline, the routing, pin and die layers,
 and each SRAM at its DEF position with the outline of its LEF.
 
-The sets of run r36 do not all meet the 10 ps. Release 1.1's models read back
-13.0, 11.9 and 11.4 ps from flat timing at SS, TT and FF, on the setup checks
-of the stream's ports and the scan ports. At SS the model is optimistic on
-the stream's outputs by 12.4 ps and pessimistic on ``m_axis_tready`` by
-13.0 ps. The grade's SS model is 13.2 ps pessimistic on the ring inputs'
-setup, and its TT and FF models lie within 8.6 and 6.7 ps. Every other check
-of the read-back passes on both sets.
+In run r37 the sets of releases 1.1 and 1.2 meet the 10 ps: release 1.1's
+models read back within 8.5, 6.8 and 5.4 ps of flat timing at SS, TT and FF,
+the grade's within 4.8, 3.6 and 3.9 ps. Their r36 layouts had missed it by up
+to 13.2 ps; the cause was not traced, and the new layouts were not built to
+mend it. Release 1.3's models miss it, by 17.9, 14.9 and 14.6 ps, on the setup
+of ``m_axis_tready`` (pessimistic) and of the stream's outputs (optimistic):
+the model puts ``core_clk``'s late insertion at the top 17.5 ps after that of
+the register at the mean arrival. Every other check of the read-back passes on
+all three sets.
 
 Pin order
 ---------
@@ -508,15 +513,14 @@ carry release 1.3's clock-gate levels, so the block's clock insertion is
 about 60 ps longer than release 1.1's, and a top balanced to release 1.1's
 views must be balanced again to these.
 
-The timing models of the set read back within 6.4, 10.6 and 12.7 ps of
-flat timing at SS, TT and FF (r36), against the 10 ps that the read-back
-allows and the 11.4 to 13.0 ps of release 1.1's. The largest differences are
-at the stream's outputs and ready and the scan ports; at FF the models are
-optimistic on the stream's outputs by 12.4 ps and pessimistic on
-``m_axis_tready`` by 12.7 ps. A model written by OpenROAD instead was 49.6 ps
-off on the layout of run r32 and was not used. Until the cause is found, a
-top should time this block flat, with its netlist and SPEF, at the stream's
-interface.
+The timing models of the set read back within 17.9, 14.9 and 14.6 ps of flat
+timing at SS, TT and FF (r37), against the 10 ps that the read-back allows
+(r36's layout: 6.4, 10.6 and 12.7 ps). The largest differences are on the
+setup of ``m_axis_tready``, where the SS model is pessimistic by 17.9 ps, and
+of the stream's outputs, where it is optimistic by 17.4 ps. A model written by
+OpenROAD instead was 49.6 ps off on the layout of run r32 and was not used.
+Until the cause is found, a top should time this block flat, with its netlist
+and SPEF, at the stream's interface.
 
 The gates are held open in the shift mode by ``scan_en``, so scan works as
 in the other releases, with four chains on ``core_clk`` and one on each of

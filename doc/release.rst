@@ -10,10 +10,11 @@ all four are rebuilt from the same commit.
 Current sources
 ---------------
 
-All four releases are built from commit fa4ce5a and were signed off in the
-recorded run r36 (``make signoff SIGNOFF_FLAGS=--record RUN=r36``; release 1.0's
-sign-off in it was killed when the machine ran out of memory with a CI run
-beside it, and was run again alone with ``make signoff-1.0``). Their function, register map, ID, ports, pins and slot are those
+All four releases are built from commit 97a9549 and were signed off in the
+recorded run r37 (``make signoff SIGNOFF_FLAGS=--record RUN=r37``; release
+1.3's sign-off in it could not run its bench, since its build folder had
+lost the patched bench copy, and was run again with ``make signoff-1.3
+SIGNOFF_FLAGS=--record RUN=r37``). Their function, register map, ID, ports, pins and slot are those
 described in the sections below; their RTL carries these mends, which hold
 for every release because the faulty code lay in the shared RTL:
 
@@ -26,6 +27,12 @@ for every release because the faulty code lay in the shared RTL:
 - The good end of a drain starts the next drain in the same event, and the
   message unit takes an end beat with its line buffer full, so a drained
   backlog of 8-window packets gives 56 records in 56 core cycles.
+- At a change of packet the message unit takes the next packet up in the
+  cycle in which it finds the packet before finished and reads its first
+  message header in that cycle, and its line buffer lends a seventh line
+  while the message walk lags the write line, so a drained backlog of
+  one-window messages gives 100 records in 100 core cycles (packets of
+  twenty 26-byte messages) and 344 in 344 (86 messages of 16 to 18 bytes).
 - CNT_REPLAY_DISCARD counts the packets that a resynchronize discards and
   one cut by a replay lane reset, and every cause met in one cycle.
 - CNT_FILTERED counts a runt frame only for a check on bytes that arrived.
@@ -36,7 +43,7 @@ for every release because the faulty code lay in the shared RTL:
 
 The tests of ``tests/mdd_faults_tb.sv`` (``make faults-1.0``, ``faults-1.1``,
 ``faults-1.2``, ``lp-faults``) fail on the RTL before the mends and pass on
-every release. The figures of r36 are below; the figures in the sections of
+every release. The figures of r37 are below; the figures in the sections of
 each release are those of the runs and commits that the sections name.
 
 .. list-table::
@@ -49,50 +56,50 @@ each release are those of the runs and commits that the sections name.
      - release 1.1
      - release 1.0
    * - setup at SS, functional mode (>= 0)
-     - +18.9 ps
-     - +19.9 ps
-     - +25.7 ps
-     - +25.4 ps
+     - +2.9 ps
+     - +26.7 ps
+     - +14.7 ps
+     - +28.1 ps
    * - setup at SS, shift mode (>= 0)
-     - +85.1 ps
-     - +106.0 ps
-     - +83.5 ps
-     - +100.6 ps
+     - +70.7 ps
+     - +62.9 ps
+     - +70.1 ps
+     - +54.0 ps
    * - hold, both modes, every corner (>= 0)
-     - +5.7 ps (FF)
-     - +7.4 ps (FF)
-     - +10.4 ps (FF)
-     - +10.4 ps (FF)
+     - +10.3 ps (FF)
+     - +11.3 ps (FF)
+     - +10.8 ps (FF)
+     - +10.7 ps (FF)
    * - clock-pin slew at TT (<= 60 ps)
-     - 33.4 ps
+     - 34.0 ps
+     - 29.7 ps
      - 28.7 ps
-     - 26.4 ps
-     - 26.4 ps
+     - 28.7 ps
    * - core_clk insertion and skew at SS (<= 350 and 80 ps)
-     - 315.7 and 59.7 ps
-     - 246.8 and 35.6 ps
-     - 254.2 and 44.3 ps
-     - 254.2 and 44.4 ps
+     - 322.2 and 62.8 ps
+     - 245.6 and 33.1 ps
+     - 251.1 and 35.7 ps
+     - 251.1 and 35.9 ps
    * - Gray pointer bits, slowest and spread (< 800, 100 ps)
-     - 144.2 and 18.2 ps
-     - 135.1 and 15.2 ps
-     - 149.1 and 21.8 ps
-     - 149.1 and 21.8 ps
+     - 150.6 and 28.5 ps
+     - 138.6 and 25.9 ps
+     - 141.8 and 17.8 ps
+     - 141.8 and 17.8 ps
    * - SLVT share (<= 32%)
-     - 0.0% (LVT 23.1%)
-     - 4.8% (LVT 12.1%)
-     - 0.0% (LVT 20.4%)
-     - 0.0% (LVT 20.4%)
+     - 0.0% (LVT 24.4%)
+     - 6.4% (LVT 14.2%)
+     - 0.0% (LVT 13.7%)
+     - 0.0% (LVT 13.6%)
    * - static IR drop, worst rail (2%)
-     - 0.857% (estimate)
-     - 1.362% (estimate)
-     - 1.798% (estimate)
-     - 1.798% (estimate)
+     - 0.736% (estimate)
+     - 1.382% (estimate)
+     - 1.818% (estimate)
+     - 1.818% (estimate)
    * - power at the workload
-     - 47.80 mW (estimate)
-     - 94.32 mW (estimate)
-     - 85.65 mW (estimate)
-     - 85.64 mW (estimate)
+     - 48.37 mW (estimate)
+     - 94.69 mW (estimate)
+     - 85.34 mW (estimate)
+     - 85.33 mW (estimate)
    * - window rate (1.0)
      - 1.000
      - 1.000
@@ -104,35 +111,36 @@ each release are those of the runs and commits that the sections name.
      - 21 core cycles
      - 21 core cycles
    * - cells synthesized, placed
-     - 81,345, 92,488
-     - 80,704, 91,078
-     - 80,304, 92,492
-     - 81,978, 92,034
+     - 83,606, 95,686
+     - 84,204, 94,340
+     - 83,216, 93,551
+     - 83,086, 93,016
    * - mutants caught (all, control)
      - 29 of 30, 19 of 20
      - 29 of 30, 20 of 20
      - 29 of 30, 20 of 20
      - 29 of 30, 20 of 20
    * - coverage, lines and branches (90%)
-     - 98.1%, 96.8%
-     - 98.0%, 96.8%
-     - 98.0%, 96.8%
-     - 96.9%, 95.4%
+     - 97.9%, 96.7%
+     - 97.9%, 96.8%
+     - 97.9%, 96.8%
+     - 96.8%, 95.4%
    * - gate-level runs
      - 24 of 24
      - 24 of 24
      - 24 of 24
      - 24 of 24
 
-Open after r36:
+Open after r37:
 
-- The timing models of releases 1.1, 1.2 and 1.3 read back more than
-  10 ps from flat timing at some port groups (r36).
+- Release 1.3's timing models read back 17.9, 14.9 and 14.6 ps from flat
+  timing at SS, TT and FF, over the read-back's 10 ps; those of releases 1.1
+  and 1.2 now read back within 8.5 ps (r37).
 - Release 1.3 has no step after routing that gives spare setup slack back
   as RVT or smaller cells, and its gate-level runs at clock seeds were not
-  run on the r36 layout.
-- No run under the release bars and no rebuild from a fresh clone followed
-  r36.
+  run on the r37 layout.
+- No run under the release bars, no rebuild from a fresh clone and no CI run
+  followed r37.
 
 Each stands in the sign-off's pending list as a row of the project's own.
 

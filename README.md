@@ -11,51 +11,51 @@ three lane clocks and a ring clock crossing into the core.
 
 | release | configuration | `core_clk` | signed off by |
 | --- | --- | --- | --- |
-| 1.3, power recovered (47.8 mW) | `mdd_lp` | 1.125 GHz | SIGNOFF PASS in the recorded run r36 |
-| 1.2, speed grade | `mdd_1250` | 1.25 GHz | SIGNOFF PASS in the recorded run r36 |
-| 1.1, counter clear (ECO) | `mdd_eco` | 1.125 GHz | SIGNOFF PASS in the recorded run r36 |
-| 1.0 | `mdd` | 1.125 GHz | SIGNOFF PASS in the recorded run r36 |
+| 1.3, power recovered (48.4 mW) | `mdd_lp` | 1.125 GHz | SIGNOFF PASS in the recorded run r37 |
+| 1.2, speed grade | `mdd_1250` | 1.25 GHz | SIGNOFF PASS in the recorded run r37 |
+| 1.1, counter clear (ECO) | `mdd_eco` | 1.125 GHz | SIGNOFF PASS in the recorded run r37 |
+| 1.0 | `mdd` | 1.125 GHz | SIGNOFF PASS in the recorded run r37 |
 
-All four are built from commit fa4ce5a, whose RTL holds the mends of the
-merge unit, the message unit, the header stage and the register unit
-(commits e7ce8a2 and c5309e2), and whose constraints bound the reset pins
-only at the synchronizers (commit f6a26ec). Run r36 (`make signoff
-SIGNOFF_FLAGS=--record` on commit fa4ce5a, from layouts built in this
-build folder from that commit) signed all four off and ran every own check;
-the commits after fa4ce5a change a fault case, the tools' notes and
-documents only. What is open is listed under Closed and open; the releases are described in
+All four are built from commit 97a9549, whose message unit loses no cycle
+at a change of packet in a drained backlog (commits 372174c and 097a447,
+release 1.3's patch in 97a9549), on top of the mends of the merge unit, the
+message unit, the header stage and the register unit (commits e7ce8a2 and
+c5309e2) and the reset pins' constraints (commit f6a26ec). Run r37 (`make
+signoff SIGNOFF_FLAGS=--record RUN=r37` on commit 97a9549, from layouts built
+in this build folder from that commit) signed all four off and ran every own
+check; the commits after 97a9549 add the run's record and documents only.
+What is open is listed under Closed and open; the releases are described in
 [doc/release.rst](doc/release.rst).
 
-![Routed layout of release 1.3, run r36](runs/r36_routed.png)
+![Routed layout of release 1.3, run r37](runs/r37_routed.png)
 
 The specification is in [doc/](doc/index.rst), the runs that produced the
 figures below in [runs/](runs/README.rst).
 
 ## Targets and results
 
-The figures come from run r36 (`make signoff SIGNOFF_FLAGS=--record RUN=r36`
-on commit fa4ce5a, release 1.0's sign-off again with `make signoff-1.0` on
-commit 6aa127a, which changes only the fault cases); the record is
-[runs/r36_four_releases_signed_off.rst](runs/r36_four_releases_signed_off.rst)
+The figures come from run r37 (`make signoff SIGNOFF_FLAGS=--record RUN=r37`
+on commit 97a9549); the record is
+[runs/r37_change_of_packet.rst](runs/r37_change_of_packet.rst)
 and the sign-off's own table `runs/signoff.csv`. Power, IR drop and timing
 through the SRAMs rest on their typical-only views and are estimates.
 
 | target (limit) | release 1.3 | release 1.2, 1.25 GHz | release 1.1 | release 1.0 |
 | --- | --- | --- | --- | --- |
-| setup at SS, functional mode (>= 0) | +18.9 ps | +19.9 ps | +25.7 ps | +25.4 ps |
-| setup at SS, shift mode (>= 0) | +85.1 ps | +106.0 ps | +83.5 ps | +100.6 ps |
-| hold, both modes, every corner (>= 0) | +5.7 ps (FF) | +7.4 ps (FF) | +10.4 ps (FF) | +10.4 ps (FF) |
-| clock-pin slew at TT (<= 60 ps) | 33.4 ps | 28.7 ps | 26.4 ps | 26.4 ps |
-| core_clk insertion and skew at SS (<= 350 and 80 ps) | 315.7 and 59.7 ps | 246.8 and 35.6 ps | 254.2 and 44.3 ps | 254.2 and 44.4 ps |
-| Gray pointer bits, slowest and spread (< 800, 100 ps) | 144.2 and 18.2 ps | 135.1 and 15.2 ps | 149.1 and 21.8 ps | 149.1 and 21.8 ps |
-| SLVT share (<= 32%) | 0.0% (LVT 23.1%) | 4.8% (LVT 12.1%) | 0.0% (LVT 20.4%) | 0.0% (LVT 20.4%) |
-| static IR drop, worst rail (2%) | 0.857% (estimate) | 1.362% (estimate) | 1.798% (estimate) | 1.798% (estimate) |
-| power at the workload | 47.80 mW (estimate) | 94.32 mW (estimate) | 85.65 mW (estimate) | 85.64 mW (estimate) |
+| setup at SS, functional mode (>= 0) | +2.9 ps | +26.7 ps | +14.7 ps | +28.1 ps |
+| setup at SS, shift mode (>= 0) | +70.7 ps | +62.9 ps | +70.1 ps | +54.0 ps |
+| hold, both modes, every corner (>= 0) | +10.3 ps (FF) | +11.3 ps (FF) | +10.8 ps (FF) | +10.7 ps (FF) |
+| clock-pin slew at TT (<= 60 ps) | 34.0 ps | 29.7 ps | 28.7 ps | 28.7 ps |
+| core_clk insertion and skew at SS (<= 350 and 80 ps) | 322.2 and 62.8 ps | 245.6 and 33.1 ps | 251.1 and 35.7 ps | 251.1 and 35.9 ps |
+| Gray pointer bits, slowest and spread (< 800, 100 ps) | 150.6 and 28.5 ps | 138.6 and 25.9 ps | 141.8 and 17.8 ps | 141.8 and 17.8 ps |
+| SLVT share (<= 32%) | 0.0% (LVT 24.4%) | 6.4% (LVT 14.2%) | 0.0% (LVT 13.7%) | 0.0% (LVT 13.6%) |
+| static IR drop, worst rail (2%) | 0.736% (estimate) | 1.382% (estimate) | 1.818% (estimate) | 1.818% (estimate) |
+| power at the workload | 48.37 mW (estimate) | 94.69 mW (estimate) | 85.34 mW (estimate) | 85.33 mW (estimate) |
 | window rate (1.0) | 1.000 | 1.000 | 1.000 | 1.000 |
 | latency at the ports (bench bound 22 core cycles) | 21 core cycles | 21 core cycles | 21 core cycles | 21 core cycles |
-| cells synthesized, placed | 81,345, 92,488 | 80,704, 91,078 | 80,304, 92,492 | 81,978, 92,034 |
+| cells synthesized, placed | 83,606, 95,686 | 84,204, 94,340 | 83,216, 93,551 | 83,086, 93,016 |
 | mutants caught (all, control) | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
-| coverage, lines and branches (90%) | 98.1%, 96.8% | 98.0%, 96.8% | 98.0%, 96.8% | 96.9%, 95.4% |
+| coverage, lines and branches (90%) | 97.9%, 96.7% | 97.9%, 96.8% | 97.9%, 96.8% | 96.8%, 95.4% |
 | gate-level runs | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 |
 | port budgets against the mean clock arrival | met in both modes | met in both modes | met in both modes | met in both modes |
 | slew, capacitance, fanout (Liberty and SDC limits) | met | met | met | met |
@@ -63,10 +63,10 @@ through the SRAMs rest on their typical-only views and are estimates.
 | latency, elastic-buffer read to output register (14 + k core cycles) | met in 12 runs | met in 12 runs | met in 12 runs | met in 12 runs |
 | power goal (release 1.3, <= 70.0 mW) | met | n/a | n/a | n/a |
 | outline, pins and pin order (release 1.0's slot) | frozen table 4 of 4, pin check met | frozen table 4 of 4, pin check met | frozen table 7 of 7 | 180.144 x 224.100 um, pin check met |
-| ECO goals (release 1.1: <= 1,000 cells added, 0 moved, <= 1,800 nets) | n/a | n/a | 484 added, 26 swept, 0 moved, 997 nets | n/a |
+| ECO goals (release 1.1: <= 1,000 cells added, 0 moved, <= 1,800 nets) | n/a | n/a | 563 added, 28 swept, 0 moved, 1,054 nets | n/a |
 | equivalence, DRC, LVS, router | passed, 0 router violations | passed, 0 router violations | passed, 0 router violations | passed, 0 router violations |
-| fault cases at the ports (own) | 9 of 9 | 9 of 9 | 9 of 9 | 9 of 9 |
-| hand-off views read back (own, 10 ps) | SS within 6.4 ps; TT 10.6 and FF 12.7 ps, open | SS model 13.2 ps (ring inputs), open; TT 8.6, FF 6.7 ps | 13.0, 11.9 and 11.4 ps, open | not part of its own checks |
+| fault cases at the ports (own) | 11 of 11 | 11 of 11 | 11 of 11 | 11 of 11 |
+| hand-off views read back (own, 10 ps) | 17.9, 14.9 and 14.6 ps at SS, TT, FF, open | 4.8, 3.6 and 3.9 ps at SS, TT, FF | 8.5, 6.8 and 5.4 ps at SS, TT, FF | not part of its own checks |
 
 The one surviving mutant of every release's draw is the header stage's
 terminate byte count with bit 1 stuck at 0, which the fault case
@@ -90,7 +90,9 @@ Closed:
   replay packet discarded (a resynchronize's and a replay lane reset's
   included), and CNT_FILTERED counts a runt frame only for a check on bytes
   that arrived. Since commit c5309e2 the frame check is summed from kept
-  partial sums, so that the ECO's equivalence proves.
+  partial sums, so that the ECO's equivalence proves. Since commit 372174c
+  a change of packet loses no cycle in a drained backlog: packets of one
+  window a message give 100 records in 100 core cycles and 344 in 344.
 - The locked testbench, whose twelve runs pass on every release at its core
   period and at clock seeds 1 to 20, from each seed's start state too (252
   runs a release), with the window rate at 1.0.
@@ -100,43 +102,51 @@ Closed:
   views read-back, the counter clear at the registers' ports, the elastic
   buffer at overflow, release 1.3's beats against release 1.1's and its
   gate-enable mutants, and the merge and header-stage fault cases
-  (`tests/mdd_faults_tb.sv`, nine cases, each failing on the RTL before
-  commit e7ce8a2 and passing on every release since).
+  (`tests/mdd_faults_tb.sv`, eleven cases: nine failing on the RTL before
+  commit e7ce8a2, two, `drain_flat` and `drain_flat_long`, on the RTL before
+  commit 372174c, all passing on every release since).
 - The constraints by mode, with a written reason for every exception; the
   reset pins are bounded only at the synchronizers' reset pins.
 - The flow from synthesis to GDS for releases 1.0, 1.2 and 1.3, and release
   1.1's ECO on release 1.0's routed database; release 1.2 and 1.3 in release
   1.0's slot, held by their frozen tables.
-- SIGNOFF PASS for all four releases in run r36, with every own check passed but
+- SIGNOFF PASS for all four releases in run r37, with every own check passed but
   those listed below.
 
 Open and known weaknesses:
 
-- Timing models of the hand-off sets read back past the read-back's 10 ps
-  from flat timing: release 1.1's by 13.0, 11.9 and 11.4 ps at SS, TT and FF,
-  at the stream's outputs, `m_axis_tready` and the scan ports, where the
-  model's `core_clk` insertion at the top is 12.4 ps later at its late edge
-  than the mean-arrival register's; release 1.2's SS model by 13.2 ps on the
-  ring inputs' setup, which have 4.78 ns of slack (TT and FF within 8.6 and
-  6.7 ps); release 1.3's TT and FF models by 10.6 and 12.7 ps at the same port groups as release 1.1's (SS within 6.4 ps) (r36). The integration notes give the figures by port
-  group. The rows stand in `signoff/pending`
-  as the project's own.
+- Release 1.3's hand-off timing models read back 17.9, 14.9 and 14.6 ps from
+  flat timing at SS, TT and FF, past the read-back's 10 ps, on the setup of
+  `m_axis_tready` (pessimistic) and of the stream's outputs (optimistic),
+  where the model's `core_clk` late insertion at the top is 17.5 ps after
+  the mean-arrival register's (r37); the cause was not traced. Releases 1.1
+  and 1.2 read back within 8.5 and 4.8 ps on their r37 layouts, after
+  13.0 and 13.2 ps on r36's. The integration notes give the figures by port
+  group. The row stands in `signoff/pending` as the project's own.
 - Release 1.3 has no step after routing that gives spare setup slack back
   as RVT or smaller cells: the router's power recovery changed no cell
-  (r32). LVT is 23.1% of its cells (r36).
-- Release 1.3's gate-level runs at clock seeds were not run on the r36
+  (r32). LVT is 24.4% of its cells (r37).
+- Release 1.3's gate-level runs at clock seeds were not run on the r37
   layout; the sign-off's 24 gate-level runs pass.
 - The sign-off's mutant draws leave the header stage's terminate byte count
   with bit 1 stuck at 0 alive in every release, and in release 1.3 also the
   elastic buffer's write with `!full` held at 1; `runt_filtered` and `make
   lp-lane-overflow` catch them, but the sign-off's mutants check runs only
   the locked bench.
-- Hold at FF has 5.7 ps of margin in release 1.3 and 7.4 ps in release 1.2,
-  on scan links between clock leaves, against 10.4 ps in releases 1.0 and
-  1.1 (r36).
-- r36 is a recorded run in this build folder, which was empty when its
-  session began; the four layouts were not rebuilt from a fresh clone
-  afterwards, and no run under the release bars (`--release`) followed.
+- A live packet passed cut-through while the message unit still holds
+  windows of a drained packet waits behind them, and its records can then
+  miss the latency bound. A trial of the change-of-packet mend that lent the
+  line buffer's seventh line in every state met this in the locked bench's
+  workload run (67 core cycles against 22); the mend lends it only while the
+  message walk lags, which keeps the backlog as in r36, and the bench passes
+  at every seed tried, but no rule of the merge excludes the case.
+- Release 1.1's setup margin is +14.7 ps (r37), on the register unit's counter
+  paths that the ECO changes; release 1.3's is +2.9 ps, on the merge's cutover loop, where the flow's
+  timer read -1.75 ps and no repair followed.
+- r37 is a recorded run in this build folder; the four layouts were not
+  rebuilt from a fresh clone afterwards, no run under the release bars
+  (`--release`) followed, and CI was not run on its commits before they
+  landed.
 - The bench's clocks are drawn, not chosen: a run places a crossing at a
   given phase only where its clocks happen to reach it. Each run's phase
   check shows that every asynchronous clock reached every phase of the core
@@ -157,7 +167,7 @@ Open and known weaknesses:
 - The cell count is 1.6 times the first plan; the plan was corrected.
 - The equivalence reference is synthesis's own word-level reading of the RTL,
   so no independent reader checks that step. The sign-off's RTL check, which
-  reads the RTL itself, proved every compare point in r36 with no point left
+  reads the RTL itself, proved every compare point in r37 with no point left
   to random simulation, since the frame check's kept partial sums.
 - Timing, power and IR figures that pass through the SRAMs rest on their
   typical-only views and the power limits, and are estimates. The SRAMs have
@@ -189,9 +199,12 @@ It runs, and counts as passed or failed step by step:
   the phase check on a bad input, the clear sweep's mutants and the runs from
   each seed's start state); the release runs' own checks take seeds 1 to 20.
 
-CI on commit 22be48d, from a fresh clone with an empty HOME and nothing
-else running, passed 22 of 22 steps in 39 minutes; the commit after it adds
-run records only. That is longer than the 20 minutes aimed at.
+CI was last run in full on commit 22be48d, from a fresh clone with an empty
+HOME and nothing else running: 22 of 22 steps passed in 39 minutes, longer
+than the 20 minutes aimed at. It was not run on the commits of run r37
+before they landed; its steps' checks ran in r37 on each release, release
+1.0's and 1.3's early sign-off, floorplan check and release 1.3's placed
+equivalence beside it.
 
 Other targets: `make flow-place` (synthesis to detailed placement),
 `make flow-final` (clock trees, routing, the ECO stage, GDS and the routed
