@@ -139,8 +139,8 @@ Open after r37:
 - Release 1.3 has no step after routing that gives spare setup slack back
   as RVT or smaller cells, and its gate-level runs at clock seeds were not
   run on the r37 layout.
-- No run under the release bars, no rebuild from a fresh clone and no CI run
-  followed r37.
+- No run under the release bars and no rebuild from a fresh clone followed
+  r37; CI passed on commit cec2261.
 
 Each stands in the sign-off's pending list as a row of the project's own.
 

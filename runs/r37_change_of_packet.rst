@@ -11,7 +11,12 @@ grade-views``, ``make lp-flow lp-views``), so the run found every stage up to
 date and signed the releases off one after the other with their own checks.
 Release 1.0's early sign-off and floorplan check (``make early
 check-floorplan``) and release 1.3's (``make lp-early lp-check-floorplan
-lp-equiv``) were run beside release 1.2's and 1.3's sign-off and passed.
+lp-equiv``) were run beside release 1.2's sign-off and passed.
+
+The floorplan step stopped twice on the way: release 1.2's netlist first
+needed 53.01% of the fixed core and release 1.3's 53.2%, over the stop at
+53%; the two forms of the header pair's write-through below brought them to
+52.97% and 52.9% (release 1.0: 52.8%).
 
 What changed (commits 0c0342d to 97a9549)
 -----------------------------------------
@@ -215,5 +220,8 @@ excluded by design.
 Release 1.3's routed layout.
 
 Not run in this run: a release run under the release bars, a rebuild from a
-fresh clone, CI on these commits, the gate-level runs of release 1.3 at
+fresh clone, the gate-level runs of release 1.3 at
 clock seeds, and the protocol models.
+
+After the run, CI (``.ci/run``) on commit cec2261, from a fresh clone with an
+empty HOME and nothing else running, passed 22 of 22 steps in 37 minutes.

@@ -145,8 +145,7 @@ Open and known weaknesses:
   timer read -1.75 ps and no repair followed.
 - r37 is a recorded run in this build folder; the four layouts were not
   rebuilt from a fresh clone afterwards, no run under the release bars
-  (`--release`) followed, and CI was not run on its commits before they
-  landed.
+  (`--release`) followed.
 - The bench's clocks are drawn, not chosen: a run places a crossing at a
   given phase only where its clocks happen to reach it. Each run's phase
   check shows that every asynchronous clock reached every phase of the core
@@ -199,12 +198,10 @@ It runs, and counts as passed or failed step by step:
   the phase check on a bad input, the clear sweep's mutants and the runs from
   each seed's start state); the release runs' own checks take seeds 1 to 20.
 
-CI was last run in full on commit 22be48d, from a fresh clone with an empty
-HOME and nothing else running: 22 of 22 steps passed in 39 minutes, longer
-than the 20 minutes aimed at. It was not run on the commits of run r37
-before they landed; its steps' checks ran in r37 on each release, release
-1.0's and 1.3's early sign-off, floorplan check and release 1.3's placed
-equivalence beside it.
+CI on commit cec2261, from a fresh clone with an empty HOME and nothing
+else running, passed 22 of 22 steps in 37 minutes; the commit after it
+changes documents and the run record only. That is longer than the 20
+minutes aimed at.
 
 Other targets: `make flow-place` (synthesis to detailed placement),
 `make flow-final` (clock trees, routing, the ECO stage, GDS and the routed
