@@ -1030,6 +1030,37 @@ module mdd_faults_tb;
     drain_backlog(s, payloads, packets * messages, what);
   endtask
 
+  // messages of template 5 with no group: messages root blocks of root bytes, then one closing message
+  // whose root block takes last bytes, so that the packet ends lines past its last header's line
+  function automatic byte_q tail_payload(logic [31:0] seq, int messages, int root, int last);
+    byte_q p;
+    message_spec m;
+    prng r;
+    p = packet_header(seq);
+    r = new(seq ^ 32'h7A11_0000 ^ messages);
+    for (int k = 0; k <= messages; k++) begin
+      m = new();
+      m.template_id = TEMPLATE;
+      m.root_length = (k == messages) ? last : root;
+      m.groups = 0;
+      m.tail = 0;
+      m.size_delta = 0;
+      put_message(p, m, r);
+    end
+    return p;
+  endfunction
+
+  task automatic tail_round(logic [31:0] s, int packets, int messages, int root, int last, string what);
+    byte_q payloads[$];
+    note("template 5's directory word now names no group");
+    enable_template(0);
+    for (int k = 2; k <= packets + 1; k++)
+      payloads.push_back(tail_payload(s + k, messages, root, last));
+    note($sformatf("%s: payloads of %0d bytes, the last header at byte %0d", what, payloads[0].size(),
+                   payloads[0].size() - 10 - last));
+    drain_backlog(s, payloads, packets * (messages + 1), what);
+  endtask
+
   task automatic case_drain_rate();
     drain_round(32'h0000_6000, 7, 153, "seven packets of 153 bytes");
   endtask
@@ -1044,6 +1075,51 @@ module mdd_faults_tb;
 
   task automatic case_drain_flat_long();
     flat_round(32'h0000_7800, 4, 86, 6, 8, "four packets of 86 messages of 16 to 18 bytes");
+  endtask
+
+  // packets of 20 to 40 messages of 14 to 18 bytes, each closed by one message of 10 to 120 bytes,
+  // so that packets end zero to four lines past their last header's line
+  task automatic case_drain_tail_mixed();
+    logic [31:0] s;
+    byte_q payloads[$];
+    byte_q p;
+    message_spec m;
+    prng r;
+    int windows;
+    int messages;
+    s = 32'h0000_8c00;
+    r = new(32'h7A11_8C00);
+    windows = 0;
+    note("template 5's directory word now names no group");
+    enable_template(0);
+    for (int k = 2; k <= 9; k++) begin
+      messages = r.range(20, 40);
+      p = packet_header(s + k);
+      for (int j = 0; j <= messages; j++) begin
+        m = new();
+        m.template_id = TEMPLATE;
+        m.root_length = (j == messages) ? r.range(0, 110) : r.range(4, 8);
+        m.groups = 0;
+        m.tail = 0;
+        m.size_delta = 0;
+        put_message(p, m, r);
+      end
+      note($sformatf("packet %h: %0d messages, %0d bytes, the last header at byte %0d", s + k, messages + 1,
+                     p.size(), p.size() - 10 - m.root_length));
+      payloads.push_back(p);
+      windows += messages + 1;
+    end
+    drain_backlog(s, payloads, windows, "eight packets of 20 to 40 short messages, each closed by one of 10 to 120 bytes");
+  endtask
+
+  // the closing message ends two lines past its header's line (a 60-byte root block)
+  task automatic case_drain_tail();
+    tail_round(32'h0000_6c00, 5, 30, 6, 60, "five packets of thirty 16-byte messages and one of 70 bytes");
+  endtask
+
+  // the closing message ends three lines past its header's line (a 100-byte root block)
+  task automatic case_drain_tail_long();
+    tail_round(32'h0000_7c00, 5, 30, 6, 100, "five packets of thirty 16-byte messages and one of 110 bytes");
   endtask
 
   // resynchronize with packets staged
@@ -1396,6 +1472,9 @@ module mdd_faults_tb;
       "drain_rate_long": case_drain_rate_long();
       "drain_flat": case_drain_flat();
       "drain_flat_long": case_drain_flat_long();
+      "drain_tail": case_drain_tail();
+      "drain_tail_long": case_drain_tail_long();
+      "drain_tail_mixed": case_drain_tail_mixed();
       "resync_discard": case_resync_discard();
       "replay_lane_reset": case_replay_lane_reset();
       "runt_filtered": case_runt_filtered();
