@@ -230,7 +230,8 @@ module mdd_msg
       template_valid_q[tbl_addr[5:0]] <= tbl_wdata[31];
   end
 
-  // message walk: one message header a cycle over a write-through copy of two lines
+  // message walk: one message header a cycle over a write-through copy of two lines, each held in
+  // the slot of its line's parity
   logic                    message_active_q;
   logic [3:0]              message_packet_q;
   logic [3:0]              message_line_q;
@@ -261,14 +262,10 @@ module mdd_msg
   logic [11:0]             message_next_pos;
   logic [16:0]             message_next_sum;
   logic [3:0]              message_base;
-  logic [3:0]              message_base_gap;
-  logic [3:0]              message_base_step;
-  logic                    message_take_here;
-  logic                    message_take_next;
-  logic                    message_take_skip;
-  logic                    message_take_near;
+  logic [3:0]              message_base_next;
+  logic [1:0]              message_base_even;
   logic [255:0]            message_third;
-  logic [255:0]            message_fourth;
+  logic [1:0][255:0]       message_first_pair;
   logic [2:0]              message_next_tag;
   logic                    message_next_started;
   logic [255:0]            first_line;
@@ -304,7 +301,8 @@ module mdd_msg
 
   assign message_fire = message_try & lookup_accept;
 
-  assign message_header_bits = message_pair_q >> {message_in_second, message_pos_q[4:0], 3'b000};
+  // the message line's slot is its parity, and the header may run on into the other slot
+  assign message_header_bits = {message_pair_q, message_pair_q} >> {message_in_second ^ message_line_q[0], message_pos_q[4:0], 3'b000};
 
   assign message_size = message_header_bits[15:0];
 
@@ -331,31 +329,26 @@ module mdd_msg
   // an idle walk follows the write line so that it holds no line
   assign message_shift = (message_line_q != write_seq_q) & ((message_active_q & ~message_finished & (message_ahead | message_stop_q)) | (~message_active_q & ~message_next_started));
 
-  // A packet whose first line is the message line, the next line or the one after is taken up on its
-  // first line, and its first header is read in the same cycle, so that a packet's last header and
-  // the next packet's first are read in consecutive cycles. That holds when the packet before ends
-  // at most one line past the line of its last header, and for an idle walk, which follows the write
-  // line. Any other packet is taken up as the walk stands, and the walk shifts to its first line.
+  // A packet is taken up on its first line, wherever that lies in the line buffer, and its first
+  // header is read in the same cycle, so that a packet's last header and the next packet's first
+  // are read in consecutive cycles. The packet's first line is never behind the message line: the
+  // packet before ends on an earlier line, and an idle walk follows the write line.
   assign message_base = packet_base_q[message_next_tag];
 
-  assign message_base_gap = message_line_q - message_base;
+  assign message_base_next = message_base + 4'd1;
 
-  assign message_base_step = message_base - message_line_q;
-
-  assign message_take_here = message_base_step == 4'd0;
-
-  assign message_take_next = message_base_step == 4'd1;
-
-  assign message_take_skip = message_base_step == 4'd2;
-
-  assign message_take_near = message_take_here | message_take_next | message_take_skip;
+  // the buffer index of the even line of the packet's first two, whose odd line has index base[2:1]
+  assign message_base_even = message_base[2:1] + {1'b0, message_base[0]};
 
   assign message_third = line_q[3'(message_line_q + 4'd2)];
 
-  assign message_fourth = line_q[3'(message_line_q + 4'd3)];
+  // the packet's first line and the next, each in the slot of its parity
+  assign message_first_pair[0] = line_q[{message_base_even, 1'b0}];
+
+  assign message_first_pair[1] = line_q[{message_base[2:1], 1'b1}];
 
   // the header's bytes have arrived in an earlier cycle, so the line's stored copy holds them
-  assign first_line = message_take_here ? message_pair_q[0] : message_take_next ? message_pair_q[1] : message_third;
+  assign first_line = message_first_pair[message_base[0]];
 
   assign first_header = first_line[143:96];
 
@@ -365,7 +358,7 @@ module mdd_msg
 
   assign first_in = first_count >= 12'd22;
 
-  assign first_fire = message_activate & message_take_near & (first_in | first_done) & lookup_accept;
+  assign first_fire = message_activate & (first_in | first_done) & lookup_accept;
 
   assign first_emit = first_fire & first_in & (first_header[15:0] >= 16'd10);
 
@@ -404,35 +397,31 @@ module mdd_msg
         message_active_q <= 1'b1;
         message_pos_q <= first_emit ? first_next_pos : 12'd12;
         message_stop_q <= first_fire & ~first_emit;
-        if (message_take_near) begin
-          message_line_q <= message_base;
-          message_slot_q <= 8'sd0;
-          message_slot_next_q <= 8'sd1;
-        end else begin
-          message_slot_q <= {{4{message_base_gap[3]}}, message_base_gap};
-          message_slot_next_q <= {{4{message_base_gap[3]}}, message_base_gap} + 8'sd1;
-        end
+        message_line_q <= message_base;
+        message_slot_q <= 8'sd0;
+        message_slot_next_q <= 8'sd1;
       end
     end
   end
 
-  // The pair holds the message line and the next one, with this cycle's buffer write applied: each
-  // half takes its next line's stored copy, and the beat's quads that write that line.
-  logic                  pair_step;
-  logic                  pair_skip;
+  // The pair holds the message line and the next one, each in the slot of its parity, with this
+  // cycle's buffer write applied: on a take-up both slots take the packet's first two lines, on a
+  // shift the message line's slot takes the line two ahead, and each slot takes the beat's quads
+  // that write its new line.
+  logic [1:0]            pair_step;
+  logic [1:0][3:0]       pair_source_seq;
   logic [1:0][3:0][63:0] pair_source;
   logic [1:0][3:0]       pair_hit;
 
-  assign pair_step = message_shift | (message_activate & message_take_next);
-
-  assign pair_skip = message_activate & message_take_skip;
-
   always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      pair_source[0][q] = pair_step ? message_pair_q[1][q] : pair_skip ? message_third[64 * q +: 64] : message_pair_q[0][q];
-      pair_source[1][q] = pair_step ? message_third[64 * q +: 64] : pair_skip ? message_fourth[64 * q +: 64] : message_pair_q[1][q];
-      pair_hit[0][q] = pair_step ? write_hit(message_line_q + 4'd1, q) : pair_skip ? write_hit(message_line_q + 4'd2, q) : write_hit(message_line_q, q);
-      pair_hit[1][q] = pair_step ? write_hit(message_line_q + 4'd2, q) : pair_skip ? write_hit(message_line_q + 4'd3, q) : write_hit(message_line_q + 4'd1, q);
+    for (int s = 0; s < 2; s++) begin
+      pair_step[s] = message_shift & (message_line_q[0] == 1'(s));
+      pair_source_seq[s] = (message_base[0] == 1'(s)) ? message_base : message_base_next;
+      for (int q = 0; q < 4; q++) begin
+        pair_source[s][q] = message_activate ? message_first_pair[s][64 * q +: 64] : pair_step[s] ? message_third[64 * q +: 64] : message_pair_q[s][q];
+        pair_hit[s][q] = message_activate ? write_hit(pair_source_seq[s], q) : pair_step[s] ? write_hit(message_line_q + 4'd2, q)
+                         : write_hit((message_line_q[0] == 1'(s)) ? message_line_q : message_line_q + 4'd1, q);
+      end
     end
   end
 
@@ -1271,6 +1260,10 @@ module mdd_msg
     if (!rst && release_known)
       assert (4'(release_next - release_last) < 4'd8)
         else $error("line release moved back");
+    // a take-up moves the walk forward, to a line no later than the one after the write line
+    if (!rst && reset_seen && message_activate)
+      assert (4'(message_base - message_line_q) <= 4'(write_seq_q + 4'd1 - message_line_q))
+        else $error("take-up behind the message line");
   end
 `endif
 
