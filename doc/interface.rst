@@ -466,18 +466,22 @@ each.
 A change of packet loses no cycle. In the cycle after it reads a packet's last
 message header, the message unit takes the next packet up on that packet's
 first line and reads the first message header from that line, so the two
-headers are read in consecutive cycles. This needs the packet's end and the
-next packet's first 22 payload bytes to have arrived by the cycle of the last
-header, and the packet before to end at most one line past the line that holds
-its last header; after a longer last message the walk loses one cycle for each
-further line. A drained backlog brings the bytes in time: while the message
-walk is two lines or more behind the write line, the line buffer of eight
-lines takes a beat with up to seven in use, one more than otherwise, which
-leaves the merge far enough ahead of the message unit to cover the end beat
-and the cycle that the merge leaves after it. Drained packets of twenty
-26-byte messages thus give 100 window records in 100 core cycles, and packets
-of 86 messages of 16 to 18 bytes 344 in 344 (``make faults-1.0``, cases
-``drain_flat`` and ``drain_flat_long``).
+headers are read in consecutive cycles. The first line may lie anywhere in
+the line buffer, however far past the line of its last header the packet
+before ends. This needs the packet's end and the next packet's first 22
+payload bytes to have arrived by the cycle of the last header. A drained
+backlog brings the bytes in time: while the message walk is two lines or more
+behind the write line, the line buffer of eight lines takes a beat with up to
+seven in use, one more than otherwise, which leaves the merge far enough
+ahead of the message unit to cover the end beat and the cycle that the merge
+leaves after it. Drained packets of twenty 26-byte messages thus give 100
+window records in 100 core cycles, and packets of 86 messages of 16 to 18
+bytes 344 in 344; packets of thirty 16-byte messages closed by one of 70 or
+110 bytes, which end two or three lines past their last header's line, give
+155 in 155, and packets of 20 to 40 messages of 14 to 18 bytes, each closed
+by one of 10 to 120 bytes, 274 in 274 (``make faults-1.0``, cases
+``drain_flat``, ``drain_flat_long``, ``drain_tail``, ``drain_tail_long`` and
+``drain_tail_mixed``).
 
 A live lane at full line rate brings 2.86 payload bytes a core cycle, or 2.58
 in release 1.2. A live packet whose window records and lost cycles come to

@@ -282,10 +282,10 @@ the merge stays far enough ahead of the walk to cover the two cycles that it
 leaves between drained packets. It lends none while the walk stands near the
 write line, where the block walk is what the buffer waits for and more lines
 would only add windows for a live packet passed next to wait behind. The
-message walk takes a packet up on its first line when that line is the walk's
-line or one of the next two, reading the first two of them into its header
-pair and the first header from the first, in the cycle after it read the last
-header of the packet before.
+message walk takes a packet up on its first line, wherever that lies in the
+line buffer, reading the packet's first two lines into its header pair, each
+in the slot of its line's parity, and the first header from the first, in the
+cycle after it read the last header of the packet before.
 
 Every macro is single-ported, so each port is budgeted as below.
 
