@@ -7,7 +7,10 @@
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# next flop of a chain: the scan input on a net, looked for through repair buffers and inverter pairs
+# next flop of a chain: the scan input on a net, looked for through repair buffers and inverters.
+# Timing repair can hang a scan input deep in a flop's functional buffer tree (eight levels seen), so
+# the search goes down to trace_depth levels, and the chains must then hold every scan flop.
+set trace_depth 32
 proc scan_load {net depth} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -45,7 +48,7 @@ set first_nets {}
 dict for {k clock} $chain_clocks {
     set net [[$block findBTerm scan_in\[$k\]] getNet]
     set flops {}
-    set found [scan_load $net 6]
+    set found [scan_load $net $trace_depth]
     if {![llength $found]} {
         utl::error FLW 42 "scan_in\[$k\] reaches no scan input"
     }
@@ -53,12 +56,28 @@ dict for {k clock} $chain_clocks {
     while {[llength $found]} {
         set flop [lindex $found 0]
         lappend flops $flop
-        set found [scan_load [[$flop findITerm QN] getNet] 6]
+        set found [scan_load [[$flop findITerm QN] getNet] $trace_depth]
         if {[llength $flops] > 100000} {
             utl::error FLW 43 "chain $k does not end"
         }
     }
     dict set chains $k $flops
+}
+
+# every scan flop is on a traced chain, since the stitching put each on one; a chain whose trace
+# stops early would be stitched anew without the rest of its flops
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+set traced 0
+dict for {k flops} $chains {
+    incr traced [llength $flops]
+}
+if {$traced != $scan_flops} {
+    utl::error FLW 45 "the chains trace $traced of $scan_flops scan flops"
 }
 
 # leaf order within each chain
