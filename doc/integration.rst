@@ -10,14 +10,16 @@ specification.
 
 Release 1.1 differs from release 1.0 only in its register map: the ID reads
 0x4D440002, and COMMAND bit 2 clears the ten counters. It was made as a
-functional ECO on release 1.0's routed database, which in run r37 added 563
-cells, removed 28, moved none and changed the pins of 1,054 nets. Its outline,
+functional ECO on release 1.0's routed database, which in run r38 added 500
+cells, removed 29, moved none and rerouted 991 nets. Its outline,
 pins, supply grid, clock trees and scan chains are release 1.0's, so the
-tables below hold for both releases. Figures that name run r36 are of the
-layouts of that run, built before the message unit's change-of-packet mend
-(commit 372174c); the layouts of run r37 were placed and routed anew from that
-mend, and their sign-off figures are in the README and the record of r37. The
-read-back of the hand-off views below is r37's.
+tables below hold for both releases. Figures that name runs r36 and r37 are
+of the layouts of those runs, built before the message unit's last
+change-of-packet mend (commit 88c6c13); the layouts of run r38 were placed and
+routed anew from that mend, and their sign-off figures are in the README and
+the record of r38. The read-back of the hand-off views below is r38's for
+release 1.1 and r37's for releases 1.2 and 1.3, whose later layouts were not
+signed off.
 
 Release 1.2 is a second speed grade, ``mdd_1250``, with ``core_clk`` at
 1.25 GHz. It has release 1.1's function and the same slot, but it is
@@ -107,15 +109,17 @@ the port slacks of the source constraints within 0.5 ps. The GDS must have the
 top cell ``mdd`` with the die as its outline, the routing, pin and die layers,
 and each SRAM at its DEF position with the outline of its LEF.
 
-In run r37 the sets of releases 1.1 and 1.2 meet the 10 ps: release 1.1's
-models read back within 8.5, 6.8 and 5.4 ps of flat timing at SS, TT and FF,
-the grade's within 4.8, 3.6 and 3.9 ps. Their r36 layouts had missed it by up
-to 13.2 ps; the cause was not traced, and the new layouts were not built to
-mend it. Release 1.3's models miss it, by 17.9, 14.9 and 14.6 ps, on the setup
-of ``m_axis_tready`` (pessimistic) and of the stream's outputs (optimistic):
-the model puts ``core_clk``'s late insertion at the top 17.5 ps after that of
-the register at the mean arrival. Every other check of the read-back passes on
-all three sets.
+In run r38 release 1.1's models miss the 10 ps again, as on r36's layout:
+they read back 12.5, 13.1 and 13.2 ps from flat timing at SS, TT and FF (r37:
+8.5, 6.8 and 5.4 ps). At SS the largest differences are on the setup of
+``m_axis_tready`` (model pessimistic by 12.5 ps), the hold of the ring inputs
+(12.3 ps), and the setup of the scan inputs (11.7 ps), the scan outputs
+(11.4 ps) and the stream's outputs (11.3 ps, model optimistic). The grade's
+set read back within 4.8, 3.6 and 3.9 ps in r37. Release 1.3's set was not
+read back on a layout after r37's (below). The cause was not
+traced; until it is, a top should time the block flat, with its netlist and
+SPEF, at the stream's and the ring's interfaces. Every other check of the
+read-back passes on all three sets.
 
 Pin order
 ---------
@@ -514,10 +518,11 @@ about 60 ps longer than release 1.1's, and a top balanced to release 1.1's
 views must be balanced again to these.
 
 The timing models of the set read back within 17.9, 14.9 and 14.6 ps of flat
-timing at SS, TT and FF (r37), against the 10 ps that the read-back allows
-(r36's layout: 6.4, 10.6 and 12.7 ps). The largest differences are on the
-setup of ``m_axis_tready``, where the SS model is pessimistic by 17.9 ps, and
-of the stream's outputs, where it is optimistic by 17.4 ps. A model written by
+timing at SS, TT and FF on the layout of run r37, against the 10 ps that the
+read-back allows (r36's layout: 6.4, 10.6 and 12.7 ps); they were not read
+back on a later layout. The largest differences are on the setup of
+``m_axis_tready``, where the SS model is pessimistic by 17.9 ps, and of the
+stream's outputs, where it is optimistic by 17.4 ps. A model written by
 OpenROAD instead was 49.6 ps off on the layout of run r32 and was not used.
 Until the cause is found, a top should time this block flat, with its netlist
 and SPEF, at the stream's interface.

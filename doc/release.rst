@@ -10,11 +10,15 @@ all four are rebuilt from the same commit.
 Current sources
 ---------------
 
-All four releases are built from commit 97a9549 and were signed off in the
-recorded run r37 (``make signoff SIGNOFF_FLAGS=--record RUN=r37``; release
-1.3's sign-off in it could not run its bench, since its build folder had
-lost the patched bench copy, and was run again with ``make signoff-1.3
-SIGNOFF_FLAGS=--record RUN=r37``). Their function, register map, ID, ports, pins and slot are those
+The RTL of all four releases is that of commit 88c6c13. Releases 1.0 and
+1.1 were signed off from commit c686aa1 in the recorded run r38 (``make
+signoff-1.0`` and ``signoff-1.1`` with ``SIGNOFF_FLAGS=--record RUN=r38``).
+Release 1.3 gave SIGNOFF PASS in the same run, but its own scan-shift check
+found 3,910 flops on no chain, since the leaf reorder of the chains had lost
+the end of chain 2; commit a8610ed mends the reorder, and release 1.3's
+layout rebuilt from it is not yet signed off. Release 1.2 was laid out from
+commit c686aa1 and not signed off; its last SIGNOFF PASS is r37's, of commit
+97a9549, whose message unit lacks the last mend below. Their function, register map, ID, ports, pins and slot are those
 described in the sections below; their RTL carries these mends, which hold
 for every release because the faulty code lay in the shared RTL:
 
@@ -28,11 +32,14 @@ for every release because the faulty code lay in the shared RTL:
   message unit takes an end beat with its line buffer full, so a drained
   backlog of 8-window packets gives 56 records in 56 core cycles.
 - At a change of packet the message unit takes the next packet up in the
-  cycle in which it finds the packet before finished and reads its first
+  cycle in which it finds the packet before finished, on the new packet's
+  first line wherever that lies in the line buffer, and reads its first
   message header in that cycle, and its line buffer lends a seventh line
   while the message walk lags the write line, so a drained backlog of
   one-window messages gives 100 records in 100 core cycles (packets of
-  twenty 26-byte messages) and 344 in 344 (86 messages of 16 to 18 bytes).
+  twenty 26-byte messages) and 344 in 344 (86 messages of 16 to 18 bytes),
+  and packets that end two or three lines past their last header's line
+  give 155 in 155 (commit 88c6c13).
 - CNT_REPLAY_DISCARD counts the packets that a resynchronize discards and
   one cut by a replay lane reset, and every cause met in one cycle.
 - CNT_FILTERED counts a runt frame only for a check on bytes that arrived.
@@ -43,7 +50,8 @@ for every release because the faulty code lay in the shared RTL:
 
 The tests of ``tests/mdd_faults_tb.sv`` (``make faults-1.0``, ``faults-1.1``,
 ``faults-1.2``, ``lp-faults``) fail on the RTL before the mends and pass on
-every release. The figures of r37 are below; the figures in the sections of
+every release's sources. The figures of r38 are below, with release 1.2's
+still r37's; the figures in the sections of
 each release are those of the runs and commits that the sections name.
 
 .. list-table::
@@ -51,55 +59,55 @@ each release are those of the runs and commits that the sections name.
    :widths: 28 18 18 18 18
 
    * - target (limit)
-     - release 1.3
-     - release 1.2
+     - release 1.3 (r38 layout)
+     - release 1.2 (r37)
      - release 1.1
      - release 1.0
    * - setup at SS, functional mode (>= 0)
-     - +2.9 ps
+     - +10.6 ps
      - +26.7 ps
-     - +14.7 ps
-     - +28.1 ps
+     - +29.2 ps
+     - +30.1 ps
    * - setup at SS, shift mode (>= 0)
-     - +70.7 ps
+     - +89.9 ps
      - +62.9 ps
-     - +70.1 ps
-     - +54.0 ps
+     - +89.4 ps
+     - +99.5 ps
    * - hold, both modes, every corner (>= 0)
-     - +10.3 ps (FF)
+     - +8.5 ps (FF)
      - +11.3 ps (FF)
-     - +10.8 ps (FF)
-     - +10.7 ps (FF)
+     - +10.5 ps (FF)
+     - +10.5 ps (FF)
    * - clock-pin slew at TT (<= 60 ps)
-     - 34.0 ps
+     - 33.8 ps
      - 29.7 ps
-     - 28.7 ps
-     - 28.7 ps
+     - 28.5 ps
+     - 28.5 ps
    * - core_clk insertion and skew at SS (<= 350 and 80 ps)
-     - 322.2 and 62.8 ps
+     - 327.7 and 69.7 ps
      - 245.6 and 33.1 ps
-     - 251.1 and 35.7 ps
-     - 251.1 and 35.9 ps
+     - 252.1 and 45.0 ps
+     - 252.1 and 45.1 ps
    * - Gray pointer bits, slowest and spread (< 800, 100 ps)
-     - 150.6 and 28.5 ps
+     - 137.2 and 15.8 ps
      - 138.6 and 25.9 ps
-     - 141.8 and 17.8 ps
-     - 141.8 and 17.8 ps
+     - 135.7 and 24.1 ps
+     - 135.7 and 24.1 ps
    * - SLVT share (<= 32%)
-     - 0.0% (LVT 24.4%)
+     - 0.0% (LVT 24.7%)
      - 6.4% (LVT 14.2%)
-     - 0.0% (LVT 13.7%)
-     - 0.0% (LVT 13.6%)
+     - 0.0% (LVT 21.2%)
+     - 0.0% (LVT 21.1%)
    * - static IR drop, worst rail (2%)
-     - 0.736% (estimate)
+     - 0.664% (estimate)
      - 1.382% (estimate)
-     - 1.818% (estimate)
-     - 1.818% (estimate)
+     - 1.819% (estimate)
+     - 1.819% (estimate)
    * - power at the workload
-     - 48.37 mW (estimate)
+     - 47.97 mW (estimate)
      - 94.69 mW (estimate)
-     - 85.34 mW (estimate)
-     - 85.33 mW (estimate)
+     - 85.28 mW (estimate)
+     - 85.27 mW (estimate)
    * - window rate (1.0)
      - 1.000
      - 1.000
@@ -111,38 +119,44 @@ each release are those of the runs and commits that the sections name.
      - 21 core cycles
      - 21 core cycles
    * - cells synthesized, placed
-     - 83,606, 95,686
+     - 82,910, 95,532
      - 84,204, 94,340
-     - 83,216, 93,551
-     - 83,086, 93,016
+     - 82,512, 93,146
+     - 82,884, 92,675
    * - mutants caught (all, control)
      - 29 of 30, 19 of 20
      - 29 of 30, 20 of 20
      - 29 of 30, 20 of 20
      - 29 of 30, 20 of 20
    * - coverage, lines and branches (90%)
-     - 97.9%, 96.7%
+     - 98.1%, 96.9%
      - 97.9%, 96.8%
-     - 97.9%, 96.8%
-     - 96.8%, 95.4%
+     - 98.1%, 96.9%
+     - 96.9%, 95.5%
    * - gate-level runs
      - 24 of 24
      - 24 of 24
      - 24 of 24
      - 24 of 24
 
-Open after r37:
+Open after r38:
 
-- Release 1.3's timing models read back 17.9, 14.9 and 14.6 ps from flat
-  timing at SS, TT and FF, over the read-back's 10 ps; those of releases 1.1
-  and 1.2 now read back within 8.5 ps (r37).
+- Release 1.3's layout from commit a8610ed, with every flop on a chain, is
+  not signed off, and its own checks were not run on it.
+- Release 1.2's layout is to be built again from commit a8610ed and signed
+  off; its own checks were not run after r37.
+- Release 1.1's timing models read back 12.5, 13.1 and 13.2 ps from flat
+  timing at SS, TT and FF (r38), over the read-back's 10 ps (r37: within
+  8.5 ps). Release 1.3's read back 17.9, 14.9 and 14.6 ps on the r37 layout
+  and were not read back on a later one.
 - Release 1.3 has no step after routing that gives spare setup slack back
-  as RVT or smaller cells, and its gate-level runs at clock seeds were not
-  run on the r37 layout.
+  as RVT or smaller cells. Its gate-level runs at clock seeds 1 to 4 and
+  each run's own passed on the r38 layout, 60 of 60.
 - No run under the release bars and no rebuild from a fresh clone followed
-  r37; CI passed on commit cec2261.
+  r38.
 
-Each stands in the sign-off's pending list as a row of the project's own.
+The first four stand in the sign-off's pending list as rows of the
+project's own.
 
 Release 1.3
 -----------

@@ -45,6 +45,7 @@ r34    4ff4e1d   power and drop      n/a          n/a         n/a        n/a    
 r35    2e8aee7   whole sign-off      +28.8        0           +10.4      0         pass   14,540            1.0 passes; ECO undecided on 5 frame-check bits
 r36    fa4ce5a   whole sign-off x 4  +18.9        0           +5.7       0         pass   14,890 (1.3)      all four SIGNOFF PASS on the mended RTL
 r37    97a9549   whole sign-off x 4  +2.9         0           +10.3      0         pass   15,242 (1.3)      change of packet mended; all four SIGNOFF PASS
+r38    c686aa1   whole sign-off x 3  +10.6        0           +8.5       0         pass   15,227 (1.3)      take-up anywhere; 1.0, 1.1 PASS; 1.3 chains lost
 =====  ========  ==================  ===========  ==========  =========  ========  =====  ================  ===================================================
 
 Cell area is the synthesized netlist's, before scan; r19 and r20 are the
@@ -75,3 +76,7 @@ area release 1.3's; each release's figures are in its record.
 r37's WNS, hold and area are release 1.3's, the worst WNS of its four releases
 (hold: release 1.3's +10.3 ps is also the worst); release 1.3's sign-off in it
 was run again alone after a first attempt lacked the patched bench copy.
+r38's WNS, hold and area are release 1.3's, the worst of its three
+releases, on the layout whose scan chains missed 3,910 flops (found by the
+own scan-shift check, mended in commit a8610ed); release 1.2 was not signed
+off in r38.

@@ -11,51 +11,67 @@ three lane clocks and a ring clock crossing into the core.
 
 | release | configuration | `core_clk` | signed off by |
 | --- | --- | --- | --- |
-| 1.3, power recovered (48.4 mW) | `mdd_lp` | 1.125 GHz | SIGNOFF PASS in the recorded run r37 |
-| 1.2, speed grade | `mdd_1250` | 1.25 GHz | SIGNOFF PASS in the recorded run r37 |
-| 1.1, counter clear (ECO) | `mdd_eco` | 1.125 GHz | SIGNOFF PASS in the recorded run r37 |
-| 1.0 | `mdd` | 1.125 GHz | SIGNOFF PASS in the recorded run r37 |
+| 1.3, power recovered (47.97 mW) | `mdd_lp` | 1.125 GHz | open: SIGNOFF PASS in run r38 on a layout whose chains missed 3,910 flops; rebuilt from commit a8610ed, not signed off |
+| 1.2, speed grade | `mdd_1250` | 1.25 GHz | open: SIGNOFF PASS in run r37 on commit 97a9549; not signed off from the current RTL |
+| 1.1, counter clear (ECO) | `mdd_eco` | 1.125 GHz | SIGNOFF PASS in the recorded run r38 (views read-back open) |
+| 1.0 | `mdd` | 1.125 GHz | SIGNOFF PASS in the recorded run r38 |
 
-All four are built from commit 97a9549, whose message unit loses no cycle
-at a change of packet in a drained backlog (commits 372174c and 097a447,
-release 1.3's patch in 97a9549), on top of the mends of the merge unit, the
-message unit, the header stage and the register unit (commits e7ce8a2 and
-c5309e2) and the reset pins' constraints (commit f6a26ec). Run r37 (`make
-signoff SIGNOFF_FLAGS=--record RUN=r37` on commit 97a9549, from layouts built
-in this build folder from that commit) signed all four off and ran every own
-check; the commits after 97a9549 add the run's record and documents only.
-What is open is listed under Closed and open; the releases are described in
-[doc/release.rst](doc/release.rst).
+The RTL of all four is that of commit 88c6c13, whose message unit takes a
+packet up on its first line wherever that lies in the line buffer, so that
+no change of packet in a drained backlog loses a cycle (before it, commits
+372174c and 097a447), on top of the mends of the merge unit, the message
+unit, the header stage and the register unit (commits e7ce8a2 and c5309e2)
+and the reset pins' constraints (commit f6a26ec). Run r38 (`make
+signoff-1.0`, `signoff-1.1` and `signoff-1.3` with `SIGNOFF_FLAGS=--record
+RUN=r38`, on commit c686aa1, from layouts built in this build folder from
+that commit) gave SIGNOFF PASS for releases 1.0, 1.1 and 1.3. Releases 1.0
+and 1.1 passed every own check but release 1.1's views read-back. Release
+1.3's own scan-shift check found 3,910 of its 19,307 flops on no scan chain:
+the leaf reorder of the chains had lost the end of chain 2. Commit a8610ed
+mends that step and makes it stop on a lost flop; release 1.3's layout was
+rebuilt from it, with every flop on a chain (scan shift 25 of 25), but was
+not signed off, and its other own checks were not run on it; on the r38
+layout the start-state runs, the beat comparison, the gate mutants and the
+views read-back were not completed. Release 1.2 was laid out
+from commit c686aa1 and not signed off; its layout must be built again from
+commit a8610ed, whose reorder it uses. Releases 1.0 and 1.1 do not reorder
+by leaf, so a8610ed does not change what the flow does for them, although
+their stages from the clock tree on will be redone from it. What is open is listed under Closed and open;
+the releases are described in [doc/release.rst](doc/release.rst).
 
-![Routed layout of release 1.3, run r37](runs/r37_routed.png)
+![Routed layout of release 1.3, run r38 (the layout whose chains missed flops)](runs/r38_routed.png)
 
 The specification is in [doc/](doc/index.rst), the runs that produced the
 figures below in [runs/](runs/README.rst).
 
 ## Targets and results
 
-The figures come from run r37 (`make signoff SIGNOFF_FLAGS=--record RUN=r37`
-on commit 97a9549); the record is
-[runs/r37_change_of_packet.rst](runs/r37_change_of_packet.rst)
-and the sign-off's own table `runs/signoff.csv`. Power, IR drop and timing
+The figures of releases 1.0, 1.1 and 1.3 come from run r38 (commit
+c686aa1; release 1.3's are of the layout whose chains missed flops); the
+record is
+[runs/r38_take_up_anywhere.rst](runs/r38_take_up_anywhere.rst)
+and the sign-off's own table `runs/signoff.csv`. Release 1.2's column is
+still r37's (commit 97a9549, record
+[runs/r37_change_of_packet.rst](runs/r37_change_of_packet.rst)), since its
+layout of commit c686aa1 was not signed off. Power, IR drop and timing
 through the SRAMs rest on their typical-only views and are estimates.
 
-| target (limit) | release 1.3 | release 1.2, 1.25 GHz | release 1.1 | release 1.0 |
+| target (limit) | release 1.3 | release 1.2, 1.25 GHz (r37, commit 97a9549) | release 1.1 | release 1.0 |
 | --- | --- | --- | --- | --- |
-| setup at SS, functional mode (>= 0) | +2.9 ps | +26.7 ps | +14.7 ps | +28.1 ps |
-| setup at SS, shift mode (>= 0) | +70.7 ps | +62.9 ps | +70.1 ps | +54.0 ps |
-| hold, both modes, every corner (>= 0) | +10.3 ps (FF) | +11.3 ps (FF) | +10.8 ps (FF) | +10.7 ps (FF) |
-| clock-pin slew at TT (<= 60 ps) | 34.0 ps | 29.7 ps | 28.7 ps | 28.7 ps |
-| core_clk insertion and skew at SS (<= 350 and 80 ps) | 322.2 and 62.8 ps | 245.6 and 33.1 ps | 251.1 and 35.7 ps | 251.1 and 35.9 ps |
-| Gray pointer bits, slowest and spread (< 800, 100 ps) | 150.6 and 28.5 ps | 138.6 and 25.9 ps | 141.8 and 17.8 ps | 141.8 and 17.8 ps |
-| SLVT share (<= 32%) | 0.0% (LVT 24.4%) | 6.4% (LVT 14.2%) | 0.0% (LVT 13.7%) | 0.0% (LVT 13.6%) |
-| static IR drop, worst rail (2%) | 0.736% (estimate) | 1.382% (estimate) | 1.818% (estimate) | 1.818% (estimate) |
-| power at the workload | 48.37 mW (estimate) | 94.69 mW (estimate) | 85.34 mW (estimate) | 85.33 mW (estimate) |
+| setup at SS, functional mode (>= 0) | +10.6 ps | +26.7 ps | +29.2 ps | +30.1 ps |
+| setup at SS, shift mode (>= 0) | +89.9 ps | +62.9 ps | +89.4 ps | +99.5 ps |
+| hold, both modes, every corner (>= 0) | +8.5 ps (FF) | +11.3 ps (FF) | +10.5 ps (FF) | +10.5 ps (FF) |
+| clock-pin slew at TT (<= 60 ps) | 33.8 ps | 29.7 ps | 28.5 ps | 28.5 ps |
+| core_clk insertion and skew at SS (<= 350 and 80 ps) | 327.7 and 69.7 ps | 245.6 and 33.1 ps | 252.1 and 45.0 ps | 252.1 and 45.1 ps |
+| Gray pointer bits, slowest and spread (< 800, 100 ps) | 137.2 and 15.8 ps | 138.6 and 25.9 ps | 135.7 and 24.1 ps | 135.7 and 24.1 ps |
+| SLVT share (<= 32%) | 0.0% (LVT 24.7%) | 6.4% (LVT 14.2%) | 0.0% (LVT 21.2%) | 0.0% (LVT 21.1%) |
+| static IR drop, worst rail (2%) | 0.664% (estimate) | 1.382% (estimate) | 1.819% (estimate) | 1.819% (estimate) |
+| power at the workload | 47.97 mW (estimate) | 94.69 mW (estimate) | 85.28 mW (estimate) | 85.27 mW (estimate) |
 | window rate (1.0) | 1.000 | 1.000 | 1.000 | 1.000 |
 | latency at the ports (bench bound 22 core cycles) | 21 core cycles | 21 core cycles | 21 core cycles | 21 core cycles |
-| cells synthesized, placed | 83,606, 95,686 | 84,204, 94,340 | 83,216, 93,551 | 83,086, 93,016 |
+| cells synthesized, placed | 82,910, 95,532 | 84,204, 94,340 | 82,512, 93,146 | 82,884, 92,675 |
 | mutants caught (all, control) | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
-| coverage, lines and branches (90%) | 97.9%, 96.7% | 97.9%, 96.8% | 97.9%, 96.8% | 96.8%, 95.4% |
+| coverage, lines and branches (90%) | 98.1%, 96.9% | 97.9%, 96.8% | 98.1%, 96.9% | 96.9%, 95.5% |
 | gate-level runs | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 |
 | port budgets against the mean clock arrival | met in both modes | met in both modes | met in both modes | met in both modes |
 | slew, capacitance, fanout (Liberty and SDC limits) | met | met | met | met |
@@ -63,10 +79,10 @@ through the SRAMs rest on their typical-only views and are estimates.
 | latency, elastic-buffer read to output register (14 + k core cycles) | met in 12 runs | met in 12 runs | met in 12 runs | met in 12 runs |
 | power goal (release 1.3, <= 70.0 mW) | met | n/a | n/a | n/a |
 | outline, pins and pin order (release 1.0's slot) | frozen table 4 of 4, pin check met | frozen table 4 of 4, pin check met | frozen table 7 of 7 | 180.144 x 224.100 um, pin check met |
-| ECO goals (release 1.1: <= 1,000 cells added, 0 moved, <= 1,800 nets) | n/a | n/a | 563 added, 28 swept, 0 moved, 1,054 nets | n/a |
+| ECO goals (release 1.1: <= 1,000 cells added, 0 moved, <= 1,800 nets) | n/a | n/a | 500 added, 29 swept, 0 moved, 991 nets | n/a |
 | equivalence, DRC, LVS, router | passed, 0 router violations | passed, 0 router violations | passed, 0 router violations | passed, 0 router violations |
-| fault cases at the ports (own) | 11 of 11 | 11 of 11 | 11 of 11 | 11 of 11 |
-| hand-off views read back (own, 10 ps) | 17.9, 14.9 and 14.6 ps at SS, TT, FF, open | 4.8, 3.6 and 3.9 ps at SS, TT, FF | 8.5, 6.8 and 5.4 ps at SS, TT, FF | not part of its own checks |
+| fault cases at the ports (own) | 14 of 14 | 11 of 11 | 14 of 14 | 14 of 14 |
+| hand-off views read back (own, 10 ps) | not run on r38 (r37: 17.9, 14.9 and 14.6 ps, open) | 4.8, 3.6 and 3.9 ps at SS, TT, FF | 12.5, 13.1 and 13.2 ps at SS, TT, FF, open | not part of its own checks |
 
 The one surviving mutant of every release's draw is the header stage's
 terminate byte count with bit 1 stuck at 0, which the fault case
@@ -92,7 +108,10 @@ Closed:
   that arrived. Since commit c5309e2 the frame check is summed from kept
   partial sums, so that the ECO's equivalence proves. Since commit 372174c
   a change of packet loses no cycle in a drained backlog: packets of one
-  window a message give 100 records in 100 core cycles and 344 in 344.
+  window a message give 100 records in 100 core cycles and 344 in 344. Since
+  commit 88c6c13 that holds however far past its last header's line the
+  packet before ends: packets closed by a message of 70 or 110 bytes give
+  155 records in 155 core cycles, and a mixed backlog 274 in 274.
 - The locked testbench, whose twelve runs pass on every release at its core
   period and at clock seeds 1 to 20, from each seed's start state too (252
   runs a release), with the window rate at 1.0.
@@ -102,32 +121,56 @@ Closed:
   views read-back, the counter clear at the registers' ports, the elastic
   buffer at overflow, release 1.3's beats against release 1.1's and its
   gate-enable mutants, and the merge and header-stage fault cases
-  (`tests/mdd_faults_tb.sv`, eleven cases: nine failing on the RTL before
+  (`tests/mdd_faults_tb.sv`, fourteen cases: nine failing on the RTL before
   commit e7ce8a2, two, `drain_flat` and `drain_flat_long`, on the RTL before
-  commit 372174c, all passing on every release since).
+  commit 372174c, three, `drain_tail`, `drain_tail_long` and
+  `drain_tail_mixed`, on the RTL before commit 88c6c13, all passing since
+  on the sources of releases 1.0, 1.1 and 1.3, in run r38's own checks for
+  releases 1.0 and 1.1; release 1.2's copy, which holds release 1.1's
+  sources, was not run since r37).
 - The constraints by mode, with a written reason for every exception; the
   reset pins are bounded only at the synchronizers' reset pins.
 - The flow from synthesis to GDS for releases 1.0, 1.2 and 1.3, and release
   1.1's ECO on release 1.0's routed database; release 1.2 and 1.3 in release
   1.0's slot, held by their frozen tables.
-- SIGNOFF PASS for all four releases in run r37, with every own check passed but
-  those listed below.
+- SIGNOFF PASS for releases 1.0 and 1.1 in run r38 (commit c686aa1), with
+  every own check passed but release 1.1's views read-back (below).
 
 Open and known weaknesses:
 
+- Release 1.3 is not signed off from the current sources. Its r38 layout
+  (commit c686aa1) gave SIGNOFF PASS, but the own scan-shift check traced
+  only 15,397 of its 19,307 flops on the chains: timing repair had hung a
+  scan input eight buffers deep in a functional tree, the leaf reorder
+  searched six levels, and chain 2 was stitched anew with 406 of its 4,316
+  flops. The sign-off does not trace chains. Commit a8610ed searches 32
+  levels and stops the stage (FLW-0045) when the chains hold fewer flops than
+  the design; release 1.3's layout was rebuilt from it (figures in the
+  record of r38), and its sign-off and own checks on that layout were not
+  run. On the r38 layout the start-state runs, the beat comparison, the gate
+  mutants and the views read-back were stopped unfinished. The row stands
+  in `signoff/pending`.
+- Release 1.2 was laid out from commit c686aa1 (the flow's timer: setup
+  +22.0 ps, hold +8.9 ps) but not signed off from it, and its own checks were
+  not run on that layout; since it orders its chains by leaf, it must be laid
+  out again from commit a8610ed. Its SIGNOFF PASS and figures are r37's, of
+  commit 97a9549, whose message unit still loses cycles at a change of
+  packet after a packet that ends two or more lines past its last header's
+  line.
+- Release 1.1's hand-off timing models read back 12.5, 13.1 and 13.2 ps from
+  flat timing at SS, TT and FF on the r38 layout, past the read-back's 10 ps
+  (r37: 8.5, 6.8 and 5.4 ps; r36: 13.0 ps), on the setup of `m_axis_tready`
+  (pessimistic by 12.5 ps at SS) and of the ring inputs' hold and the scan
+  and stream ports. The cause was not traced; the row stands in
+  `signoff/pending` as the project's own.
 - Release 1.3's hand-off timing models read back 17.9, 14.9 and 14.6 ps from
-  flat timing at SS, TT and FF, past the read-back's 10 ps, on the setup of
-  `m_axis_tready` (pessimistic) and of the stream's outputs (optimistic),
-  where the model's `core_clk` late insertion at the top is 17.5 ps after
-  the mean-arrival register's (r37); the cause was not traced. Releases 1.1
-  and 1.2 read back within 8.5 and 4.8 ps on their r37 layouts, after
-  13.0 and 13.2 ps on r36's. The integration notes give the figures by port
-  group. The row stands in `signoff/pending` as the project's own.
+  flat timing at SS, TT and FF on the r37 layout, past the read-back's 10 ps,
+  on the setup of `m_axis_tready` (pessimistic) and of the stream's outputs
+  (optimistic); the cause was not traced, and the read-back was not run on
+  a later layout.
 - Release 1.3 has no step after routing that gives spare setup slack back
   as RVT or smaller cells: the router's power recovery changed no cell
-  (r32). LVT is 24.4% of its cells (r37).
-- Release 1.3's gate-level runs at clock seeds were not run on the r37
-  layout; the sign-off's 24 gate-level runs pass.
+  (r32). LVT is 24.7% of its cells (r38).
 - The sign-off's mutant draws leave the header stage's terminate byte count
   with bit 1 stuck at 0 alive in every release, and in release 1.3 also the
   elastic buffer's write with `!full` held at 1; `runt_filtered` and `make
@@ -140,11 +183,11 @@ Open and known weaknesses:
   workload run (67 core cycles against 22); the mend lends it only while the
   message walk lags, which keeps the backlog as in r36, and the bench passes
   at every seed tried, but no rule of the merge excludes the case.
-- Release 1.1's setup margin is +14.7 ps (r37), on the register unit's counter
-  paths that the ECO changes; release 1.3's is +2.9 ps, on the merge's cutover loop, where the flow's
-  timer read -1.75 ps and no repair followed.
-- r37 is a recorded run in this build folder; the four layouts were not
-  rebuilt from a fresh clone afterwards, no run under the release bars
+- Release 1.3's setup margin on its r38 layout is +10.6 ps, on the merge's
+  cutover loop (`u_merge.staged_first` to `u_merge.park_head_q`), where r37
+  had +2.9 ps.
+- r38 is a recorded run in this build folder; the layouts were not rebuilt
+  from a fresh clone afterwards, and no run under the release bars
   (`--release`) followed.
 - The bench's clocks are drawn, not chosen: a run places a crossing at a
   given phase only where its clocks happen to reach it. Each run's phase
@@ -166,7 +209,7 @@ Open and known weaknesses:
 - The cell count is 1.6 times the first plan; the plan was corrected.
 - The equivalence reference is synthesis's own word-level reading of the RTL,
   so no independent reader checks that step. The sign-off's RTL check, which
-  reads the RTL itself, proved every compare point in r37 with no point left
+  reads the RTL itself, proved every compare point in r38 with no point left
   to random simulation, since the frame check's kept partial sums.
 - Timing, power and IR figures that pass through the SRAMs rest on their
   typical-only views and the power limits, and are estimates. The SRAMs have
@@ -198,10 +241,14 @@ It runs, and counts as passed or failed step by step:
   the phase check on a bad input, the clear sweep's mutants and the runs from
   each seed's start state); the release runs' own checks take seeds 1 to 20.
 
-CI on commit cec2261, from a fresh clone with an empty HOME and nothing
-else running, passed 22 of 22 steps in 37 minutes; the commit after it
-changes documents and the run record only. That is longer than the 20
-minutes aimed at.
+CI was last run on commit cec2261, from a fresh clone with an empty HOME and
+nothing else running: 22 of 22 steps in 37 minutes, longer than the 20
+minutes aimed at. It was not run on the commits since. Of its steps, these
+were run on commit c686aa1 in this build folder and passed: the function
+checks of releases 1.0, 1.1 and 1.3 (inside r38), releases 1.0's and 1.3's
+placement with the floorplan check, equivalence and early sign-off (`make
+equiv early check-floorplan lp-equiv lp-early lp-check-floorplan`), and
+the fourteen fault cases on releases 1.0, 1.1 and 1.3.
 
 Other targets: `make flow-place` (synthesis to detailed placement),
 `make flow-final` (clock trees, routing, the ECO stage, GDS and the routed
