@@ -195,6 +195,25 @@ gate mutants           not run (1.3)
 views read-back        1.1: 12.5, 13.1 and 13.2 ps at SS, TT, FF, FAIL (limit 10)
 =====================  ==========================================================
 
+Excerpt of release 1.3's scan-shift check on the r38 layout
+(``scripts/scan_shift_sim build/mdd_lp``)::
+
+    FAIL  flops on exactly one chain: 15397 of 19307, 3910 off, 0 on two, 0 async_q chained (limit 0)
+          g_field[0].u_field.null_bit$_DFF_P_
+    PASS  chain 2 against scan_chains.txt: 406 flops traced, 406 recorded, ends equal
+    scan_shift_sim: build/mdd_lp/final.v, 24 passed, 1 failed, 3 s
+
+and on the layout rebuilt from commit a8610ed::
+
+    PASS  flops on exactly one chain: 19307 of 19307, 0 off, 0 on two, 0 async_q chained (limit 0)
+    scan_shift_sim: build/mdd_lp/final.v, 25 passed, 0 failed, 3 s
+
+Excerpt of release 1.1's views read-back (``scripts/read_views build/mdd_eco``)::
+
+    FAIL  SS model port timing     largest difference from flat timing at SS 12.5 ps, limit 10
+    FAIL  TT model port timing     largest difference from flat timing at TT 13.1 ps, limit 10
+    FAIL  FF model port timing     largest difference from flat timing at FF 13.2 ps, limit 10
+
 Release 1.3's scan-shift check traced 15,397 of its 19,307 flops on the
 chains: chain 2 held 406 flops, the other three core chains 4,316 each. The
 leaf reorder (``flow/scan_leaves.tcl``), which runs once the clock tree is
