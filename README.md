@@ -241,14 +241,10 @@ It runs, and counts as passed or failed step by step:
   the phase check on a bad input, the clear sweep's mutants and the runs from
   each seed's start state); the release runs' own checks take seeds 1 to 20.
 
-CI was last run on commit cec2261, from a fresh clone with an empty HOME and
-nothing else running: 22 of 22 steps in 37 minutes, longer than the 20
-minutes aimed at. It was not run on the commits since. Of its steps, these
-were run on commit c686aa1 in this build folder and passed: the function
-checks of releases 1.0, 1.1 and 1.3 (inside r38), releases 1.0's and 1.3's
-placement with the floorplan check, equivalence and early sign-off (`make
-equiv early check-floorplan lp-equiv lp-early lp-check-floorplan`), and
-the fourteen fault cases on releases 1.0, 1.1 and 1.3.
+CI on commit 5fa1675, from a fresh clone with an empty HOME and nothing
+else running, passed 22 of 22 steps in 45 minutes, longer than the 20
+minutes aimed at; the commits after it change the run record and this
+paragraph only.
 
 Other targets: `make flow-place` (synthesis to detailed placement),
 `make flow-final` (clock trees, routing, the ECO stage, GDS and the routed
